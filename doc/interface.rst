@@ -1,0 +1,579 @@
+Saramacca-LQ interface
+======================
+
+Saramacca-LQ is the load queue of one core. It is seen at its ports as the
+load-store unit's store of in-flight loads: loads are allocated in program
+order, written back by three load pipes, and committed in order by the ROB.
+Flagged loads are checked against two filters at commit and, where a filter
+holds a newer stamp, re-executed through the data-cache read port that the
+block shares with load pipe 2. This document gives what is seen at the ports
+and registers. It is the reference for the testbench.
+
+Numbers and names
+-----------------
+
+``LQ_DEPTH`` is the number of queue entries (128). Entry indices are 7 bits
+wide and count modulo ``LQ_DEPTH``. A store sequence number (SSN) is 16 bits.
+Stamp F is *newer* than stamp S when (F - S) mod 2^16 lies in 1 to 2^15 - 1.
+
+A cycle is one period of ``clk`` unless the text says ``hclk``. "Cycle t" is
+the cycle in which a signal is on the pins, and a transfer takes place in the
+cycle in which its valid and ready are both high. Every output is driven from a
+register except ``dc_rx_valid``. Multi-lane signals are thermometer coded:
+lane k can be valid only when lanes 0 to k-1 are valid, and lane 0 is the
+oldest in program order.
+
+Ports
+-----
+
+Every wide interface is on the south edge in the order of the table, west to
+east. ``clk``, ``hclk``, the resets, AHB-Lite and scan are on the west edge.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``rob_commit_valid``
+     - in
+     - 3
+     - the next 1 to 3 loads in program order that the ROB asks to commit
+   * - ``rob_commit_ready``
+     - out
+     - 1
+     - up to three commit requests are taken in this cycle
+   * - ``rob_verdict_valid``
+     - out
+     - 3
+     - verdict lanes, oldest in lane 0
+   * - ``rob_verdict_index``
+     - out
+     - 21
+     - entry of lane k in bits [7k+6:7k]
+   * - ``rob_verdict_retire``
+     - out
+     - 3
+     - the load may retire
+   * - ``rob_verdict_flush``
+     - out
+     - 3
+     - the ROB must flush from this load (no re-execution slot)
+   * - ``rob_reexec_valid``
+     - out
+     - 1
+     - a held load has been re-executed
+   * - ``rob_reexec_index``
+     - out
+     - 7
+     - its entry
+   * - ``rob_reexec_ok``
+     - out
+     - 1
+     - the re-read bytes equal the written-back ones, and the load may retire
+   * - ``rob_flush_valid``
+     - out
+     - 1
+     - flush from ``rob_flush_index``; high exactly with a re-execution whose ``rob_reexec_ok`` is low
+   * - ``rob_flush_index``
+     - out
+     - 7
+     - the mismatching load
+   * - ``rob_squash_valid``
+     - in
+     - 1
+     - remove the load at ``rob_squash_index`` and every younger load
+   * - ``rob_squash_index``
+     - in
+     - 7
+     - first removed entry
+   * - ``alloc_valid``
+     - in
+     - 4
+     - allocation lanes
+   * - ``alloc_ssn``
+     - in
+     - 64
+     - lane k in bits [16k+15:16k]: SSN of the youngest store older than the load
+   * - ``alloc_ready``
+     - out
+     - 1
+     - four loads can be taken in this cycle
+   * - ``alloc_index``
+     - out
+     - 7
+     - entry of lane 0 if it is taken in this cycle; lane k gets (``alloc_index`` + k) mod ``LQ_DEPTH``
+   * - ``stc0_valid``, ``stc1_valid``
+     - in
+     - 1 each
+     - a store has committed; lane 0 is the older
+   * - ``stc0_paddr``, ``stc1_paddr``
+     - in
+     - 41 each
+     - paddr[43:3] of the store's doubleword
+   * - ``stc0_ssn``, ``stc1_ssn``
+     - in
+     - 16 each
+     - the store's SSN
+   * - ``stc_ready``
+     - out
+     - 1
+     - both store lanes are taken in this cycle
+   * - ``inv_valid``
+     - in
+     - 1
+     - a line was invalidated or evicted; taken in every cycle out of reset
+   * - ``inv_paddr``
+     - in
+     - 38
+     - paddr[43:6] of the line
+   * - ``wbN_valid`` (N = 0, 1, 2)
+     - in
+     - 1
+     - load pipe N writes back a load
+   * - ``wbN_ready``
+     - out
+     - 1
+     - the write-back is taken in this cycle
+   * - ``wbN_index``
+     - in
+     - 7
+     - the load's entry
+   * - ``wbN_paddr``
+     - in
+     - 44
+     - the load's physical byte address
+   * - ``wbN_mask``
+     - in
+     - 8
+     - bytes of the doubleword at paddr[43:3] that the load read
+   * - ``wbN_data``
+     - in
+     - 64
+     - the doubleword as the load read it (only masked bytes are compared)
+   * - ``wbN_unresolved``
+     - in
+     - 1
+     - an older store address was unresolved when the load executed (flagged load)
+   * - ``lp2_req_valid``
+     - in
+     - 1
+     - load pipe 2 wants the cache read port in this cycle
+   * - ``lp2_req_grant``
+     - out
+     - 1
+     - load pipe 2 may use the port in this cycle
+   * - ``dc_rx_valid``
+     - out
+     - 1
+     - the block drives the cache read port in this cycle (combinational)
+   * - ``dc_rx_paddr``
+     - out
+     - 40
+     - paddr[43:4] of the 16-byte block to read
+   * - ``dc_rx_tag``
+     - out
+     - 4
+     - request tag, returned with the response
+   * - ``dc_resp_valid``
+     - in
+     - 1
+     - a response to one of the block's requests
+   * - ``dc_resp_tag``
+     - in
+     - 4
+     - its tag
+   * - ``dc_resp_data``
+     - in
+     - 128
+     - the 16 bytes; byte b in bits [8b+7:8b]
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, low active, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric reset, low active, asynchronous assertion
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 8
+     - byte address within the block's 256-byte window
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - transfer size; only 32 bits (010) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - the bus's ready, for the address phase
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - the slave's ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 1 for ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs (low in the RTL; chains are stitched in the layout)
+
+Allocation
+----------
+
+The ROB allocates up to four loads per cycle. A transfer happens on lane k when
+``alloc_valid[k]`` and ``alloc_ready`` are high. ``alloc_ready`` high promises
+room for four loads, and ``alloc_index`` is then the entry that lane 0
+receives. The block keeps ``ssn_now``, the newest ``alloc_ssn`` it has taken
+(by the wrap-aware compare); a squash never moves it back. Outside a squash,
+``alloc_ssn`` never decreases (wrap-aware) across lanes and cycles.
+
+Write-back
+----------
+
+Each allocated load is written back exactly once, by one load pipe, no earlier
+than two cycles after its allocation cycle. The load's cache read is taken to
+happen in its write-back cycle. A transfer happens when ``wbN_valid`` and
+``wbN_ready`` are high. Two pipes never write back the same entry in one cycle.
+``wbN_ready`` may fall when a value or address bank is busy. Write-backs are
+taken in any order of entries. ``wbN_unresolved`` marks the load as flagged.
+
+Commit and verdict
+------------------
+
+The ROB asks to commit loads in program order, starting after the last load
+that it asked for (the *check pointer*, which starts at the oldest entry). A
+request of k loads in cycle t (``rob_commit_valid`` has k bits set and
+``rob_commit_ready`` is high) names the next k loads. The ROB asks only for
+loads whose write-back took place at least two cycles before, and normally only
+once every store whose SSN is at most the load's stamp has been presented on
+the store-commit port. The block is correct without the second rule.
+
+Every requested load gets exactly one verdict, in program order, in a cycle no
+later than t + 5. One cycle carries up to three verdicts, oldest in lane 0.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - retire
+     - flush
+     - meaning
+   * - 1
+     - 0
+     - the load may retire
+   * - 0
+     - 0
+     - held: the load is re-executed and its result follows on ``rob_reexec_*``
+   * - 0
+     - 1
+     - the ROB must flush from this load; no re-execution follows
+   * - 1
+     - 1
+     - never driven
+
+An unflagged load always gets retire. A flagged load gets retire only when
+both of its filter stamps are not newer than its own stamp and its check could
+be made; otherwise it is held, or flushed when the re-execution queue is full.
+With ``FILTER_BYPASS`` set, every flagged load is held or flushed.
+
+A held load's re-execution result comes on ``rob_reexec_valid`` with its
+index. ``rob_reexec_ok`` is 1 when the masked bytes that the cache now returns
+equal the written-back ones. A mismatch raises ``rob_flush_valid`` in the same
+cycle with the same index. Results of different held loads can come in any
+order. The flush follows the cache response no more than four cycles after it
+(response in cycle r, flush in cycle r + 4 at the latest).
+
+The ROB retires loads in order. An entry is freed (released) once its load
+has retired: with a retire verdict, or with ``rob_reexec_ok``. A load that is
+flushed is removed by the ROB's squash, which the ROB sends after the flush.
+
+Squash
+------
+
+``rob_squash_valid`` with ``rob_squash_index`` = i removes entry i and every
+younger entry. Entry i must be allocated and not yet retired. In the squash
+cycle:
+
+- allocations presented in the same cycle are dropped,
+- write-backs presented in the same cycle to removed entries are dropped, and
+  those to older entries are taken,
+- commit requests presented in the same cycle name only loads older than i and
+  are taken normally.
+
+The tail moves back to i. If the check pointer lies beyond i it moves back to
+i. Queued re-executions of removed loads are dropped, and their cache
+responses, if a request was already sent, are discarded when they arrive. No
+verdict, re-execution result or flush names a removed load from the second
+cycle after the squash cycle on. ``alloc_ready`` is low in the cycle after a
+squash. The core sends no write-back for a removed load after the squash cycle.
+
+Store commit and invalidation
+-----------------------------
+
+A store commit presents a store whose data is visible to cache reads from that
+cycle on. Stores are presented in program order, lane 0 before lane 1, each
+with its own SSN. A transfer happens on each valid lane when ``stc_ready`` is
+high. The block keeps ``ssn_committed``, the SSN of the last store presented.
+
+An invalidation presents a line whose contents may have been changed by
+another agent from that cycle on. It is taken in every cycle in which the block
+is out of reset.
+
+Each event writes the stamp ``ssn_now + 1`` into its filter: store commits into
+the store-sequence filter (SSBF) slot of their doubleword, invalidations into
+the invalidation-filter slot of their line.
+
+Filter hashes
+-------------
+
+With a = paddr[43:3] (41 bits) and b = paddr[43:6] (38 bits):
+
+- SSBF slot h = a[9:0] ^ a[19:10] ^ a[29:20] ^ a[39:30] ^ {9'b0, a[40]}.
+  Bank h[0], word h[7:1], slot h[9:8]; 1,024 stamps.
+- Invalidation slot g = b[7:0] ^ b[15:8] ^ b[23:16] ^ b[31:24] ^ {2'b0, b[37:32]}.
+  Word g[5:0], slot g[7:6]; 256 stamps.
+
+A flagged load with stamp S and address p is *hit* when the SSBF stamp at
+h(p) or the invalidation stamp at g(p) is newer than S.
+
+Checks against concurrent events
+--------------------------------
+
+Where requests meet on one filter slot, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - store commit or invalidation presented before the cycle of a load's commit request
+     - seen by that load's check
+   * - store commit or invalidation in the cycle of the commit request or later, before the verdict
+     - may or may not be seen; seeing it only holds the load
+   * - check of a load whose stamp is newer than ``ssn_committed``
+     - held; its re-execution waits until ``ssn_committed`` is not older than the stamp
+   * - two store commits to one slot in one cycle
+     - one stamp, the same for both
+   * - background clear and event on one slot
+     - the slot ends with the event's stamp or a newer one
+   * - filter read and stamp write on one slot in one cycle
+     - the check sees the written stamp
+
+Correctness at commit
+---------------------
+
+Let a flagged load L write back value v with mask m, and let M be the memory
+contents of its bytes once every store with SSN up to L's stamp and every
+invalidation before L's commit request have taken effect. If M differs from v
+in a masked byte, L never retires: its verdict is held and its re-execution
+mismatches, or its verdict is a flush. If the bytes of L are not changed from
+its write-back until its re-execution, the re-execution matches. The block may
+hold any flagged load (aliasing in the filters, bank conflicts, a full
+check slot), which costs time but never correctness.
+
+Re-execution and the cache port
+-------------------------------
+
+Held loads enter a 16-entry re-execution queue. The queue sends their reads in
+order, each once ``ssn_committed`` is not older than the load's stamp. The tag
+is the queue slot. A slot stays busy until its response has come back, also
+when its load was removed by a squash, so a tag is never reused while a
+response for it is outstanding.
+
+Load pipe 2 owns the read port unless the request at the head of the queue has
+waited 16 cycles since it could be sent. ``lp2_req_grant`` is low exactly in
+the cycles in which the head request is urgent. ``dc_rx_valid`` is high when
+the queue has a request that can be sent and either it is urgent or
+``lp2_req_valid`` is low. ``dc_rx_valid`` and ``lp2_req_valid`` with
+``lp2_req_grant`` are never high together. A request that can be sent is sent
+no later than 17 cycles after it became sendable at the head of the queue.
+
+The cache answers each request exactly once, no earlier than two cycles after
+it, in any order. The block selects the doubleword by paddr[3] (bits [63:0]
+for 0) and compares the masked bytes.
+
+Throughput
+----------
+
+With traffic as the plan states, the block sustains two write-backs, two
+commits, two filter checks and one re-execution per cycle, and takes three
+write-backs and three commits in one cycle at peak.
+
+Registers
+---------
+
+The registers sit behind a 32-bit AHB-Lite slave on ``hclk``. Only word
+accesses (``ahb_hsize`` = 010, ``ahb_haddr[1:0]`` = 00) to the addresses below
+are accepted. Any other access, and an access to a core register while the core
+is in reset, ends with a two-cycle ERROR response. ``ID`` answers with no wait
+state. The other registers are in the core clock domain and are reached through
+a request and acknowledge handshake, with ``ahb_hreadyout`` low until the
+answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x4C51_1080
+     - [31:16] 0x4C51, [15:8] re-execution queue depth (16), [7:0] ``LQ_DEPTH`` mod 256
+   * - 0x04
+     - CTRL
+     - RW
+     - 0
+     - [0] FILTER_BYPASS: hold every flagged load; [1] CLEAR: write 1 to start a clear of both filters, reads 0
+   * - 0x08
+     - STATUS
+     - RO
+     - 
+     - [0] clear busy; [15:8] allocated entries; [20:16] busy re-execution slots
+   * - 0x0C
+     - SSN
+     - RO
+     - 0
+     - [15:0] ``ssn_now``; [31:16] ``ssn_committed``
+   * - 0x10
+     - CNT_ALLOC
+     - RW
+     - 0
+     - loads allocated
+   * - 0x14
+     - CNT_RETIRE
+     - RW
+     - 0
+     - loads released
+   * - 0x18
+     - CNT_CHECK
+     - RW
+     - 0
+     - filter checks made
+   * - 0x1C
+     - CNT_HELD
+     - RW
+     - 0
+     - held verdicts
+   * - 0x20
+     - CNT_REEXEC
+     - RW
+     - 0
+     - re-execution results
+   * - 0x24
+     - CNT_MISMATCH
+     - RW
+     - 0
+     - re-execution mismatches
+   * - 0x28
+     - CNT_VFLUSH
+     - RW
+     - 0
+     - flush verdicts (queue full)
+   * - 0x2C
+     - CNT_CLEAR
+     - RW
+     - 0
+     - filter clears started, the one after reset included
+   * - 0x30
+     - CNT_WBWAIT
+     - RW
+     - 0
+     - write-backs that waited in a write buffer
+   * - 0x34
+     - CNT_URGENT
+     - RW
+     - 0
+     - cache reads sent as urgent
+
+Counters count modulo 2^32. A write to a counter sets it to zero, whatever the
+data. An event in the cycle of that write is lost.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. Each domain's logic is reset synchronously.
+
+A core reset (``rst_n`` low) alone:
+
+- empties the queue, the re-execution queue and the write buffers, and
+  returns ``ssn_now``, ``ssn_committed``, CTRL and the counters to zero,
+- drops every pending verdict, result and cache request, and every response
+  that arrives during it,
+- holds ``alloc_ready``, ``wbN_ready``, ``stc_ready`` and
+  ``rob_commit_ready`` low while in reset and after the release until the clear
+  that the reset starts has written zero into every filter word, keeps
+  ``lp2_req_grant`` high and ``dc_rx_valid`` low, and ignores invalidations
+  while in reset,
+- ends a core-register access that is in flight, or starts during it, with
+  ERROR; ``ID`` still answers.
+
+The cache is reset with the core, so no response from before a core reset
+arrives after it.
+
+A fabric reset (``hresetn`` low) alone resets the AHB-Lite slave and, through
+its synchronized copy, the core side of the crossing. Counters and CTRL keep
+their values. ``ahb_hreadyout`` is low from the release of ``hresetn`` until
+the slave's own synchronized release, so an access in the first ``hclk``
+cycle after the release waits and then completes normally. The crossing
+carries a toggle bit, so an answer from before a reset never completes a later
+access.
+
+Scan
+----
+
+``scan_en`` high shifts every scan chain by one bit per clock edge. There are
+16 chains, each in one clock domain; the layout stitches them, and their order
+is given in the integration notes. In functional operation ``scan_en`` must be
+low.
