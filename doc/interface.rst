@@ -27,7 +27,9 @@ Ports
 -----
 
 Every wide interface is on the south edge in the order of the table, west to
-east. ``clk``, ``hclk``, the resets, AHB-Lite and scan are on the west edge.
+east, and the pins of one lane or one load pipe stay together. ``lp2_req_valid``
+and ``dc_rx_valid`` sit side by side, since the arbiter's one combinational path
+runs between them. ``clk``, ``hclk``, the resets, AHB-Lite and scan are on the west edge.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -156,14 +158,14 @@ east. ``clk``, ``hclk``, the resets, AHB-Lite and scan are on the west edge.
      - in
      - 1
      - an older store address was unresolved when the load executed (flagged load)
-   * - ``lp2_req_valid``
-     - in
-     - 1
-     - load pipe 2 wants the cache read port in this cycle
    * - ``lp2_req_grant``
      - out
      - 1
      - load pipe 2 may use the port in this cycle
+   * - ``lp2_req_valid``
+     - in
+     - 1
+     - load pipe 2 wants the cache read port in this cycle
    * - ``dc_rx_valid``
      - out
      - 1

@@ -1,0 +1,136 @@
+Saramacca-LQ design review
+==========================
+
+The first plan of the block was reviewed against its requirements before any
+design work. The review worked concrete cases through the plan, recomputed its
+budgets and recorded only faults that it could show with a failing case. The
+plan was then fixed, and the specification carries the fixes. The table gives
+each finding in the specification's terms.
+
+The last column names the testbench run (by its plusargs), the protocol model
+or the layout run that must show the fix. None of them had run when this table
+was written. Their results are kept in the testbench output and in the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Stores A and B commit to SSBF bank 0 while its write queue already
+       holds two writes. A younger flagged load L to B's address is requested
+       in the same or the next cycle. L reads the filter before B's stamp is
+       written, sees no newer stamp and retires a stale value. Invalidations
+       fail in the same way.
+     - serious
+     - Each check lane compares its bank, word and slot with the capture
+       registers and write queues of both filters, and a match counts as
+       newer.
+     - ``+test=filters``, model ``lq_commit_pipe``
+   * - R2
+     - A load stamped with the last committed SSN cannot wait for older stores
+       that have not reached the filter. With the allocation stamp (youngest
+       older store) and each store's own SSN in the SSBF, an older store never
+       reads as newer, so no load is ever re-executed.
+     - serious
+     - Loads keep ``alloc_ssn``. Filters are stamped with ``ssn_now + 1``, the
+       allocation time of the event. Checks and re-executions wait until
+       ``ssn_committed`` is not older than the load's stamp.
+     - ``+test=stamps``, model ``lq_messages``
+   * - R3
+     - Three flagged loads in one request, all in one SSBF bank (a quarter of
+       such requests at random addresses), read the filter in three cycles,
+       and the last verdict comes six cycles after the request. Two
+       back-to-back requests in one bank do the same. A registered ready learns
+       the bank too late to stop it.
+     - serious
+     - The SSBF bank bit is kept per entry from write-back. C1 picks by
+       address bank and SSBF bank, and carries a load at most once. A load
+       that still finds its port taken is held and re-executed, and with no
+       free re-execution slot its verdict is a flush. ``rob_commit_ready``
+       counts re-execution space.
+     - ``+test=latency``, figure ``verdict_latency`` of ``+test=workload``
+   * - R4
+     - Write-backs in random index order reach 1.6 per cycle with 4-entry
+       buffers and 1.85 with 8. In-order checks at random addresses reach
+       1.5 per cycle. Alternating banks in the first figures hid this.
+     - serious
+     - 8-entry write buffers and a pick by SSBF bank. The limits hold on the
+       stated traffic (near-order write-backs, sequential check stream). No
+       fix reaches 2.0 on random traffic with two single-port banks, so the
+       random figures are reported without a limit.
+     - figures ``writeback_rate``, ``check_rate``, ``writeback_rate_random``
+       and ``check_rate_random`` of ``+test=workload``
+   * - R5
+     - With 8 entries free and a group in A1, ``alloc_ready`` stays high for two
+       more groups, and the second overwrites live entries. ``alloc_index`` is
+       stale for one cycle. A write buffer with items in flight reads "three
+       more fit" and overflows by one.
+     - serious
+     - Every registered ready, and ``alloc_index``, counts the transfers
+       already on the pins and in the first stage.
+     - ``+test=full``
+   * - R6
+     - With one head pointer that stops at a held load, at most three loads
+       are in flight and re-execution reaches under 0.4 per cycle. If the
+       pointer moves on, a held entry is reused before R1 reads its value, and
+       a flush from a held load leaves the tail behind the head.
+     - serious
+     - Separate check and release pointers. An entry is released only after
+       its final outcome, and a squash moves the tail and the check pointer
+       back.
+     - ``+test=reexec``, figure ``reexec_rate``, model ``lq_commit_pipe``
+   * - R7
+     - Slot 4's load is removed by a squash, slot 4 is given to a new load, and
+       the late response with tag 4 is compared with the new load's value.
+     - serious
+     - The tag is the 4-bit slot. A dropped slot stays busy until its response
+       has returned and been discarded. The cache is reset with the core, so
+       no response crosses a core reset. A generation bit is not needed, and it
+       would not fit 16 slots in the 4-bit tag.
+     - ``+test=reexec``
+   * - R8
+     - An access in the first ``hclk`` cycle after ``hresetn`` rises completes
+       OKAY while the slave is still in reset. An answer raised on the core
+       side before the reset completes the first read after it.
+     - serious
+     - ``ahb_hreadyout`` stays low until the slave's own synchronized release.
+       The synchronized fabric reset clears the core side of the crossing, and
+       requests carry a toggle bit.
+     - ``+test=resets``
+   * - R9
+     - Eight invalidations in a row meet the clear's forced slot in the
+       invalidation filter and one is dropped. A flagged load of that line
+       retires stale.
+     - serious
+     - Invalidations always win the invalidation filter's port, and its clear
+       uses idle cycles. A stale stamp only reads as newer, so a delayed clear
+       is safe.
+     - ``+test=filters``
+   * - R10
+     - About 5,500 scan flops at 0.394 um2 with padding and 38,500 other cells
+       fill a 160 x 80 um outline to 61% at synthesis.
+     - serious
+     - The outline is set from the first synthesis at 52% of cell and macro
+       area (first estimate 170 x 85 um). The first placement must show the
+       padded density routable.
+     - first synthesis and placement run record, floorplan check
+   * - R11
+     - The 50 ps early clock to the macros shrinks to about 27 ps at the fast
+       corner, which leaves the macros' 50 ps hold within a few ps of zero.
+     - minor
+     - Hold into the macros is checked at the fast corner first. Where it
+       fails, buffers or a larger lead are added.
+     - sign-off timing at the fast corner, run record
+
+The review also recomputed these and found them sound: the arbiter path of
+141 ps (about 98 ps in SLVT cells), the port-register budgets, the entry read
+at the check pointer (about 360 ps) and C3 (about 600 ps), the width of the
+macro row, the pin density on the south edge, the flush latency of three
+cycles, the filter sizes, and the clear's cadence against the 2^15 window of
+the stamp compare.

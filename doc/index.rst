@@ -1,0 +1,23 @@
+Saramacca-LQ
+============
+
+Saramacca-LQ is the load queue of one server core, with in-order value
+re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
+850 MHz with eight SRAM macros.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
+
+- The specification gives the design, its units, memories and pipelines, the
+  floorplan, the clock and power structure, and the budgets.
+- The interface gives what is seen at the ports and registers, and is the
+  reference for the testbench.
+- The integration notes give what the chip needs to place, route, time and
+  power the block.
+- The design review lists the faults found in the first plan, their fixes and
+  the runs that cover them.

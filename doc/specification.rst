@@ -1,0 +1,611 @@
+Saramacca-LQ specification
+==========================
+
+Design
+------
+
+Saramacca-LQ is the load queue of one server core. It holds every load from
+allocation to retirement, and it has no address CAM. A load that executed
+while an older store address was still unresolved is flagged. At commit we
+look up two filters that record when a store or an invalidation last touched
+an address. A flagged load whose filter stamp is newer than its own stamp is
+re-executed: the block reads the data cache again, compares the bytes that the
+load used with the value that it returned, and asks the ROB to flush from that
+load when they differ.
+
+In normal operation a load goes through these steps:
+
+- The ROB allocates it, up to four loads a cycle in program order, with its
+  stamp ``alloc_ssn`` (the SSN of the youngest store older than the load).
+- One of three load pipes writes it back. Value, address and byte mask go into
+  SRAM banks, and stamp, flag and state stay in flops.
+- The ROB asks to commit it. An unflagged load retires. A flagged load is
+  checked against both filters, two checks a cycle, and retires when neither
+  filter holds a newer stamp.
+- Otherwise the load is held. Its re-execution reads the cache through the
+  read port that the block shares with load pipe 2, and the result either lets
+  the load retire or starts a flush.
+
+Ports, transfers, verdicts, registers and resets are specified in the
+*Saramacca-LQ interface*, which is the reference for the testbench. This
+document does not repeat its rules.
+
+The block is closed flat, as one level named ``saramacca_lq``, on ASAP7 at
+850 MHz. With about 48,000 placed cells and eight macros a flat run takes
+minutes, and a partition would only add budgets and views. ``LQ_DEPTH`` is 128.
+A depth of 96 to 128 is accepted, and the first synthesis decides whether it
+has to come down.
+
+Units
+-----
+
+Each unit is one module in one file. Cell counts are the first estimates at a
+depth of 128. The first synthesis replaces them, and its run record gives the
+measured counts.
+
+==================  ==========================================================  ======================  =============
+unit                function                                                    storage                 cells (est.)
+==================  ==========================================================  ======================  =============
+``lq_alloc``        tail, free count, 4-wide allocation, squash rollback,       pointers                1,500
+                    ``ssn_now``
+``lq_entries``      per-entry stamp, state, flag and SSBF bank bit, read at     128 x 23 flops          14,000
+                    the check and release pointers
+``lq_writeback``    three write-back links, bank steering, write buffers with   2 x 8 buffer entries    7,500
+                    read bypass
+``lq_commit``       ROB commit port, check and release pointers, commit ready                           3,000
+``lq_check``        two check lanes: pick by bank, address read, hash, filter                           4,500
+                    read, stamp select, wrap-aware compare, queued-write match
+``lq_ssbf``         store-commit capture, hash, write queue per bank, SSBF      2 x 4 queue entries     3,000
+                    banks
+``lq_invf``         invalidation capture, two equal filter copies               2-entry queue           1,000
+``lq_clear``        wrap detection and background rewrite of both filters                               500
+``lq_reexec``       16-slot re-execution queue, ages, address fill              16 x 64 flops           4,500
+``lq_arbiter``      cache read port shared with load pipe 2                                             200
+``lq_compare``      response capture, 128-to-64 alignment, masked compare,                              1,500
+                    flush
+``lq_regs``         AHB-Lite slave (``lq_ahb_slave``), core-side registers and                          4,000
+                    counters (``lq_regs_core``), clock-domain crossing
+wrappers            ``lq_sram_64x64``, ``lq_sram_128x64``, ``lq_clock_gate``,
+                    ``lq_sync``, ``lq_reset_sync``
+==================  ==========================================================  ======================  =============
+
+The estimates add up to about 45,000 cells at synthesis. Scan, the clock tree
+and repair bring the placed design to about 48,000. The check path
+(``lq_check`` with ``lq_entries`` and ``lq_commit``) is the hardest part and is
+written first. ``lq_pkg`` holds the widths, the hashes and the stamp compare
+that the units share.
+
+Memories
+--------
+
+All eight memories are ``fakeregfile`` macros of the kit. Each has one read and
+one write port with separate clock pins (both on ``clk`` here), a bit write
+mask, and read data that is registered at the read clock edge, so it is valid
+in the cycle after the read address. The read data holds while the read enable
+is low.
+
+=======================  ====================  =====================================  ===========================================
+instances                macro                 contents                               organization
+=======================  ====================  =====================================  ===========================================
+``u_value0, u_value1``   fakeregfile_64x64     load value, 64 bits                    entry i in bank i mod 2, word i/2
+``u_addr0, u_addr1``     fakeregfile_64x64     paddr[43:3] and byte mask (49 bits)    as the value banks
+``u_ssbf0, u_ssbf1``     fakeregfile_128x64    1,024 SSBF stamps, 4 per word          hash h: bank h[0], word h[7:1], slot h[9:8]
+``u_invf0, u_invf1``     fakeregfile_64x64     256 invalidation stamps, 4 per word,   hash g: word g[5:0], slot g[7:6]
+                                               one equal copy per check lane
+=======================  ====================  =====================================  ===========================================
+
+The hashes are defined in the interface document. A stamp write sets one
+16-bit slot through the write mask, so a filter never needs a read-modify-write.
+
+The kit's Liberty for these macros has a typical view only. Every timing or
+power figure that rests on them (read time, setup and hold, the 2 mW per macro,
+static IR drop) is therefore an estimate, and the documents and run records
+mark it as one. Sign-off times them with a 10% derate in place of corners. The
+kit's Verilog models have ports that differ from the Liberty, so the testbench
+uses our own models of both macros, with the Liberty's pin names.
+
+==========================  ============  =============  ====================================
+macro                       outline (um)  area (um2)     timing, typical view (estimate)
+==========================  ============  =============  ====================================
+fakeregfile_64x64           8.36 x 28.0   234.1          clock to read data 218 ps,
+                                                         setup and hold 50 ps
+fakeregfile_128x64          8.36 x 33.6   280.9          as above
+==========================  ============  =============  ====================================
+
+The Liberty does not say what a read and a write of the same word on one edge
+return, and our models return the old word. The design relies on neither
+order. The write buffers also bypass a word that leaves the buffer in the cycle
+of the read, and a stamp written in the cycle of a filter read still counts as
+queued for that read.
+
+Stamps and filters
+------------------
+
+The store-sequence filter (SSBF) follows "A Novel Design of Load Store Queue
+with Enhanced Store Vulnerability Window" (Ma, Xie, Mao), sections 2.1 and 2.2:
+a table indexed by address, written when a store commits alongside its cache
+write so that it adds no stage, and read before a flagged load commits. We
+index it by a fold of all address bits instead of the low bits, so that
+addresses that share their low bits do not always share a slot. We do not add
+the address tags and data of section 2.2, because a held load reads the data
+cache again. The invalidation filter is our own addition for coherence events,
+and it is stamped in the same way.
+
+In section 2.1 each store writes its own SSN into the filter, and each load
+records the SSN of the last committed store when it issues. A store that
+commits later then reads as newer. Our load stamp is the SSN of the youngest
+store older than the load, fixed at allocation. Every store that a load must be
+checked against is older than the load, so its own SSN is at most the load's
+stamp and would never read as newer. We stamp the filters with the time of the
+event instead:
+
+- ``ssn_now`` is the newest ``alloc_ssn`` allocated so far, by the wrap-aware
+  compare. A squash never moves it back.
+- A store commit writes ``ssn_now + 1`` into the SSBF slot of its doubleword,
+  and an invalidation or eviction writes ``ssn_now + 1`` into the
+  invalidation-filter slot of its line.
+- A load allocated before the event has a stamp that is not newer than
+  ``ssn_now``, so the event reads as newer and the load is held if it is
+  flagged. A load allocated after the event executes after it, and at worst is
+  re-executed without need. A load that read the cache before an event is never
+  missed. Every error of this scheme is toward an extra re-execution.
+- A store older than a load but not yet committed leaves no stamp. A check
+  therefore needs ``ssn_committed`` to be not older than the load's stamp,
+  otherwise the load is held, and its re-execution waits for that. The ROB
+  normally asks to commit only after this point, so the wait costs nothing.
+- A stamp that is still in a capture register or a write queue is seen by the
+  checks. Each check lane compares its bank, word and slot with those of both
+  filters, and a match counts as newer.
+
+A stale stamp that reads wrongly always reads as newer, so the filters are
+correct without a clear. A background clear keeps such re-executions rare:
+
+- It starts after every core reset, on a write of CTRL.CLEAR, and whenever
+  ``ssn_now`` crosses a multiple of 2^13.
+- It rewrites every word of both filters with four copies of the stamp that an
+  event in that cycle would write, so it never makes a stamp older.
+- The SSBF clear takes at least one write slot in eight in each bank, so it
+  ends within 1,024 cycles. Invalidations always win the invalidation filter's
+  port, because they have no ready, and its clear uses the idle cycles.
+- A stamp is thus rewritten at least every 2^13 SSNs plus one clear, well
+  inside the 2^15 window of the compare. A long run of invalidations can delay
+  the invalidation filter's clear, which only adds re-executions.
+
+The clear after a core reset writes zero, and allocation is held off until it
+ends. An invalidation taken during that clear can lose its stamp. This is
+harmless, because every load is allocated after the clear and so executes after
+the invalidation.
+
+Pipelines
+---------
+
+Stage X0 is the cycle in which a transfer is on the pins, and its input
+register is loaded at the end of X0. Stage Xn is n cycles later. Every port is
+registered at the pins except the arbiter path below. A registered ready counts
+the transfers already on the pins and in the first stage, so it never admits
+one more than there is room for.
+
+Allocation
+~~~~~~~~~~
+
+- A0: ``alloc_valid`` and ``alloc_ssn`` are registered.
+- A1: the stamps and states of the new entries are written, the tail moves and
+  ``ssn_now`` is updated.
+- ``alloc_ready`` and ``alloc_index`` leave registers. ``alloc_ready`` is high
+  when four entries are free after the groups in A0 and A1, and ``alloc_index``
+  is the tail after the group in A0.
+
+Write-back
+~~~~~~~~~~
+
+- W0: each of the three links is registered.
+- W1: the entry's state, flag and SSBF bank bit are set. The bank bit is h[0]
+  of the SSBF hash, kept so that checks can be paired before the address is
+  read. The write is steered to the value and address banks of index mod 2.
+- Each bank writes one value word and one address word a cycle. The buffer
+  head goes first, then the oldest incoming link, and the rest wait in the
+  bank's 8-entry write buffer.
+- Reads of the value and address banks compare their index with the buffer
+  entries and take the buffer's data on a match.
+- ``wbN_ready`` is registered, and all three fall together when a bank's buffer
+  could not take the transfers in W0 and three more.
+
+Pointers and squash
+~~~~~~~~~~~~~~~~~~~
+
+The tail allocates. The check pointer follows the ROB's commit requests. The
+release pointer frees up to three entries a cycle, in order, once each has its
+final outcome: a retire verdict, or a re-execution with ``rob_reexec_ok``. A
+held entry keeps its value and address until then. A squash moves the tail and,
+if needed, the check pointer back, and drops the queued re-executions of the
+removed loads.
+
+Commit and check
+~~~~~~~~~~~~~~~~
+
+- C0: ``rob_commit_valid`` is registered. In the same cycle the three entries
+  at the check pointer are read from the flop array (flag, SSBF bank bit,
+  stamp), and each stamp is compared with ``ssn_committed``. The pointer is a
+  register, so this read does not wait for the pins.
+- C1: unflagged loads pass. Flagged loads are picked in order, at most two, and
+  each takes the read port of its address bank and of its SSBF bank. A load
+  that finds a port taken is carried to the next C1, where it goes first. A
+  carried load that again finds its port taken is held. A load whose stamp is
+  newer than ``ssn_committed``, and every flagged load with FILTER_BYPASS set,
+  is held without a filter read.
+- C2: the address words arrive. Both hashes are formed, the filter read
+  addresses are driven, and the slots are compared with the queued filter
+  writes.
+- C3: the filter words arrive. The 16-bit slots are selected and compared with
+  the load's stamp on both filters, in the read cycle. The verdict is retire,
+  held when a re-execution slot is free, or flush when none is.
+- C4: ``rob_verdict_*`` leaves its register, and held loads enter the
+  re-execution queue with index, paddr[43:3], mask and stamp.
+
+A load requested in cycle t gets its verdict in cycle t + 4, or t + 5 when it
+was carried. Verdicts stay in program order, so the younger loads of the
+request wait with it. The interface's limit is t + 5.
+
+A held load whose address was not read in C1 gets it later by a fill read
+through a free address port, before its cache request.
+
+``rob_commit_ready`` is registered. It is high when the free re-execution
+slots cover every flagged load in C1 to C3 (carried ones included), those on
+the pins and three more, and when the carried loads and the request on the
+pins fit the three places of the pick. The flush verdict for a full queue
+therefore stays rare.
+
+Re-execution
+~~~~~~~~~~~~
+
+The queue holds up to 16 held loads and sends their cache reads in order of
+arrival. The head is sendable once its address is known and ``ssn_committed``
+is not older than its stamp. A request carries paddr[43:4] and the 4-bit tag.
+
+- R0: the response (``dc_resp_*``) is registered.
+- R1: the tag selects the slot and its entry index, and the value bank of that
+  index is read, with the write-buffer bypass.
+- R2: the doubleword is selected by paddr[3], the masked bytes are compared,
+  and the result is registered.
+- R3: ``rob_reexec_*`` is driven, and on a mismatch ``rob_flush_*`` too.
+
+The flush is on the pins in cycle r + 3 for a response in cycle r. The limit
+is r + 4.
+
+Re-execution tag
+~~~~~~~~~~~~~~~~
+
+The tag is the 4-bit slot number. A generation bit beside the slot, as first
+planned, would keep a late response to a dropped load from matching a new load
+in the same slot. With 16 slots that needs five bits, and ``dc_rx_tag`` has
+four. We leave the generation bit out and close the hazard in two other ways:
+
+- A slot whose load is removed by a squash stays busy until its response has
+  returned, and that response is discarded. A tag is thus never reused while a
+  response for it is outstanding.
+- A core reset frees every slot. The cache is reset with the core, so no
+  response from before the reset arrives after it, and responses that arrive
+  during the reset are dropped.
+
+No generation bit is needed. The integration notes state the cache reset as a
+condition on the chip.
+
+Cache port arbiter
+~~~~~~~~~~~~~~~~~~
+
+Load pipe 2 owns the cache read port unless the head request has waited 16
+cycles since it became sendable. ``lp2_req_grant`` and the request's address
+and tag leave registers. ``dc_rx_valid`` alone is combinational. It is high
+when the head is sendable and either urgent or ``lp2_req_valid`` is low. Its
+path from the pin ``lp2_req_valid`` has 141 ps (see the budgets), so the pins
+``lp2_req_valid``, ``lp2_req_grant`` and ``dc_rx_valid`` sit next to each other
+and the gate between them is placed at the pins.
+
+Clocks, resets and modes
+------------------------
+
+===========  ==================================================================
+clock        use
+===========  ==================================================================
+``clk``      core clock, 850 MHz (1,176 ps), every unit except the slave
+``hclk``     fabric clock, 500 MHz, asynchronous to ``clk``, AHB-Lite slave
+===========  ==================================================================
+
+=========  ========================================================================
+mode       clocks
+=========  ========================================================================
+``func``   both clocks at speed, ``scan_en`` low
+``shift``  both clocks at 100 MHz, ``scan_en`` high, every clock gate forced open
+=========  ========================================================================
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer (``lq_reset_sync``) in their own domain. Apart from the
+synchronizers' own flops, every flop is reset synchronously, because the kit's
+scan flops have no reset pin. Full scan covers both domains, and every clock
+gate is an ``lq_clock_gate`` whose test enable is ``scan_en``.
+
+What each reset does alone is stated in the interface document, section
+Resets. In short:
+
+- A core reset empties the queue, the re-execution queue and the write
+  buffers, drops pending verdicts, results, requests and responses, and starts
+  the clear. Every ready stays low until that clear ends. A core-register
+  access during the reset ends with ERROR, and ``ID`` still answers.
+- A fabric reset resets the slave, and its synchronized copy clears the core
+  side of the crossing. ``ahb_hreadyout`` stays low from the release of
+  ``hresetn`` until the slave's own synchronized release, so that an access in
+  the first cycle after the reset waits instead of being lost.
+
+The register crossing is a request and acknowledge handshake. Address and data
+are held stable while a toggle bit crosses through ``lq_sync``, and the toggle
+bit keeps an answer from before a reset from completing a later access. Paths
+of the held data are bounded at 1,176 ps (one core period) without a hold
+check, because the data does not change until the toggle has been seen on the
+other side. The reset inputs are bounded in the same way up to their
+synchronizers, because only their release is synchronous.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with the long edge south. Its core holds the
+synthesized standard cells and the macros at 52% (cell area without padding):
+
+.. code-block:: text
+
+   A_core = (A_cells + A_macros) / 0.52
+   H      = sqrt(A_core / 2),   W = 2 H
+
+   A_macros = 6 x 234.1 + 2 x 280.9 = 1,966 um2   (LEF outlines)
+
+The first estimate is 170 x 85 um (14,450 um2). At 52% that holds 7,514 um2,
+which leaves 5,548 um2 for the standard cells, or 0.116 um2 per cell at
+48,000 cells. The first synthesis gives the real cell area and sets the
+outline, and its run record gives the measured value. The outline is then
+fixed at RTL freeze.
+
+Padding adds 2 x 0.054 x 0.27 = 0.029 um2 to every flop and every cell with
+five or more signal pins. With scan and padding the placement density is
+nearer 60%, which the first placement must show routable.
+
+Macro row
+~~~~~~~~~
+
+The eight macros sit in one row along the north edge, as four mirrored pairs.
+In each pair the west macro is MY and the east one R0, so that both pin edges
+face a shared channel of about 10 um. West to east the pairs are SSBF,
+invalidation filter, address and value. Each pair then lies above its
+interface: store commit and invalidations feed the filter pairs, the load pipes
+feed the address and value pairs, and the value pair sits above the cache pins.
+
+A pair is 2 x 8.36 + 10 = 26.7 um wide. With 3 um between pairs the row takes
+4 x 26.7 + 3 x 3 = 116 um of the about 170 um width, and 33.6 um of the depth.
+Each macro has a halo of 1.08 um (four rows) in which no cell is placed. The
+rows beside a macro are cut at the halo and get tap cells at their ends, so
+that no cell lies farther from a tap than the kit allows.
+
+The south band holds the port registers. The entry array sits in the middle
+below the filter pairs, and the register block at the west edge.
+
+Pins
+~~~~
+
+Every wide interface is on the south edge in the order of the interface
+document, west to east: ROB, allocation, store commit, invalidations, load
+pipes 0 to 2, cache request, cache return. These are 849 pins on M5, placed
+every fourth track (0.192 um), so they take 163 um of the edge. ``clk``,
+``hclk``, the resets, AHB-Lite and scan (119 pins) are on the west edge, on M4
+every eighth track.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One script applies the rules to the installed kit at build time. It only
+tightens the kit, and the flow reads its output at the stage named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - rule
+     - how the flow applies it
+     - stage
+   * - one site of padding each side of every flop and every cell with five or
+       more signal pins
+     - padding on the masters that a query of the libraries finds
+     - set after the floorplan, used from global placement on and kept in
+       every later legalization
+   * - every fourth M6 and M7 track carries no block net
+     - routing blockage on the tracks whose index is a multiple of four,
+       counted from the kit's first track (0.016 um from the origin)
+     - floorplan, before the power grid
+   * - clock trunks, from the root to the last level above the leaf nets, on
+       M6 and M7 only
+     - M6 and M7 as the only layers of the trunk nets
+     - clock tree and routing
+
+The routed database must show zero violations of these rules. A check of our
+own reads it and fails on a missing padding site, a block shape on a reserved
+track or a trunk wire off M6 and M7.
+
+Layers
+~~~~~~
+
+=========  ===================================================================
+layer      use
+=========  ===================================================================
+M1, M2     rails on the cell rows, signals
+M3, M4     signals, west pins on M4
+M5         signals, south pins, power straps
+M6, M7     signals and clock trunks on three tracks in four, the fourth left
+           for the chip
+M8         power straps
+M9         power straps, which are the block's supply pins
+=========  ===================================================================
+
+Clock tree
+----------
+
+The root of ``clk`` is near the west edge, where the pin enters. The trunk
+runs on M6 and M7 to the middle of the core, and the leaf levels fan out from
+there on the lower layers. The macros' clock pins are tapped about 50 ps ahead
+of the registers. The lead covers most of the macros' 50 ps hold without
+buffer chains. It takes 50 ps from the paths into the macros and gives it to
+the paths out of them. At the fast corner the lead shrinks to about 27 ps, so
+hold into the macros is checked there first. ``hclk`` has a small tree of its
+own for the slave at the west edge.
+
+The targets are 80 ps skew and 350 ps insertion delay at the slow corner. Port
+registers are kept close to the mean clock arrival, from which the port
+budgets count.
+
+Power grid
+----------
+
+============  ======================  ============  ==========  ================================
+layer         direction               width (um)    pitch (um)  role
+============  ======================  ============  ==========  ================================
+M1, M2        horizontal, on rails    0.018         0.54        cell rails
+M5            vertical                0.12          5.376       straps, over the macros' M4 pins
+M8            horizontal              0.48          5.44        straps
+M9            vertical                0.48          10.88       straps and supply pins
+============  ======================  ============  ==========  ================================
+
+The pitches are for each net, and VSS sits half a pitch from VDD. They are
+112 tracks on M5, 68 on M8 and 136 on M9. Via stacks from M5 to M8 land on the
+unreserved M6 and M7 tracks. The M5 pitch is below 8.36 - 0.12 = 8.24 um, so
+every macro is crossed by at least one VDD and one VSS strap.
+
+The static drop is held to 3% of the supply on each rail, counting 2 mW per
+macro. Sign-off judges it at the typical corner (0.70 V), which gives 21 mV.
+In a hierarchy this limit would be shared between the levels, because their
+drops add. This block is closed flat and fed at its M9 pins, so it takes the
+whole 3% from those pins.
+
+We derive the pitches for the densest load, one 64x64 macro with 2 mW on
+234 um2 (2.86 mA at 0.70 V, 12.2 uA/um2), fed by a single M5 strap. The
+resistances are those of the platform's RC table. M8 and M9 are not listed
+there and are taken as M7 (0.40 ohm per square). A strap fed from both ends
+with an even load drops I R / 8.
+
+==================================  ======================================================  ==========
+part                                figures                                                 drop (mV)
+==================================  ======================================================  ==========
+M8 between M9 pins                  66 uA/um (12.2 uA/um2 x 5.44 um), 0.84 ohm/um,          0.8
+                                    10.88 um
+V8, M8 to M9                        0.72 mA through 4 cuts of 6.3 ohm                       1.1
+stack M5 to M8                      0.56 mA through 9.1 ohm (4 cuts on V5 and V6,           5.1
+                                    2 on V7)
+M5 between M8 straps                0.56 mA (2.86 mA x 5.44 / 28), 3.86 ohm/um, 5.44 um     1.5
+V4 onto the macro's M4 pins         2.86 mA over 18 single cuts of 11.8 ohm                 1.9
+total                                                                                       10.4
+==================================  ======================================================  ==========
+
+This leaves about half of the 21 mV. At the same density over the logic, the
+rails between M5 straps drop 0.7 mV and the stacks from M2 to M5 1.6 mV, and
+the path stays below 9 mV. The logic would have to draw more than 8.5 uW/um2,
+about 100 mW over the block, to exceed the macros' density. These are hand
+estimates that rest on the macros' typical view. The workload run gives the
+measured power, and the sign-off run gives the measured drop.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, and
+hold at SS and FF with 8 ps.
+
+===================================  ===================================================  ===========
+item                                 arithmetic                                           ps
+===================================  ===================================================  ===========
+period                               1 / 850 MHz                                          1,176
+after uncertainty and clock derate   1,176 - 35 - about 30                                about 1,110
+for clock-to-output, logic, setup    1,110 / 1.05 (data derate)                           about 1,050
+macro read                           218 x 1.10 (typical-only derate)                     240 (est.)
+===================================  ===================================================  ===========
+
+The clock derate is 5% late on launch and 5% early on capture over the part of
+the tree that the two do not share. A path that ends at a macro input loses the
+50 ps lead, and one that starts at a macro output gains it.
+
+=====  ==================================================================  =============
+cycle  path                                                                estimate (ps)
+=====  ==================================================================  =============
+C0     check pointer, read of three entries from the flop array            360
+C1     pick by bank, address-bank read address                             first synthesis
+C2     address macro read, hash, filter read address                       400
+C3     filter macro read, slot select, wrap-aware 16-bit compare, verdict  570
+=====  ==================================================================  =============
+
+C0 also compares the three stamps with ``ssn_committed`` after the read. C1
+has no hand estimate. The first synthesis gives its delay, and sign-off timing
+gives every slack. The C3 estimate was recounted at about 600 ps in the design
+review, which still leaves about 450 ps of the 1,050.
+
+Port-register budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - ports
+     - arithmetic
+     - ps
+   * - inputs with 470 ps outside (load pipes, store commit, allocation,
+       invalidation, ``lp2_req_valid``)
+     - 1,176 - 470 - 35
+     - 671
+   * - ROB inputs (590 ps)
+     - 1,176 - 590 - 35
+     - 551
+   * - cache return inputs (530 ps)
+     - 1,176 - 530 - 35
+     - 611
+   * - outputs with 530 ps outside (cache request, readies, ``alloc_index``)
+     - 1,176 - 530 - 35
+     - 611
+   * - ROB outputs (590 ps)
+     - 1,176 - 590 - 35
+     - 551
+   * - AHB-Lite, in and out (1,000 of 2,000 ps)
+     - 2,000 - 1,000 - 35
+     - 965
+   * - arbiter, ``lp2_req_valid`` to ``dc_rx_valid``
+     - 1,176 - 470 - 530 - 35
+     - 141
+
+The arbiter path has 141 ps before derates, about 134 ps after them. The design
+review estimated it at about 98 ps in SLVT cells.
+
+SLVT is held to 28% of the cells, and LVT is unrestricted. SLVT goes first to
+the arbiter path and the entry read in C0, then to C3.
+
+Throughput
+----------
+
+The workload run of the testbench prints these figures. Near-order traffic
+means write-backs in allocation order with each load displaced by at most four
+places. A sequential stream means addresses that advance by 8 bytes.
+
+=====================  =================================================================  ===========
+FIGURE                 meaning                                                            limit
+=====================  =================================================================  ===========
+``writeback_rate``     write-backs taken per cycle, three offered each cycle,             at least 2.0
+                       near-order traffic
+``commit_rate``        loads released per cycle, three commits offered each cycle,        at least 2.0
+                       a quarter of the loads flagged, random addresses
+``check_rate``         filter checks per cycle, every load flagged, sequential stream     at least 2.0
+``reexec_rate``        re-executions per cycle, every flagged load hit, load pipe 2       at least 1.0
+                       idle
+``writeback_peak``     most write-backs taken in one cycle                                at least 3
+``commit_peak``        most commits taken in one cycle                                    at least 3
+``verdict_latency``    longest cycles from commit request to verdict                      at most 5
+``flush_latency``      longest cycles from cache response to flush                        at most 4
+=====================  =================================================================  ===========
+
+Two single-port banks cannot sustain 2.0 when indices or addresses are random,
+because a cycle with both requests in one bank serves one of them. The run
+also prints ``writeback_rate_random`` (write-backs in random order) and
+``check_rate_random`` (every load flagged, random addresses), and the documents
+report them without a limit.
