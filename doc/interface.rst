@@ -539,7 +539,8 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
      - cache reads sent as urgent
 
 Counters count modulo 2^32. A write to a counter sets it to zero, whatever the
-data. An event in the cycle of that write is lost.
+data. An event in the cycle of that write is lost. Writes to ID, STATUS and SSN
+complete with OKAY and change nothing.
 
 Resets
 ------
@@ -564,11 +565,22 @@ A core reset (``rst_n`` low) alone:
 The cache is reset with the core, so no response from before a core reset
 arrives after it.
 
+A core-register access is answered with ERROR until the fabric side has seen
+the core's release, two ``hclk`` edges after ``rst_n`` rises. An access in the
+first ``hclk`` cycle after a core reset therefore ends with ERROR, and the
+next one completes normally.
+
 A fabric reset (``hresetn`` low) alone resets the AHB-Lite slave and, through
 its synchronized copy, the core side of the crossing. Counters and CTRL keep
-their values. ``ahb_hreadyout`` is low from the release of ``hresetn`` until
-the slave's own synchronized release, so an access in the first ``hclk``
-cycle after the release waits and then completes normally. The crossing
+their values. ``ahb_hreadyout`` is low while ``hresetn`` is low and until the
+slave's own synchronized release, so an access in the first ``hclk`` cycle
+after the release waits and then completes normally. Note that AHB-Lite asks
+for ``ahb_hreadyout`` high in reset. The slave keeps it low instead, because a
+registered ready cannot be high in reset and low in the first cycle after the
+release, and the first access must not be lost.
+
+Each reset must stay low for at least four cycles of both clocks, so that a
+request already in the crossing is dropped before the release. The crossing
 carries a toggle bit, so an answer from before a reset never completes a later
 access.
 
