@@ -1,0 +1,85 @@
+# PLACE AND ROUTE
+# laypnr runs the flow's OpenROAD scripts; openroad itself draws the pictures,
+# since laypnr has no image writer and cannot hand its .odb to openroad.
+
+PNR_TOOL ?= laypnr
+PNR_THREADS ?= 4
+PICTURE_TOOL ?= openroad
+PYTHON ?= python3
+
+PNR_DIR ?= build/pnr
+PNR_LOG_DIR := $(PNR_DIR)/logs
+PNR_REPORT_DIR := $(PNR_DIR)/reports
+
+include flow/settings
+
+LIB_FILES = $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(CORNER)_nldm_2*.lib*)))
+
+NETLIST ?= build/synth/saramacca_lq.v
+SDC_FUNC ?= constraints/saramacca_lq_func.sdc
+SDC_SHIFT ?= constraints/saramacca_lq_shift.sdc
+
+export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_FILES MACRO_LIBS
+export SITE TRACKS_TCL RC_TCL TOP NETLIST
+export CORE_ROWS CORE_SITES CORE_MARGIN SCAN_ENABLE_PORT
+export PAD_SITES PAD_MIN_SIGNAL_PINS BLOCKED_TRACK_LAYERS BLOCKED_TRACK_EVERY CLOCK_TRUNK_LAYERS
+export SOUTH_PIN_LAYER WEST_PIN_LAYER SOUTH_PIN_PITCH_TRACKS WEST_PIN_PITCH_TRACKS SOUTH_ORDER WEST_ORDER
+export MACRO_PAIRS MACRO_CHANNEL MACRO_MIN_GAP MACRO_HALO TAP_MASTER TAP_DISTANCE
+export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH CUT_PITCH_M8_M9
+export PLACE_DENSITY_MARGIN SCAN_CHAINS SIGNAL_LAYERS SCAN_ENABLE_FANOUT
+export FLOW_DIR := $(CURDIR)/flow
+export RESULTS_DIR := $(abspath $(PNR_DIR))
+export REPORTS_DIR := $(abspath $(PNR_REPORT_DIR))
+export SDC_FILE := $(SDC_FUNC)
+
+PNR_RUN = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
+
+# Each stage: checkpoint name, script, settings sections, extra inputs.
+define pnr_stage
+$(PNR_DIR)/$(1).stamp: $(5) FORCE
+	@mkdir -p $(PNR_LOG_DIR) $(PNR_REPORT_DIR)
+	$(PYTHON) scripts/stamp.py --stamp $$@ --log $(PNR_LOG_DIR)/$(1).log \
+	  --inputs flow/$(2).tcl flow/stage.tcl flow/kit.tcl $(3) $(5) \
+	  --settings flow/settings:KIT,$(4) --env PNR_THREADS \
+	  --outputs $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def \
+	  -- $(PNR_RUN) flow/$(2).tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage $(2) $(PNR_LOG_DIR)/$(1).log
+endef
+
+$(eval $(call pnr_stage,1_floorplan,floorplan,flow/scan.tcl,FLOORPLAN,$(NETLIST)))
+$(eval $(call pnr_stage,2_rules,rules,,RULES,$(PNR_DIR)/1_floorplan.stamp))
+$(eval $(call pnr_stage,3_pins,pins,,PINS,$(PNR_DIR)/2_rules.stamp))
+$(eval $(call pnr_stage,4_macros,macros,,MACROS,$(PNR_DIR)/3_pins.stamp))
+$(eval $(call pnr_stage,5_pdn,pdn,,PDN,$(PNR_DIR)/4_macros.stamp))
+$(eval $(call pnr_stage,6_place,place,flow/scan.tcl $(SDC_FUNC),PLACE,$(PNR_DIR)/5_pdn.stamp))
+
+# Timing of the placed block in each mode, in sessions of their own.
+$(PNR_DIR)/6_place_%.stamp: $(PNR_DIR)/6_place.stamp FORCE
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/6_place_$*.log \
+	  --inputs flow/timing.tcl flow/stage.tcl flow/kit.tcl $(SDC_$(shell echo $* | tr a-z A-Z)) $< \
+	  --settings flow/settings:KIT --env PNR_THREADS \
+	  --outputs $(PNR_REPORT_DIR)/6_place_$*.rpt \
+	  -- env MODE=$* CHECKPOINT=6_place SDC_FILE=$(SDC_$(shell echo $* | tr a-z A-Z)) $(PNR_RUN) flow/timing.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing $(PNR_LOG_DIR)/6_place_$*.log
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/6_place.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/6_place.def IMAGE_FILE=$@ \
+	  $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1
+
+.PHONY: FORCE
+FORCE:
+
+# The log rules must reject a run whose constraints match nothing and leave
+# endpoints unconstrained (an excerpt of such a run).
+.PHONY: check-log-selftest
+check-log-selftest:
+	@if $(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing tools/tests/unmatched_sdc.txt; then \
+	  echo "selftest: the log rules passed tools/tests/unmatched_sdc.txt"; exit 1; \
+	else \
+	  echo "selftest: tools/tests/unmatched_sdc.txt failed as expected"; \
+	fi
+
+# Any script against the checkpoints, for inspection.
+.PHONY: pnr-script
+pnr-script:
+	$(PNR_RUN) $(SCRIPT)
