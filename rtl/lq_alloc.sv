@@ -1,0 +1,190 @@
+// Allocation tail, occupancy, four-wide allocation and the newest allocated stamp.
+module lq_alloc
+  import lq_pkg::*;
+#(
+  parameter int LQ_DEPTH = 128
+) (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_enable,
+  input  logic init_done,
+
+  // PORT
+  input  logic [3:0] alloc_valid,
+  input  logic [63:0] alloc_ssn,
+  output logic alloc_ready,
+  output index_t alloc_index,
+
+  // SQUASH
+  input  logic squash_pin,
+  input  logic squash_valid,
+  input  index_t squash_index,
+
+  // RELEASE
+  input  index_t release_pointer,
+  input  logic [1:0] release_count,
+
+  // ENTRY WRITE (A0)
+  output logic [3:0] write_valid,
+  output index_t write_start,
+  output logic [63:0] write_ssn,
+
+  // STATE
+  output logic [7:0] allocated_count,
+  output logic [7:0] written_count,
+  output ssn_t ssn_now,
+  output logic [2:0] event_alloc
+);
+
+  localparam logic [7:0] DEPTH = 8'(LQ_DEPTH);
+
+  logic ready_q;
+  index_t tail_q;
+  logic [7:0] count_q;
+  logic [3:0] a0_valid_q;
+  index_t a0_start_q;
+  logic [63:0] a0_ssn_q;
+  ssn_t ssn_now_q;
+
+  // PIN TRANSFERS
+  logic [3:0] accept;
+  logic [2:0] accept_count;
+
+  assign accept = alloc_valid & {4{ready_q}};
+
+  always_comb begin
+    if (accept[3]) begin
+      accept_count = 3'd4;
+    end else if (accept[2]) begin
+      accept_count = 3'd3;
+    end else if (accept[1]) begin
+      accept_count = 3'd2;
+    end else if (accept[0]) begin
+      accept_count = 3'd1;
+    end else begin
+      accept_count = 3'd0;
+    end
+  end
+
+  // A0 COUNT
+  logic [2:0] a0_count;
+
+  always_comb begin
+    if (a0_valid_q[3]) begin
+      a0_count = 3'd4;
+    end else if (a0_valid_q[2]) begin
+      a0_count = 3'd3;
+    end else if (a0_valid_q[1]) begin
+      a0_count = 3'd2;
+    end else if (a0_valid_q[0]) begin
+      a0_count = 3'd1;
+    end else begin
+      a0_count = 3'd0;
+    end
+  end
+
+  // TAIL CANDIDATES
+  // The sums do not depend on the pins, so the late allocation lanes only select among them.
+  index_t tail_step [5];
+
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      tail_step[step] = index_add(tail_q, 3'(step), LQ_DEPTH);
+    end
+  end
+
+  // OCCUPANCY
+  logic [7:0] count_base;
+  logic [7:0] count_after_squash;
+  logic [7:0] count_next;
+  logic [4:0] room_for;
+  logic ready_next;
+
+  assign count_base = count_q - {6'd0, release_count};
+  assign count_after_squash = {1'b0, index_distance(squash_index, release_pointer, LQ_DEPTH)} - {6'd0, release_count};
+
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      room_for[step] = (count_base + 8'(step)) <= (DEPTH - 8'd4);
+    end
+  end
+
+  always_comb begin
+    if (squash_valid) begin
+      count_next = count_after_squash;
+      ready_next = (count_after_squash <= (DEPTH - 8'd4)) & init_done & ~squash_pin;
+    end else begin
+      count_next = count_base + {5'd0, accept_count};
+      ready_next = room_for[accept_count] & init_done & ~squash_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q <= 1'b0;
+      tail_q <= '0;
+      count_q <= '0;
+      a0_valid_q <= '0;
+      a0_start_q <= '0;
+    end else begin
+      ready_q <= ready_next;
+      count_q <= count_next;
+      a0_valid_q <= accept & {4{~squash_valid}};
+      a0_start_q <= tail_q;
+      if (squash_valid) begin
+        tail_q <= squash_index;
+      end else begin
+        tail_q <= tail_step[accept_count];
+      end
+    end
+  end
+
+  // A0 STAMPS
+  logic ssn_clk;
+
+  lq_clock_gate u_ssn_gate (
+    .clk(clk),
+    .enable(accept[0]),
+    .test_enable(test_enable),
+    .gated_clk(ssn_clk)
+  );
+
+  always_ff @(posedge ssn_clk) begin
+    a0_ssn_q <= alloc_ssn;
+  end
+
+  // NEWEST STAMP
+  logic [3:0] a0_live;
+  ssn_t youngest_ssn;
+
+  assign a0_live = a0_valid_q & {4{~squash_valid}};
+
+  always_comb begin
+    youngest_ssn = a0_ssn_q[15:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (a0_valid_q[lane]) begin
+        youngest_ssn = a0_ssn_q[16*lane +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ssn_now_q <= '0;
+    end else if (a0_live[0] && newer(youngest_ssn, ssn_now_q)) begin
+      ssn_now_q <= youngest_ssn;
+    end
+  end
+
+  // OUTPUTS
+  assign alloc_ready = ready_q;
+  assign alloc_index = tail_q;
+  assign write_valid = a0_live;
+  assign write_start = a0_start_q;
+  assign write_ssn = a0_ssn_q;
+  assign allocated_count = count_q;
+  assign written_count = count_q - {5'd0, a0_count};
+  assign ssn_now = ssn_now_q;
+  assign event_alloc = a0_live[0] ? a0_count : 3'd0;
+
+endmodule
