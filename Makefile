@@ -50,3 +50,23 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-selftest check-log-selftest
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off on the RTL, the flow through detailed
+# placement, equivalence of the placed netlist with the RTL, and the early
+# sign-off of the placed layout's constraints and taps.
+SIGNOFF_CONFIG = signoff/saramacca_lq.toml
+SIGNOFF_JOBS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-equivalence ci-early
+ci: ci-function ci-flow ci-equivalence ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
+
+ci-equivalence: $(PNR_DIR)/6_place.stamp
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/6_place.v EQ_SCAN=stitched EQ_DIR=build/ci/eqcheck
+
+ci-early: $(PNR_DIR)/6_place.stamp
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)

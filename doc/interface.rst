@@ -125,7 +125,7 @@ runs between them. ``clk``, ``hclk``, the resets, AHB-Lite and scan are on the w
    * - ``inv_valid``
      - in
      - 1
-     - a line was invalidated or evicted; taken in every cycle out of reset
+     - a line was invalidated or evicted; taken in every cycle after the clear that follows reset
    * - ``inv_paddr``
      - in
      - 38
@@ -365,8 +365,8 @@ with its own SSN. A transfer happens on each valid lane when ``stc_ready`` is
 high. The block keeps ``ssn_committed``, the SSN of the last store presented.
 
 An invalidation presents a line whose contents may have been changed by
-another agent from that cycle on. It is taken in every cycle in which the block
-is out of reset.
+another agent from that cycle on. It is taken in every cycle once the clear
+that follows a core reset has ended.
 
 Each event writes the stamp ``ssn_now + 1`` into its filter: store commits into
 the store-sequence filter (SSBF) slot of their doubleword, invalidations into
@@ -558,7 +558,8 @@ A core reset (``rst_n`` low) alone:
   ``rob_commit_ready`` low while in reset and after the release until the clear
   that the reset starts has written zero into every filter word, keeps
   ``lp2_req_grant`` high and ``dc_rx_valid`` low, and ignores invalidations
-  while in reset,
+  while in reset and during that clear (no load can be in the queue then, and
+  the clear must not be held off by invalidations in every cycle),
 - ends a core-register access that is in flight, or starts during it, with
   ERROR; ``ID`` still answers.
 

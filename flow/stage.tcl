@@ -7,6 +7,7 @@ proc open_checkpoint {name} {
 proc save_checkpoint {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
+  write_verilog $::env(RESULTS_DIR)/$name.v
 }
 
 proc read_constraints {} {
