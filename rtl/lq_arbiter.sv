@@ -3,6 +3,7 @@ module lq_arbiter (
   input  logic clk,
   input  logic reset_n,
   input  logic request_valid,
+  input  logic request_kept,
   input  logic lp2_req_valid,
   output logic lp2_req_grant,
   output logic dc_rx_valid,
@@ -18,14 +19,15 @@ module lq_arbiter (
   assign request_sent = dc_rx_valid;
 
   // WAIT COUNT
-  // The head request turns urgent after 16 cycles in which it could have been sent.
+  // The head request turns urgent after 16 cycles in which it could have been sent. A request
+  // that a squash removes at that edge does not, so that the grant never falls without a read.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wait_q <= 4'd0;
       urgent_q <= 1'b0;
     end else if (request_valid && !dc_rx_valid) begin
       wait_q <= wait_q + 4'd1;
-      urgent_q <= wait_q == 4'd15;
+      urgent_q <= (wait_q == 4'd15) & request_kept;
     end else begin
       wait_q <= 4'd0;
       urgent_q <= 1'b0;

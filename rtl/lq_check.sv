@@ -128,6 +128,35 @@ module lq_check
     endcase
   end
 
+  // LATE ADDRESS READ
+  // A load that was held at its deadline without an address port reads its address in the next
+  // cycle, ahead of the new picks, so that it enters the re-execution queue with its address.
+  logic [1:0] fill_lane;
+  logic [1:0] late_lane;
+  logic [2:0] late_grant;
+  index_t late_index [2];
+
+  always_comb begin
+    fill_lane = 2'b00;
+    fill_lane[fill_index[0]] = fill_valid;
+  end
+
+  always_comb begin
+    late_lane = 2'b00;
+    late_grant = 3'b000;
+    late_index[0] = read_q[0].index;
+    late_index[1] = read_q[0].index;
+    for (int position = 0; position < 3; position++) begin
+      logic lane;
+      lane = read_q[position].index[0];
+      if (read_q[position].valid && (read_q[position].kind == KIND_HOLD_NO_ADDRESS) && !late_lane[lane] && !fill_lane[lane]) begin
+        late_lane[lane] = 1'b1;
+        late_grant[position] = 1'b1;
+        late_index[lane] = read_q[position].index;
+      end
+    end
+  end
+
   // PICK
   // A flagged load takes the read port of its address bank (index mod 2) and, for a filter check,
   // the port of its SSBF bank. A load at its deadline that misses a port is held instead.
@@ -137,15 +166,12 @@ module lq_check
   logic [1:0] lane_check;
   logic [1:0] lane_position [2];
   logic [1:0] lane_bank;
-  logic [1:0] fill_lane;
   logic [1:0] pick_count;
 
   always_comb begin
     logic stopped;
     logic [1:0] ssbf_used;
-    fill_lane = 2'b00;
-    fill_lane[fill_index[0]] = fill_valid;
-    lane_used = fill_lane;
+    lane_used = fill_lane | late_lane;
     lane_check = 2'b00;
     lane_position[0] = 2'd0;
     lane_position[1] = 2'd0;
@@ -231,6 +257,8 @@ module lq_check
       address_read_valid[lane] = lane_used[lane];
       if (fill_lane[lane]) begin
         address_read_index[INDEX_WIDTH*lane +: INDEX_WIDTH] = fill_index;
+      end else if (late_lane[lane]) begin
+        address_read_index[INDEX_WIDTH*lane +: INDEX_WIDTH] = late_index[lane];
       end else begin
         address_read_index[INDEX_WIDTH*lane +: INDEX_WIDTH] = queue[lane_position[lane]].index;
       end
@@ -268,7 +296,7 @@ module lq_check
       read_lane_check_q <= 2'b00;
       read_fill_q <= 2'b00;
     end else begin
-      read_lane_used_q <= lane_used & ~fill_lane;
+      read_lane_used_q <= lane_used & ~fill_lane & ~late_lane;
       read_lane_check_q <= lane_check;
       read_fill_q <= fill_lane;
     end
@@ -328,6 +356,7 @@ module lq_check
 
   // C3 REGISTERS
   stage_t compare_q [3];
+  logic [2:0] compare_late_q;
   logic [1:0] compare_lane_bank_q;
   logic [1:0] compare_lane_queued_q;
   logic [1:0] compare_ssbf_slot_q [2];
@@ -345,6 +374,11 @@ module lq_check
       compare_q[position].index <= read_q[position].index;
       compare_q[position].kind <= read_q[position].kind;
       compare_q[position].stamp <= read_q[position].stamp;
+    end
+    if (!reset_n) begin
+      compare_late_q <= 3'b000;
+    end else begin
+      compare_late_q <= late_grant;
     end
     compare_lane_bank_q <= read_lane_bank_q;
     compare_lane_queued_q <= lane_queued;
@@ -403,7 +437,7 @@ module lq_check
       logic need;
       lane = compare_q[position].index[0];
       verdict_valid[position] = compare_q[position].valid & ~squash_hit(squash_valid, compare_q[position].index, squash_index, release_pointer, LQ_DEPTH);
-      verdict_known[position] = (compare_q[position].kind == KIND_CHECK) | (compare_q[position].kind == KIND_HOLD);
+      verdict_known[position] = (compare_q[position].kind == KIND_CHECK) | (compare_q[position].kind == KIND_HOLD) | compare_late_q[position];
       if (compare_q[position].kind == KIND_CHECK) begin
         need = lane_hit[lane];
       end else begin
@@ -423,6 +457,21 @@ module lq_check
   end
 
   // HOLD COMPACTION
+  // A late address read returns in this cycle, straight from the address bank.
+  logic [ADDR_WORD_WIDTH-1:0] position_word [3];
+
+  always_comb begin
+    for (int position = 0; position < 3; position++) begin
+      logic lane;
+      lane = compare_q[position].index[0];
+      if (compare_late_q[position]) begin
+        position_word[position] = address_read_data[ADDR_WORD_WIDTH*lane +: ADDR_WORD_WIDTH];
+      end else begin
+        position_word[position] = compare_lane_word_q[lane];
+      end
+    end
+  end
+
   logic [2:0] hold_valid_next;
   index_t hold_index_next [3];
   ssn_t hold_stamp_next [3];
@@ -445,7 +494,7 @@ module lq_check
         hold_index_next[hold_total] = compare_q[position].index;
         hold_stamp_next[hold_total] = compare_q[position].stamp;
         hold_known_next[hold_total] = verdict_known[position];
-        hold_word_next[hold_total] = compare_lane_word_q[compare_q[position].index[0]];
+        hold_word_next[hold_total] = position_word[position];
         hold_total = hold_total + 2'd1;
       end
     end
@@ -472,15 +521,20 @@ module lq_check
       verdict_flush_q <= 3'b000;
       hold_valid_q <= 3'b000;
       event_check_q <= 2'd0;
+      for (int position = 0; position < 3; position++) begin
+        verdict_index_q[position] <= '0;
+      end
     end else begin
       verdict_valid_q <= verdict_valid;
       verdict_retire_q <= verdict_retire;
       verdict_flush_q <= verdict_flush;
       hold_valid_q <= hold_valid_next;
       event_check_q <= check_count;
+      for (int position = 0; position < 3; position++) begin
+        verdict_index_q[position] <= compare_q[position].index;
+      end
     end
     for (int position = 0; position < 3; position++) begin
-      verdict_index_q[position] <= compare_q[position].index;
       hold_index_q[position] <= hold_index_next[position];
       hold_stamp_q[position] <= hold_stamp_next[position];
       hold_known_q[position] <= hold_known_next[position];

@@ -34,7 +34,8 @@ module lq_commit
   // READY TERMS
   input  logic [2:0] carry_next_count,
   input  logic [3:0] flagged_in_flight,
-  input  logic [4:0] slots_available
+  input  logic [4:0] slots_kept,
+  input  logic [1:0] slots_leaving
 );
 
   logic ready_q;
@@ -145,20 +146,25 @@ module lq_commit
   end
 
   // COMMIT READY
-  // The pick stage keeps at most three loads waiting, and every flagged load in flight may still
-  // need a re-execution slot, including those on the pins now and three more in the next cycle.
+  // Every flagged load in flight or on the pins may need a re-execution slot, and slots released
+  // in this cycle count as free. Only two are kept for the next cycle's three requests, so that
+  // a full queue can still be reached at the ports and then costs at most one flush verdict.
+  localparam int NEXT_RESERVE = 2;
+
   logic [1:0] pin_flagged;
   logic [5:0] space_needed [4];
+  logic [5:0] space_limit;
   logic [3:0] space_ok;
   logic [3:0] pressure_ok;
   logic ready_next;
 
   assign pin_flagged = 2'(accept[0] & check_flag[0]) + 2'(accept[1] & check_flag[1]) + 2'(accept[2] & check_flag[2]);
+  assign space_limit = 6'(REEXEC_DEPTH) + 6'(slots_leaving);
 
   always_comb begin
     for (int count = 0; count < 4; count++) begin
-      space_needed[count] = 6'(flagged_in_flight) + 6'(count) + 6'd3;
-      space_ok[count] = {1'b0, slots_available} >= space_needed[count];
+      space_needed[count] = 6'(slots_kept) + 6'(flagged_in_flight) + 6'(count) + 6'(NEXT_RESERVE);
+      space_ok[count] = space_needed[count] <= space_limit;
       pressure_ok[count] = (3'(carry_next_count) + 3'(count)) <= 3'd3;
     end
   end

@@ -127,12 +127,15 @@ module lq_compare
       result_valid_q <= 1'b0;
       ok_q <= 1'b0;
       flush_q <= 1'b0;
+      result_index_q <= '0;
     end else begin
       result_valid_q <= result_valid;
       ok_q <= result_valid & match;
       flush_q <= result_valid & ~match;
+      if (result_valid) begin
+        result_index_q <= align_index_q;
+      end
     end
-    result_index_q <= align_index_q;
   end
 
   assign rob_reexec_valid = result_valid_q;

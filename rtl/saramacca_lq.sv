@@ -180,6 +180,8 @@ module saramacca_lq
   logic [2:0] carry_next_count;
   logic [3:0] flagged_in_flight;
   logic [4:0] slots_available;
+  logic [4:0] slots_kept;
+  logic [1:0] slots_leaving;
 
   lq_commit #(
     .LQ_DEPTH(LQ_DEPTH)
@@ -204,7 +206,8 @@ module saramacca_lq
     .release_count(release_count),
     .carry_next_count(carry_next_count),
     .flagged_in_flight(flagged_in_flight),
-    .slots_available(slots_available)
+    .slots_kept(slots_kept),
+    .slots_leaving(slots_leaving)
   );
 
   // ENTRY ARRAY
@@ -556,6 +559,7 @@ module saramacca_lq
   // RE-EXECUTION
   logic [4:0] slots_busy;
   logic request_valid_reexec;
+  logic request_kept;
   logic request_sent;
   logic lookup_valid;
   logic [SLOT_WIDTH-1:0] lookup_tag;
@@ -580,6 +584,8 @@ module saramacca_lq
     .hold_address(hold_address),
     .slots_available(slots_available),
     .slots_busy(slots_busy),
+    .slots_kept(slots_kept),
+    .slots_leaving(slots_leaving),
     .fill_valid(fill_valid),
     .fill_index(fill_index),
     .fill_data_valid(fill_data_valid),
@@ -588,6 +594,7 @@ module saramacca_lq
     .squash_index(squash_index),
     .release_pointer(release_pointer),
     .request_valid(request_valid_reexec),
+    .request_kept(request_kept),
     .request_paddr(dc_rx_paddr),
     .request_tag(dc_rx_tag),
     .request_sent(request_sent),
@@ -603,6 +610,7 @@ module saramacca_lq
     .clk(clk),
     .reset_n(core_reset_n),
     .request_valid(request_valid_reexec),
+    .request_kept(request_kept),
     .lp2_req_valid(lp2_req_valid),
     .lp2_req_grant(lp2_req_grant),
     .dc_rx_valid(dc_rx_valid),
