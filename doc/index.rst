@@ -11,6 +11,8 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
    specification
    interface
    integration
+   verification
+   model_checking
    design_review
 
 - The specification gives the design, its units, memories and pipelines, the
@@ -19,5 +21,7 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
   reference for the testbench.
 - The integration notes give what the chip needs to place, route, time and
   power the block.
+- The verification notes give the testbench, its runs and the figures, and
+  the model checking notes give the two protocol models and what they found.
 - The design review lists the faults found in the first plan, their fixes and
   the runs that cover them.

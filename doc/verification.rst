@@ -1,0 +1,405 @@
+Saramacca-LQ verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``saramacca_lq_tb``, written from the interface specification. The bench
+stands in for the core around the block: a ROB that allocates, requests
+commits, retires in order and squashes, three load pipes, two store-commit
+lanes, an invalidation source, a data cache with its memory, and an AHB-Lite
+master on ``hclk``. A scoreboard follows every transfer and checks every
+output in every cycle in which the specification defines it. The design under
+test is instantiated once, as ``dut``, and the bench never looks inside it.
+
+Reference model
+---------------
+
+``model/reference.py`` is the executable statement of the rules that the
+scoreboard mirrors: the two filter hashes, the wrap-aware 16-bit compare,
+``ssn_now`` and the clear, the stamps that store commits and invalidations
+write, the verdicts that a load may receive, the re-execution compare,
+squash, and the registers and counters. ``--self-test`` checks the model's own
+rules (hash folding, newer-than across the wrap, the clear never making a
+stamp older, one stamp for two store commits to one slot) and walks random
+traffic through the stamp rule to show that every stale flagged load is held.
+We saw it fail on a broken hash and on a broken compare.
+
+``--generate`` writes the data files in ``tests/cases/`` that the bench reads
+with ``$readmemh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - use in the bench
+   * - ``hash_vectors.hex``
+     - 256 addresses with their SSBF and invalidation slots
+     - every run compares the bench's hashes with the model's before reset
+   * - ``ssbf_bank0.hex``
+     - 64 doublewords in SSBF bank 0, each in its own SSBF slot, invalidation
+       slot and line
+     - queue-full store bursts (R1) and same-bank triples (R3)
+   * - ``ssbf_alias.hex``, ``invf_alias.hex``
+     - pairs of lines that share one SSBF or one invalidation slot
+     - two store commits to one slot in one cycle, aliasing
+   * - ``registers.hex``
+     - offset, reset value and kind of every register
+     - reset values in ``+test=registers``
+
+The bench fails on a hash that differs from the model's. We saw this check
+fail on an edited vector file.
+
+With ``+trace`` the bench prints every transaction it records (allocation,
+write-back, store commit, invalidation, commit request, verdict, re-execution
+result with the returned doubleword, squash, reset, bypass), and
+``reference.py --replay`` runs them through the model's own pointers, stamps
+and compare. It fails on a verdict or result that the model does not allow,
+on a request that is not at the model's check pointer, and on a trace with
+no transactions. We saw it fail on a trace in which one held verdict was
+edited to retire.
+
+Testbench
+---------
+
+The bench is built from ``tb/lq_tb_pkg.sv`` (constants, hashes, the random
+generator), ``tb/saramacca_lq_port_checks.sv`` (assertions on the ports),
+``tb/saramacca_lq_tb.sv`` (models, drivers, scoreboard) and
+``tb/saramacca_lq_tests.svh`` (the runs). It keeps its own random generator,
+so a seed gives the same stimulus in every simulator.
+
+The core side is one clocked process. The test sequences only change its
+settings and inject directed loads, stores and invalidations, and they act
+just after a clock edge, so the stimulus does not depend on the simulator's
+order of processes. The cycle process and the test sequence draw from
+separate generators for the same reason. In every ``clk`` cycle it first checks
+the outputs, then records the transfers of the cycle (commit requests,
+write-backs, squash, allocation, store commits, invalidation, cache response),
+then drives the inputs of the next cycle. Its models follow the interface
+specification:
+
+- The program is a stream of loads and stores in program order. Each store
+  gets the next SSN, and each load is stamped with the SSN of the youngest
+  older store. A squash gives the SSNs of squashed stores back.
+- Allocation presents one to four lanes. A squash is sometimes presented
+  together with an allocation, which must then be dropped.
+- Each load pipe holds a load until it is taken and re-reads memory in every
+  cycle it presents it, so the written-back value is the memory value in the
+  write-back cycle. Unmasked bytes carry random data in a share of the
+  write-backs. The order is near-order (a load displaced by at most four
+  places), random, or even entries first.
+- The ROB requests commits in order, at least two cycles after write-back and
+  normally only after every store up to the load's stamp has been presented.
+  A request may also be made in the cycle of the last older store or before
+  any of them. Stores commit in order, two per cycle, once every older load
+  has retired. A flush leads to a squash from the oldest flushed load one to
+  three cycles later.
+- Memory changes only by store commits and by external writes that an
+  invalidation announces. The cache answers each request once, two or more
+  cycles later and in any order, with the memory contents of its response
+  cycle. It holds a response back by one cycle when a store or invalidation
+  to the same block is presented in that cycle.
+- The AHB-Lite master is also a clocked process and runs one transfer at a
+  time. It can present an address phase before the first ``hclk`` edge after
+  a fabric reset.
+
+Checks
+------
+
+The scoreboard and the port assertions check the following in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - check
+   * - ``rob_verdict_*``
+     - thermometer coded; lanes name the requested loads in program order;
+       every verdict within 5 cycles of its request; retire and flush never
+       together; unflagged loads retire; a flagged load never retires with
+       ``FILTER_BYPASS`` set, with a filter event to its slot taken before
+       its request and after its allocation, or with ``ssn_committed`` older
+       than its stamp; a flush verdict only with the re-execution queue
+       nearly full; held verdicts never exceed 16 open re-executions
+   * - memory safety
+     - a flagged load whose masked bytes differ from memory at its request
+       (with every store up to its stamp applied) never retires, by verdict
+       or by re-execution
+   * - ``rob_reexec_*``, ``rob_flush_*``
+     - a result only for a load whose response came back; ``rob_reexec_ok``
+       exactly equal to the masked compare of the returned doubleword; flush
+       exactly with a mismatch and with its index; flush within 4 cycles of
+       the response; nothing for a squashed load from the second cycle after
+       the squash
+   * - ``dc_rx_*``
+     - reads in the order of the held verdicts, with the load's block
+       address; never before ``ssn_committed`` reaches the load's stamp; a
+       tag never reused while its response is outstanding; never together
+       with a granted ``lp2_req_valid``; sent within 21 cycles of the cycle
+       in which it could be sent, and within 6 while load pipe 2 is idle
+   * - ``lp2_req_grant``
+     - low only with ``dc_rx_valid`` high
+   * - ``alloc_ready``, ``alloc_index``
+     - ready only with room for four loads; index equal to the tail whenever
+       ready is high; ready low in the cycle after a squash
+   * - all readies
+     - low during core reset and for 128 cycles after its release (the clear
+       must write all 128 words of each SSBF bank); ``lp2_req_grant`` high
+       and no verdict, result or read during core reset; invalidations are
+       not counted as filter events until a ready has risen after the reset
+   * - ``ahb_*``
+     - ERROR responses take exactly two cycles; ``ID`` answers without wait
+       states; ``ahb_hreadyout`` low during a fabric reset (from its third
+       ``hclk`` edge) and in the first ``hclk`` cycle after it
+   * - registers
+     - after each drain, exact values of ``CTRL``, ``STATUS``, ``SSN`` and
+       every counter except ``CNT_CHECK`` and ``CNT_WBWAIT``, which are
+       bounded; counters read in traffic never decrease and never pass the
+       bench's own count
+
+A watchdog ends a run that passes its cycle limit, reports any 3,000 cycles
+without a verdict, result or retirement, and bounds every drain and every AHB
+transfer.
+
+Runs
+----
+
+The bench runs once for each entry below, with ``+period_ns`` added. Each run
+ends with ``BENCH PASS`` when it found no fault. The core clock runs at
+``+period_ns`` (1.176 ns) and ``hclk`` at 2.0 ns in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - plusargs
+     - what it checks
+     - review finding
+   * - ``+test=workload``
+     - sustained traffic in phases, one per figure below; prints the figures
+       and gives the activity for power
+     - R3, R4, R6
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - mixed traffic with stores, invalidations, squashes, early requests,
+       SSN jumps, load pipe 2 busy, a phase of urgent reads, wide addresses,
+       then ``FILTER_BYPASS``; registers read in traffic and exactly at the
+       end; counters written to zero
+     - all
+   * - ``+test=filters``
+     - store bursts that fill the SSBF bank 0 queue before a younger flagged
+       load to the last store's address is requested in the next or the same
+       cycle; the same through the invalidation path; two stores to one slot
+       in one cycle and aliasing lines; a clear with an invalidation in every
+       cycle and flagged loads of invalidated lines; clears started by
+       ``ssn_now`` crossing a multiple of 2\ :sup:`13`
+     - R1, R9
+   * - ``+test=stamps``
+     - commit requests before the older stores, whose re-execution must wait
+       for them; traffic across the 16-bit SSN wrap
+     - R2
+   * - ``+test=latency``
+     - flagged loads all in SSBF bank 0, three per request and back to back,
+       then one and two per request, then with filter hits
+     - R3
+   * - ``+test=full``
+     - allocation at full rate into a queue one group short of full;
+       write-back at full rate into one value bank; every load then
+       re-executed with ``FILTER_BYPASS``, which reads back each stored value
+       and address
+     - R5
+   * - ``+test=reexec``
+     - sixteen held loads with the oldest one stale and slow responses for
+       the rest, a flush from the oldest, then new held loads in the slots
+       whose responses are still out; urgent reads with load pipe 2 always
+       asking; a squash of the head load while it waits to become urgent, 12
+       to 23 cycles after its verdict; squashes with late responses
+     - R6, R7
+   * - ``+test=resets``
+     - fabric reset alone in traffic with a core-register read in flight and
+       an access in the first ``hclk`` cycle after it; the same with the core
+       quiet so that a stale answer would show; core reset alone in traffic
+       with a read of a core register in flight (ERROR), ``ID`` during core
+       reset, core registers during it (ERROR), a read in the first ``hclk``
+       cycle after it (ERROR) and the next one (answered), transfers
+       presented in the first ``clk`` cycle after it; an invalidation in
+       every cycle of the clear after a core reset, which must still end
+       within 500 cycles; core reset with reads outstanding; both resets
+       together. Every reset stays low for more than four cycles of both
+       clocks
+     - R8
+   * - ``+test=registers``
+     - reset values; ``ID`` without wait states; ``CTRL`` bits; every counter
+       exact, written to zero and counting again; writes to ``ID``,
+       ``STATUS`` and ``SSN`` complete and change nothing; ERROR for every
+       other ``hsize``, unaligned addresses and unmapped offsets; IDLE and
+       BUSY transfers
+     -
+
+Workload figures
+----------------
+
+The workload run measures each figure in its own phase. A rate counts only
+the cycles in which the bench offered the full width (three write-backs or
+three commit requests), and the loads requested in those cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - traffic and measure
+   * - ``writeback_rate``
+     - write-backs taken per cycle with three offered, near-order, sequential
+       addresses, nothing flagged
+   * - ``writeback_rate_random``
+     - the same with write-backs in random order
+   * - ``commit_rate``
+     - loads released per cycle with three commits offered, a quarter flagged,
+       random addresses; the queue is filled before each round of commits
+   * - ``check_rate``
+     - flagged loads that passed their filter check per cycle with three
+       commits offered, every load flagged, sequential stream, no filter
+       events
+   * - ``check_rate_random``
+     - the same at random addresses
+   * - ``reexec_rate``
+     - re-execution results per cycle between the first and the last of the
+       phase; every load flagged and hit by an invalidation of its line
+       before its request; load pipe 2 idle; cache latency 2 to 6 cycles
+   * - ``writeback_peak``, ``commit_peak``
+     - most write-backs and most commit requests taken in one cycle
+   * - ``verdict_latency``, ``flush_latency``
+     - longest time from commit request to verdict, and from cache response to
+       flush, over the whole run (the flush phase makes a quarter of the
+       re-executions mismatch)
+   * - ``cycles``
+     - core cycles of the run
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator, runs every entry and then
+the replay of two runs (``make bench-replay``). ``make bench-cases`` and
+``make model-check`` regenerate the test cases and run the model's self-test. The simulator's own commands are in ``tools/``.
+The clock gate's model comes from the kit's standard-cell Verilog, and the
+macros' models are in ``tb/macros/``.
+
+What is not checked
+-------------------
+
+- The exact cycle of a verdict, a held or retire choice for a flagged load
+  that has no filter event, and ``wbN_ready`` and ``rob_commit_ready``
+  beyond the rules above. The specification leaves them to the design.
+- The exact filter stamp after a clear. The bench keeps the lowest stamp an
+  event can have written and asserts a hit only where that bound reads as
+  newer, so a missed hit caused by the clear alone would pass.
+- Events that land in the request cycle or later. The specification lets the
+  check see them or not.
+- ``CNT_CHECK`` and ``CNT_WBWAIT``, which are held to bounds; ``CNT_CLEAR``
+  when two clears start within 1,500 cycles, which is held to a range.
+- The urgent rule to the cycle. Reads are allowed 21 cycles from the point
+  where the bench sees them sendable, four more than the specification's 17,
+  because the block's view of ``ssn_committed`` and of a new queue entry lags
+  the ports by a few cycles.
+- Scan shift, and an access during a fabric reset, which the specification
+  does not define.
+
+Results
+-------
+
+The last full set of runs passed on the RTL in both simulators, and the
+replay of ``+test=random +seed=1`` (113,110 transactions) and
+``+test=filters`` (20,311) through the reference model found no fault. Run
+times are Verilator's, 9.1 s in all, on a machine that was also building
+other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - seconds
+   * - ``+test=workload``
+     - pass
+     - 0.90
+   * - ``+test=random +seed=1``
+     - pass
+     - 2.44
+   * - ``+test=random +seed=2``
+     - pass
+     - 2.47
+   * - ``+test=filters``
+     - pass
+     - 0.86
+   * - ``+test=stamps``
+     - pass
+     - 0.35
+   * - ``+test=latency``
+     - pass
+     - 0.33
+   * - ``+test=full``
+     - pass
+     - 0.29
+   * - ``+test=reexec``
+     - pass
+     - 0.57
+   * - ``+test=resets``
+     - pass
+     - 0.48
+   * - ``+test=registers``
+     - pass
+     - 0.44
+
+Earlier versions of the RTL failed three of these checks, and the runs that
+found them are kept: held loads not sent to the cache for up to 26 cycles
+with load pipe 2 idle (``+test=workload``), ``lp2_req_grant`` low without a
+cache read two cycles after the waiting head load was squashed
+(``+test=random +seed=2``, then a directed case in ``+test=reexec``), and
+invalidations lost in the clear after a core reset (``+test=resets``). The
+last one is now the specified behaviour, and the bench follows it.
+
+The workload run printed these figures against the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``+test=workload``
+     - limit
+   * - ``writeback_rate``
+     - 2.004
+     - at least 2.0
+   * - ``commit_rate``
+     - 2.707
+     - at least 2.0
+   * - ``check_rate``
+     - 2.015
+     - at least 2.0
+   * - ``reexec_rate``
+     - 0.999
+     - at least 1.0
+   * - ``writeback_peak``
+     - 3
+     - at least 3
+   * - ``commit_peak``
+     - 3
+     - at least 3
+   * - ``verdict_latency``
+     - 5
+     - at most 5
+   * - ``flush_latency``
+     - 3
+     - at most 4
+   * - ``writeback_rate_random``
+     - 2.007
+     - none
+   * - ``check_rate_random``
+     - 1.370
+     - none
+   * - ``cycles``
+     - 16,081
+     - none
+
+``reexec_rate`` misses its limit by 0.001: the block gave 2,480 results in
+the 2,483 cycles between the first and the last result of the phase. One
+result per cycle is the most the single cache port allows, so the limit holds
+only with no idle cycle at all in the window. We report the figure as
+measured.

@@ -1,0 +1,884 @@
+  // DIRECTED ADDRESSES FROM THE REFERENCE MODEL
+
+  logic [43:0] bank0_addresses [64];
+  logic [43:0] ssbf_alias [32];
+  logic [43:0] invf_alias [32];
+
+  task automatic load_address_lists();
+    $readmemh("tests/cases/ssbf_bank0.hex", bank0_addresses);
+    $readmemh("tests/cases/ssbf_alias.hex", ssbf_alias);
+    $readmemh("tests/cases/invf_alias.hex", invf_alias);
+    foreach (bank0_addresses[i])
+      if (ssbf_slot(bank0_addresses[i])[0] != 1'b0)
+        fail($sformatf("address %h from ssbf_bank0.hex is not in SSBF bank 0", bank0_addresses[i]));
+  endtask
+
+  function automatic void use_bank0_list();
+    address_list.delete();
+    foreach (bank0_addresses[i])
+      address_list.push_back(bank0_addresses[i]);
+    address_list_next = 0;
+    address_mode = 3;
+  endfunction
+
+  task automatic wait_written_back(input int uid_from);
+    int guard = 0;
+    forever begin
+      bit waiting = 1'b0;
+      for (int position_index = 0; position_index < live_count; position_index++) begin
+        int entry;
+        entry = (head_index + position_index) % LQ_DEPTH;
+        if (e_uid[entry] >= uid_from && e_wb_state[entry] != 2)
+          waiting = 1'b1;
+      end
+      if (!waiting && dispatch_queue.size() == 0)
+        break;
+      wait_cycles(1);
+      guard++;
+      if (guard > 2000) begin
+        fail("directed loads were never written back");
+        break;
+      end
+    end
+    wait_cycles(3);
+  endtask
+
+  // Memory changes by another agent, announced on the invalidation port
+  function automatic void script_invalidation(int at_cycle, logic [43:0] paddr, bit modify);
+    inv_op_t op;
+    op.at_cycle = at_cycle;
+    op.line = paddr[43:6];
+    op.modify = modify;
+    op.doubleword = paddr[43:3];
+    inv_script.push_back(op);
+  endfunction
+
+  task automatic run_reading_registers(input int cycles);
+    int stop;
+    logic [31:0] previous_alloc;
+    previous_alloc = 0;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      logic [31:0] data;
+      bit error;
+      ahb_read(REG_CNT_ALLOC, data, error);
+      if (error)
+        fail("CNT_ALLOC read in traffic ended with ERROR");
+      else if (data < previous_alloc || longint'(data) > count_alloc)
+        fail($sformatf("CNT_ALLOC reads %0d in traffic, previous %0d, allocated so far %0d", data, previous_alloc, count_alloc));
+      previous_alloc = data;
+      ahb_read(REG_STATUS, data, error);
+      if (error || data[15:8] > LQ_DEPTH || data[20:16] > REEXEC_DEPTH)
+        fail($sformatf("STATUS reads %h in traffic (error %0d)", data, error));
+      wait_hcycles(int'(rng_test.range(4, 60)));
+    end
+  endtask
+
+  // RANDOM MIXED TRAFFIC
+
+  task automatic test_random();
+    generate_program = 1'b1;
+    flag_percent = 40;
+    store_percent = 25;
+    inv_percent = 12;
+    inv_modify_percent = 50;
+    squash_percent = 1;
+    early_percent = 5;
+    lp2_percent = 50;
+    response_max = 14;
+    commit_idle_percent = 15;
+    alloc_idle_percent = 10;
+    wb_idle_percent = 10;
+    wb_order = seed % 2;
+    pool_lines = 12 + int'(seed % 8);
+    jump_percent = seed % 2 ? 1 : 3;
+    jump_max = 900;
+    run_reading_registers(20000);
+
+    // Load pipe 2 nearly always asking, so that reads go out as urgent
+    lp2_percent = 95;
+    run_reading_registers(3000);
+    lp2_percent = 50;
+
+    // Wide random addresses, longer cache latency, squashes
+    address_mode = 2;
+    response_min = 4;
+    response_max = 30;
+    squash_percent = 3;
+    run_reading_registers(8000);
+
+    // Filter bypass: every flagged load is held or flushed
+    drain("random traffic");
+    check_registers("after random traffic");
+    set_bypass(1'b1);
+    generate_program = 1'b1;
+    address_mode = 0;
+    run_reading_registers(2000);
+    drain("bypass traffic");
+    set_bypass(1'b0);
+
+    check_registers("end of random test");
+    zero_counters();
+    check_registers("after zeroing counters");
+  endtask
+
+  // R1 AND R2: STAMPS, QUEUED FILTER WRITES AND EARLY COMMIT REQUESTS
+
+  task automatic store_burst_then_load(input int base, input int burst, input int rule, input bit same_doubleword);
+    int uid_from;
+    logic [43:0] target;
+    stc_enable = 1'b0;
+    uid_from = uid_next;
+    // Older stores fill the SSBF bank 0 queue; the last one is store B
+    for (int k = 0; k < burst; k++)
+      dispatch_store(rng_test, bank0_addresses[(base + k) % 64], 1'b1, 0);
+    target = same_doubleword ? bank0_addresses[(base + burst - 1) % 64] : bank0_addresses[(base + burst) % 64];
+    dispatch_load(rng_test, target, 1'b1, rule, 0, 1'b1);
+    dispatch_load(rng_test, bank0_addresses[(base + burst + 1) % 64], 1'b1, rule, 0, 1'b0);
+    wait_written_back(uid_from);
+    stc_enable = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic test_stamps();
+    load_address_lists();
+    generate_program = 1'b0;
+    garbage_percent = 30;
+    response_min = 2;
+    response_max = 10;
+
+    // R2: request before the older stores reach the store-commit port; the
+    // load's re-execution must wait for them
+    for (int round = 0; round < 32; round++)
+      store_burst_then_load(round * 7, 1 + round % 6, 2, round % 3 != 0);
+    drain("R2 store bursts");
+    check_registers("after early requests");
+
+    // Stamps across the 16-bit wrap, with early requests mixed in
+    generate_program = 1'b1;
+    flag_percent = 60;
+    store_percent = 30;
+    early_percent = 20;
+    inv_percent = 10;
+    jump_percent = 30;
+    jump_max = 1200;
+    pool_lines = 10;
+    wait_cycles(4000);
+    for (int k = 0; k < 40 && ssn_now < 70000; k++)
+      wait_cycles(500);
+    drain("stamp wrap");
+    if (ssn_now < 65536)
+      fail($sformatf("stamp wrap was not reached (ssn_now %0d)", ssn_now));
+    check_registers("end of stamps test");
+  endtask
+
+  task automatic test_filters();
+    load_address_lists();
+    generate_program = 1'b0;
+    garbage_percent = 30;
+    response_min = 2;
+    response_max = 10;
+
+    // R1: store and younger flagged load to one doubleword, request in the next cycle
+    for (int round = 0; round < 24; round++)
+      store_burst_then_load(round * 3, 4 + round % 5, 0, 1'b1);
+    // R1: request in the same cycle as the last store
+    for (int round = 0; round < 24; round++)
+      store_burst_then_load(round * 5, 4 + round % 5, 1, 1'b1);
+    drain("R1 store bursts");
+    check_registers("after store bursts");
+
+    // R1 on the invalidation path: a run of invalidations, the last one to the
+    // load's line, with the request in the next or the same cycle
+    for (int round = 0; round < 32; round++) begin
+      int uid_from, start;
+      logic [43:0] target;
+      target = bank0_addresses[(round * 11) % 64];
+      uid_from = uid_next;
+      dispatch_load(rng_test, target, 1'b1, 0, 0, 1'b1);
+      wait_written_back(uid_from);
+      commit_enable = 1'b0;
+      start = cycle + 2;
+      for (int k = 0; k < 6; k++)
+        script_invalidation(start + k, bank0_addresses[(round * 11 + k + 1) % 64], 1'b0);
+      script_invalidation(start + 6, target, round % 4 != 3);
+      for (int position_index = 0; position_index < live_count; position_index++) begin
+        int entry;
+        entry = (head_index + position_index) % LQ_DEPTH;
+        if (e_uid[entry] >= uid_from)
+          e_not_before[entry] = start + 6 + (round % 2);
+      end
+      commit_enable = 1'b1;
+      wait_cycles(40);
+    end
+    drain("R1 invalidation path");
+
+    // Two store commits to one SSBF slot in one cycle, and aliasing lines
+    for (int round = 0; round < 16; round++) begin
+      int uid_from;
+      stc_enable = 1'b0;
+      uid_from = uid_next;
+      dispatch_store(rng_test, ssbf_alias[2 * round], 1'b1, 0);
+      dispatch_store(rng_test, ssbf_alias[2 * round + 1], 1'b1, 0);
+      dispatch_load(rng_test, ssbf_alias[2 * round], 1'b1, 0, 0, 1'b1);
+      dispatch_load(rng_test, ssbf_alias[2 * round + 1], 1'b1, 0, 0, 1'b0);
+      dispatch_load(rng_test, invf_alias[2 * round], 1'b1, 0, 0, 1'b0);
+      wait_written_back(uid_from);
+      script_invalidation(cycle + 2, invf_alias[2 * round + 1], 1'b0);
+      stc_enable = 1'b1;
+      wait_cycles(30);
+    end
+    drain("slot aliasing");
+    check_registers("after R1");
+
+    test_clear();
+  endtask
+
+  // R3 AND R5: BANK CONFLICTS AND FULL QUEUES
+
+  task automatic test_latency();
+    load_address_lists();
+
+    // R3: flagged loads all in SSBF bank 0, three per request and back to back
+    use_bank0_list();
+    generate_program = 1'b1;
+    flag_percent = 100;
+    store_percent = 0;
+    commit_lanes_max = 3;
+    wait_cycles(1500);
+    commit_lanes_max = 1;
+    wait_cycles(500);
+    commit_lanes_max = 2;
+    wait_cycles(500);
+
+    // Same-bank loads with some filter hits
+    commit_lanes_max = 3;
+    store_percent = 15;
+    inv_percent = 20;
+    inv_modify_percent = 40;
+    wait_cycles(1500);
+    drain("R3 same-bank traffic");
+    check_registers("end of latency test");
+  endtask
+
+  task automatic test_full();
+    // R5: allocation at full rate into a queue one group short of full
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 100;
+    store_percent = 0;
+    commit_enable = 1'b0;
+    wb_order = 3;
+    garbage_percent = 50;
+    address_mode = 0;
+    pool_lines = 64;
+    wait_cycles(200);
+    if (live_count < LQ_DEPTH - 3)
+      fail($sformatf("queue did not fill (%0d entries)", live_count));
+
+    // Every load is re-executed with bypass set, which reads back each stored
+    // value and address; a lost write-back shows as a mismatch.
+    drain_with_bypass();
+
+    // R5: write-back at full rate into one bank with the buffer nearly full
+    generate_program = 1'b1;
+    commit_enable = 1'b0;
+    wb_order = 3;
+    wb_delay = 40;
+    wait_cycles(60);
+    wb_delay = 2;
+    wait_cycles(120);
+    drain_with_bypass();
+
+    // Sustained traffic with random write-back order
+    default_knobs();
+    generate_program = 1'b1;
+    wb_order = 1;
+    flag_percent = 50;
+    inv_percent = 10;
+    wait_cycles(2000);
+    drain("random write-back order");
+    check_registers("end of full-queue test");
+  endtask
+
+  task automatic drain_with_bypass();
+    set_bypass(1'b1);
+    generate_program = 1'b0;
+    commit_enable = 1'b1;
+    drain("bypass re-execution of a full queue");
+    set_bypass(1'b0);
+  endtask
+
+  // R6 AND R7: HELD LOADS, FLUSH FROM THE OLDEST, LATE RESPONSES
+
+  task automatic test_reexec();
+    load_address_lists();
+
+    for (int round = 0; round < 6; round++) begin
+      int uid_from, oldest;
+      set_bypass(1'b1);
+      // R6: sixteen held loads, the oldest one stale
+      response_min = 2;
+      response_max = 45 + round * 5;
+      response_fast_count = request_count + 1;
+      commit_enable = 1'b0;
+      uid_from = uid_next;
+      for (int k = 0; k < 20; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 20 + k) * 8), 1'b1, 0, 0, k % 3 == 0);
+      wait_written_back(uid_from);
+      oldest = -1;
+      for (int position_index = 0; position_index < live_count; position_index++) begin
+        int entry;
+        entry = (head_index + position_index) % LQ_DEPTH;
+        if (oldest < 0 && e_uid[entry] == uid_from)
+          oldest = entry;
+      end
+      script_invalidation(cycle + 1, e_paddr[oldest], 1'b1);
+      wait_cycles(3);
+      commit_enable = 1'b1;
+
+      // R7: after the flush, new held loads take the slots whose responses
+      // are still outstanding
+      wait_cycles(14);
+      response_max = 8;
+      uid_from = uid_next;
+      for (int k = 0; k < 24; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 24 + k) * 8 + 4096), 1'b1, 0, 0, 1'b0);
+      wait_cycles(200);
+      drain("R6 and R7 round");
+      set_bypass(1'b0);
+    end
+    check_registers("after R6 and R7");
+
+    // Arbiter: load pipe 2 always asking, so every read goes out as urgent
+    set_bypass(1'b1);
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 100;
+    lp2_percent = 100;
+    wait_cycles(1200);
+    lp2_percent = 70;
+    wait_cycles(800);
+    drain("urgent reads");
+
+    // An urgent head squashed while it waits: the grant must come back
+    generate_program = 1'b0;
+    lp2_percent = 100;
+    for (int round = 0; round < 12; round++) begin
+      int uid_from, oldest;
+      uid_from = uid_next;
+      for (int k = 0; k < 4; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 4 + k) * 8), 1'b1, 0, 0, 1'b0);
+      wait_written_back(uid_from);
+      oldest = -1;
+      for (int wait_count = 0; wait_count < 100 && oldest < 0; wait_count++) begin
+        foreach (held_queue[i])
+          if (oldest < 0 && held_queue[i].uid == uid_from)
+            oldest = held_queue[i].entry;
+        wait_cycles(1);
+      end
+      if (oldest < 0) begin
+        fail("directed load was never held");
+        continue;
+      end
+      squash_script_entry = oldest;
+      squash_script_cycle = cycle + 12 + round;
+      if ($test$plusargs("debug"))
+        $display("BENCH squash of held entry %0d planned for cycle %0d", oldest, squash_script_cycle);
+      wait_cycles(40);
+      drain("urgent head squashed");
+    end
+    set_bypass(1'b0);
+    check_registers("after urgent reads");
+
+    // Squashes with responses outstanding
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 60;
+    inv_percent = 30;
+    inv_modify_percent = 30;
+    squash_percent = 6;
+    response_min = 3;
+    response_max = 40;
+    lp2_percent = 30;
+    wait_cycles(3000);
+    drain("squashes with late responses");
+    check_registers("end of re-execution test");
+  endtask
+
+  // R8 AND RESETS
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 40;
+    inv_percent = 10;
+    response_max = 20;
+    lp2_percent = 30;
+    expect_write_ok(REG_CTRL, 32'd0, "CTRL");
+    wait_cycles(500);
+
+    // R8: fabric reset alone in mid-traffic with a core read in flight; an
+    // access in the first hclk cycle after the release waits and completes
+    for (int round = 0; round < 3; round++) begin
+      fork
+        ahb_read(REG_CNT_ALLOC, data, error);
+        begin
+          wait_hcycles(1 + round);
+          fabric_reset(4 + round);
+        end
+      join
+      fabric_first_access(REG_CTRL, {31'd0, bypass}, 1'b0);
+      wait_cycles(300);
+    end
+
+    // The same with the core quiet, so that a stale answer would show
+    drain("before quiet fabric reset");
+    for (int round = 0; round < 3; round++) begin
+      fork
+        ahb_read(REG_CNT_ALLOC, data, error);
+        begin
+          wait_hcycles(2 + round);
+          fabric_reset(4);
+        end
+      join
+      fabric_first_access(REG_SSN, {ssn_committed[15:0], ssn_now[15:0]}, 1'b1);
+    end
+    check_registers("after fabric resets");
+
+    // R8: core reset alone in mid-traffic with an AHB read of a core register
+    for (int round = 0; round < 3; round++) begin
+      generate_program = 1'b1;
+      wait_cycles(400 + round * 37);
+      fork
+        begin
+          ahb_read(REG_SSN, data, error);
+          if (!error)
+            fail($sformatf("core-register read in flight at core reset completed OKAY with %h", data));
+        end
+        begin
+          wait_hcycles(1);
+          #(clk_period * 0.31);
+          rst_n = 1'b0;
+        end
+      join
+      // In reset: ID answers, core registers give ERROR
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in core reset");
+      if (ahb_waits != 0)
+        fail("ID read in core reset had wait states");
+      ahb_read(REG_CNT_RETIRE, data, error);
+      if (!error)
+        fail("core-register read during core reset completed OKAY");
+      ahb_write(REG_CTRL, 32'h1, error);
+      if (!error)
+        fail("core-register write during core reset completed OKAY");
+      wait_cycles(5);
+      generate_program = 1'b0;
+      #(clk_period * 0.43);
+      rst_n = 1'b1;
+      // Access in the first hclk cycle after the release ends with ERROR, the next is answered
+      ahb_immediate = 1'b1;
+      ahb_read(REG_SSN, data, error);
+      ahb_immediate = 1'b0;
+      if (!error)
+        fail($sformatf("core-register read in the first hclk cycle after core reset completed OKAY with %h", data));
+      ahb_read(REG_SSN, data, error);
+      if (error || data != 32'd0)
+        fail($sformatf("second SSN read after core reset gave %h (error %0d)", data, error));
+      wait_core_ready();
+      check_registers("after core reset");
+    end
+
+    // Invalidations in every cycle of the clear that follows a core reset are
+    // ignored, and must not hold the clear off
+    for (int round = 0; round < 2; round++) begin
+      int start;
+      generate_program = 1'b1;
+      wait_cycles(200);
+      fork
+        core_reset(9);
+        begin
+          wait (!rst_n);
+          generate_program = 1'b0;
+        end
+      join
+      start = cycle;
+      for (int k = 0; k < 600; k++)
+        script_invalidation(cycle + k, pool_base + 44'(k * 64 + 4096), 1'b0);
+      wait_core_ready();
+      if (cycle - start > 500)
+        fail($sformatf("clear after core reset took %0d cycles under invalidations", cycle - start));
+      inv_script.delete();
+      check_registers("after a reset clear under invalidations");
+      for (int k = 0; k < 16; k++)
+        dispatch_load(rng_test, pool_base + 44'(k * 64 + 4096 + 8 * (k % 8)), 1'b1, 0, 0, 1'b0);
+      wait_cycles(60);
+      drain("loads after invalidations during the reset clear");
+    end
+
+    // Core reset with re-executions outstanding and a fabric reset on top
+    set_bypass(1'b1);
+    generate_program = 1'b1;
+    flag_percent = 100;
+    response_min = 10;
+    response_max = 40;
+    wait_cycles(300);
+    fork
+      core_reset(9);
+      begin
+        wait (!rst_n);
+        generate_program = 1'b0;
+      end
+    join
+    wait_core_ready();
+    wait_cycles(20);
+    check_registers("after core reset with reads outstanding");
+    default_knobs();
+    generate_program = 1'b1;
+    wait_cycles(300);
+    fork
+      core_reset(11);
+      fabric_reset(6);
+    join
+    fabric_first_access(REG_ID, ID_VALUE, 1'b1);
+    wait_core_ready();
+    generate_program = 1'b1;
+    wait_cycles(400);
+    drain("after both resets");
+    check_registers("end of resets test");
+  endtask
+
+  // An access driven before the first hclk edge after hresetn rises; that
+  // edge must not accept it, and it must then complete normally.
+  task automatic fabric_first_access(input logic [7:0] address, input logic [31:0] expected, input bit exact);
+    logic [31:0] data;
+    bit error;
+    ahb_immediate = 1'b1;
+    ahb_read(address, data, error);
+    ahb_immediate = 1'b0;
+    if (error)
+      fail($sformatf("first access after fabric reset to %h ended with ERROR", address));
+    else if (exact && data != expected)
+      fail($sformatf("first access after fabric reset to %h read %h, expected %h", address, data, expected));
+  endtask
+
+  // R9: CLEAR UNDER INVALIDATIONS
+
+  task automatic test_clear();
+    logic [31:0] data;
+    bit error;
+    load_address_lists();
+
+    for (int round = 0; round < 4; round++) begin
+      int uid_from, start;
+      default_knobs();
+      generate_program = 1'b0;
+      commit_enable = 1'b0;
+      uid_from = uid_next;
+      for (int k = 0; k < 24; k++)
+        dispatch_load(rng_test, pool_base + 44'(k * 64 + round * 8), 1'b1, 0, 0, k % 2 == 0);
+      wait_written_back(uid_from);
+
+      // Start a clear, then an invalidation in every cycle, some of them to
+      // the loads' lines with changed data
+      expect_write_ok(REG_CTRL, 32'h2, "CTRL.CLEAR");
+      count_clear++;
+      last_clear_cycle = cycle;
+      ahb_read(REG_STATUS, data, error);
+      if (error || !data[0])
+        fail($sformatf("STATUS %h does not show the clear just started", data));
+      ahb_read(REG_CTRL, data, error);
+      if (error || data[1:0] != 2'b00)
+        fail($sformatf("CTRL reads %h after a CLEAR write", data));
+      start = cycle + 2;
+      for (int k = 0; k < 400; k++) begin
+        if (k % 16 < 12 && k / 16 < 24)
+          script_invalidation(start + k, pool_base + 44'((k / 16) * 64 + round * 8), k % 16 == 3);
+        else
+          script_invalidation(start + k, pool_base + 44'(k * 4096), 1'b0);
+      end
+      wait_cycles(60);
+      commit_enable = 1'b1;
+      wait_cycles(400);
+      drain("R9 round");
+      poll_clear_done();
+    end
+    check_registers("after R9");
+
+    // Clears started by ssn_now crossing a multiple of 2^13, in traffic
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 50;
+    inv_percent = 20;
+    jump_percent = 5;
+    jump_max = 700;
+    wait_cycles(5000);
+    drain("crossing clears");
+    poll_clear_done();
+    check_registers("end of filters test");
+  endtask
+
+  task automatic poll_clear_done();
+    logic [31:0] data;
+    bit error;
+    for (int k = 0; k < 200; k++) begin
+      ahb_read(REG_STATUS, data, error);
+      if (!error && !data[0])
+        return;
+      wait_cycles(20);
+    end
+    fail("clear still busy 4000 cycles after traffic stopped");
+  endtask
+
+  // REGISTERS
+
+  logic [43:0] register_map [14];
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    logic [7:0] offsets [14] = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C,
+                                 8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34};
+
+    // Reset values from the reference model's register map
+    $readmemh("tests/cases/registers.hex", register_map);
+    foreach (register_map[i]) begin
+      logic [7:0] offset;
+      logic [31:0] reset_value;
+      offset = register_map[i][43:36];
+      reset_value = register_map[i][35:4];
+      expect_read(offset, reset_value, register_map[i][3:0] == 4'd2 ? 32'h001F_FF01 : 32'hFFFF_FFFF,
+                  $sformatf("reset value of %h", offset));
+    end
+    check_registers("after power-on reset");
+
+    // ID without wait states
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    if (ahb_waits != 0)
+      fail($sformatf("ID read took %0d wait states", ahb_waits));
+
+    // CTRL bits
+    expect_write_ok(REG_CTRL, 32'hFFFF_FFFD, "CTRL");
+    expect_read(REG_CTRL, 32'h1, 32'h3, "CTRL bypass set");
+    bypass = 1'b1;
+    expect_write_ok(REG_CTRL, 32'h0, "CTRL");
+    expect_read(REG_CTRL, 32'h0, 32'h3, "CTRL cleared");
+    bypass = 1'b0;
+
+    // Counters in traffic, then exact
+    generate_program = 1'b1;
+    flag_percent = 50;
+    inv_percent = 20;
+    lp2_percent = 60;
+    run_reading_registers(2500);
+    drain("register traffic");
+    check_registers("after traffic");
+    for (int i = 4; i < 14; i++) begin
+      expect_write_ok(offsets[i], 32'h0, "counter write");
+      expect_read(offsets[i], 32'h0, 32'hFFFF_FFFF, "counter after write");
+    end
+    count_alloc = 0;
+    count_retire = 0;
+    count_check_low = 0;
+    count_check_high = 0;
+    count_held = 0;
+    count_reexec = 0;
+    count_mismatch = 0;
+    count_vflush = 0;
+    count_clear = 0;
+    count_clear_extra = 0;
+    count_writeback = 0;
+    count_urgent = 0;
+    generate_program = 1'b1;
+    wait_cycles(1000);
+    drain("traffic after counter writes");
+    check_registers("counting again");
+
+    // Writes to ID, STATUS and SSN complete and change nothing
+    expect_write_ok(REG_ID, 32'h0, "ID write");
+    expect_write_ok(REG_STATUS, 32'hFFFF_FFFF, "STATUS write");
+    expect_write_ok(REG_SSN, 32'hFFFF_FFFF, "SSN write");
+    check_registers("after writes to read-only registers");
+
+    // Accesses that must end with a two-cycle ERROR
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(1'b0, REG_ID, '0, 3'(size), HTRANS_NONSEQ, data, error);
+      if (!error)
+        fail($sformatf("read with hsize %0d completed OKAY", size));
+      ahb_access(1'b1, REG_CTRL, 32'h1, 3'(size), HTRANS_NONSEQ, data, error);
+      if (!error)
+        fail($sformatf("write with hsize %0d completed OKAY", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_access(1'b0, 8'(offset), '0, 3'b010, HTRANS_NONSEQ, data, error);
+      if (!error)
+        fail($sformatf("unaligned read at %h completed OKAY", offset));
+      ahb_access(1'b1, 8'(4 + offset), 32'h1, 3'b010, HTRANS_NONSEQ, data, error);
+      if (!error)
+        fail($sformatf("unaligned write at %h completed OKAY", 4 + offset));
+    end
+    for (int offset = 'h38; offset < 'h100; offset += 4) begin
+      ahb_access(1'b0, 8'(offset), '0, 3'b010, HTRANS_NONSEQ, data, error);
+      if (!error)
+        fail($sformatf("read of unmapped offset %h completed OKAY", offset));
+      if (offset % 32 == 24) begin
+        ahb_access(1'b1, 8'(offset), 32'hFFFF_FFFF, 3'b010, HTRANS_NONSEQ, data, error);
+        if (!error)
+          fail($sformatf("write of unmapped offset %h completed OKAY", offset));
+      end
+    end
+    expect_read(REG_CTRL, 32'h0, 32'h3, "CTRL after refused writes");
+
+    // IDLE and BUSY transfers get a zero-wait OKAY
+    for (int k = 0; k < 4; k++) begin
+      ahb_access(k[0], offsets[k * 3], 32'h1, 3'b010, k < 2 ? HTRANS_IDLE : HTRANS_BUSY, data, error);
+      if (error || ahb_waits != 0)
+        fail($sformatf("%s transfer got error %0d after %0d wait states", k < 2 ? "IDLE" : "BUSY", error, ahb_waits));
+    end
+    expect_read(REG_CTRL, 32'h0, 32'h3, "CTRL after IDLE and BUSY writes");
+
+    // Every register once more, back to back
+    foreach (offsets[i]) begin
+      ahb_read(offsets[i], data, error);
+      if (error)
+        fail($sformatf("register %h read ended with ERROR", offsets[i]));
+    end
+    check_registers("end of registers test");
+  endtask
+
+  // WORKLOAD
+
+  task automatic measure_rounds(input int rounds, input int fill_cycles, input int drain_cycles);
+    for (int round = 0; round < rounds; round++) begin
+      commit_enable = 1'b0;
+      wait_cycles(fill_cycles);
+      commit_enable = 1'b1;
+      wait_cycles(drain_cycles);
+    end
+  endtask
+
+  task automatic test_workload();
+    real writeback_rate, writeback_rate_random, commit_rate, check_rate, check_rate_random;
+    real reexec_rate;
+    int start_cycle;
+    start_cycle = cycle;
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+
+    // Write-back: three offered each cycle, near-order
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 0;
+    store_percent = 0;
+    address_mode = 1;
+    clear_statistics();
+    measuring = 1'b1;
+    run_reading_registers(3000);
+    measuring = 1'b0;
+    writeback_rate = real'(stat_wb_full_taken) / real'(stat_wb_full_cycles);
+    drain("write-back phase");
+
+    // Write-back in random order
+    wb_order = 1;
+    generate_program = 1'b1;
+    clear_statistics();
+    measuring = 1'b1;
+    wait_cycles(2000);
+    measuring = 1'b0;
+    writeback_rate_random = real'(stat_wb_full_taken) / real'(stat_wb_full_cycles);
+    drain("random write-back phase");
+
+    // Commit: three offered each cycle, a quarter flagged, random addresses
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 25;
+    store_percent = 0;
+    address_mode = 2;
+    clear_statistics();
+    measuring = 1'b1;
+    measure_rounds(10, 90, 70);
+    drain("commit phase");
+    measuring = 1'b0;
+    commit_rate = real'(stat_released_full) / real'(stat_commit_full_cycles);
+
+    // Checks: every load flagged, sequential stream
+    flag_percent = 100;
+    address_mode = 1;
+    generate_program = 1'b1;
+    clear_statistics();
+    measuring = 1'b1;
+    measure_rounds(10, 90, 70);
+    drain("check phase");
+    measuring = 1'b0;
+    check_rate = real'(stat_checked_full) / real'(stat_commit_full_cycles);
+
+    // Checks at random addresses
+    address_mode = 2;
+    generate_program = 1'b1;
+    clear_statistics();
+    measuring = 1'b1;
+    measure_rounds(6, 90, 70);
+    drain("random check phase");
+    measuring = 1'b0;
+    check_rate_random = real'(stat_checked_full) / real'(stat_commit_full_cycles);
+
+    // Re-execution: every flagged load hit by an invalidation, load pipe 2 idle
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 100;
+    store_percent = 0;
+    address_mode = 1;
+    inv_follow = 1'b1;
+    inv_modify_percent = 0;
+    lp2_percent = 0;
+
+    // The cache answers at a fixed latency here, as a pipelined hit does.
+    // With a random latency two answers fall due in one cycle and the cache
+    // port, not the block, leaves the next cycle without a result.
+    response_min = 4;
+    response_max = 4;
+    clear_statistics();
+    measuring = 1'b1;
+    wait_cycles(2500);
+    measuring = 1'b0;
+    reexec_rate = real'(stat_reexec_results) / real'(stat_last_result - stat_first_result + 1);
+    $display("BENCH re-execution phase: %0d results in %0d cycles, %0d cache reads, %0d cycles with commit requests refused, %0d flush verdicts",
+             stat_reexec_results, stat_last_result - stat_first_result + 1, stat_reads, stat_commit_blocked, count_vflush);
+    drain("re-execution phase");
+
+    // Mismatches and flushes, with load pipe 2 busy
+    inv_modify_percent = 25;
+    lp2_percent = 40;
+    generate_program = 1'b1;
+    measuring = 1'b1;
+    wait_cycles(1500);
+    measuring = 1'b0;
+    drain("flush phase");
+    if (count_mismatch == 0)
+      fail("workload made no re-execution mismatch, so flush_latency is not measured");
+
+    // Mixed traffic for the power window
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 25;
+    inv_percent = 10;
+    lp2_percent = 30;
+    run_reading_registers(2000);
+    drain("mixed phase");
+    check_registers("end of workload");
+
+    $display("FIGURE writeback_rate %0.3f", writeback_rate);
+    $display("FIGURE writeback_rate_random %0.3f", writeback_rate_random);
+    $display("FIGURE commit_rate %0.3f", commit_rate);
+    $display("FIGURE check_rate %0.3f", check_rate);
+    $display("FIGURE check_rate_random %0.3f", check_rate_random);
+    $display("FIGURE reexec_rate %0.3f", reexec_rate);
+    $display("FIGURE writeback_peak %0d", peak_writeback);
+    $display("FIGURE commit_peak %0d", peak_commit);
+    $display("FIGURE verdict_latency %0d", worst_verdict_latency);
+    $display("FIGURE flush_latency %0d", worst_flush_latency);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+  endtask
