@@ -413,12 +413,20 @@ Correctness at commit
 
 Let a flagged load L write back value v with mask m, and let M be the memory
 contents of its bytes once every store with SSN up to L's stamp and every
-invalidation before L's commit request have taken effect. If M differs from v
-in a masked byte, L never retires: its verdict is held and its re-execution
-mismatches, or its verdict is a flush. If the bytes of L are not changed from
-its write-back until its re-execution, the re-execution matches. The block may
-hold any flagged load (aliasing in the filters, bank conflicts, a full
-check slot), which costs time but never correctness.
+invalidation before L's commit request have taken effect. A retire verdict is
+given only when no such store or invalidation hit L's filter slots after L's
+allocation, so with M different from v in a masked byte L is held or flushed.
+A held load retires only when its re-execution matches, and that read is made
+once ``ssn_committed`` is not older than L's stamp. It therefore compares v with
+memory as it is at the read, which may legitimately equal v again (another
+agent can write the old value back). If the bytes of L are not changed from its
+write-back until its re-execution, the re-execution matches. The block may hold
+any flagged load (aliasing in the filters, bank conflicts, a full check slot),
+which costs time but never correctness.
+
+The wrap-aware compare is exact only while every live load's stamp lies within
+2^15 - 1 of ``ssn_now + 1``. The core must keep fewer than 2^15 - 1 stores
+between the oldest live load's stamp and the newest allocated one.
 
 Re-execution and the cache port
 -------------------------------
