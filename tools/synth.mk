@@ -25,7 +25,7 @@ SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk
@@ -47,7 +47,7 @@ EQ_SCAN ?= unstitched
 EQ_BUDGET_S ?= 3600
 EQ_DIR ?= build/eqcheck
 
-eqcheck: $(EQ_NETLIST) design.json $(RTL_FILES) tools/eqcheck/job.yaml.in tools/eqcheck/scan.yaml.in
+equivalence: $(EQ_NETLIST) design.json $(RTL_FILES) tools/eqcheck/job.yaml.in tools/eqcheck/scan.yaml.in
 	@test -n "$(RTL_FILES)" || { echo "equivalence: design.json lists no RTL files"; exit 1; }
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
