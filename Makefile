@@ -173,7 +173,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
 
 ci-equivalence: $(PNR_DIR)/6_place.stamp
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/6_place.v EQ_SCAN=stitched EQ_DIR=build/ci/eqcheck
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/6_place.v EQ_SCAN=stitched EQ_DIR=build/ci/equivalence
 
 ci-early: $(PNR_DIR)/6_place.stamp
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
