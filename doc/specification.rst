@@ -362,9 +362,10 @@ synthesized standard cells and the macros at 52% (cell area without padding):
 
 The first estimate is 170 x 85 um (14,450 um2). At 52% that holds 7,514 um2,
 which leaves 5,548 um2 for the standard cells, or 0.116 um2 per cell at
-48,000 cells. The first synthesis gives the real cell area and sets the
-outline, and its run record gives the measured value. The outline is then
-fixed at RTL freeze.
+48,000 cells. The first synthesis gave 5,634 um2 of cells, so the core
+needs 14,616 um2. We use 316 rows of 3,180 sites, a core of 171.72 x 85.32 um
+(51.9%) and a die of 172.8 x 86.4 um, exactly 2:1 (run record "First
+synthesis and placement"). The outline is fixed at RTL freeze.
 
 Padding adds 2 x 0.054 x 0.27 = 0.029 um2 to every flop and every cell with
 five or more signal pins. With scan and padding the placement density is
@@ -464,19 +465,20 @@ budgets count.
 Power grid
 ----------
 
-============  ======================  ============  ==========  ================================
-layer         direction               width (um)    pitch (um)  role
-============  ======================  ============  ==========  ================================
-M1, M2        horizontal, on rails    0.018         0.54        cell rails
-M5            vertical                0.12          5.376       straps, over the macros' M4 pins
-M8            horizontal              0.48          5.44        straps
-M9            vertical                0.48          10.88       straps and supply pins
-============  ======================  ============  ==========  ================================
+==========  ============  ==========  ========================================
+layer       width (um)    pitch (um)  role
+==========  ============  ==========  ========================================
+M1, M2      0.018         0.54        cell rails
+M5          0.12          5.12        straps; 1.28 um wide over the macros' M4 supply pins
+M8          0.128         5.12        straps
+M9          1.6           20.48       straps, which are the block's supply pins
+==========  ============  ==========  ========================================
 
-The pitches are for each net, and VSS sits half a pitch from VDD. They are
-112 tracks on M5, 68 on M8 and 136 on M9. Via stacks from M5 to M8 land on the
-unreserved M6 and M7 tracks. The M5 pitch is below 8.36 - 0.12 = 8.24 um, so
-every macro is crossed by at least one VDD and one VSS strap.
+The pitches are for each net. Every M5 and M8 strap is centred between two
+reserved M7 or M6 tracks, and the strap pitches are multiples of the 0.256 um
+period of the reserved tracks, so the via stacks from M5 to M8 keep at least
+0.048 um from every reserved track. The power-grid stage fails if a supply
+shape touches one. The M8 to M9 vias use a cut pitch of 0.114 um.
 
 The static drop is held to 3% of the supply on each rail, counting 2 mW per
 macro. Sign-off judges it at the typical corner (0.70 V), which gives 21 mV.
@@ -484,31 +486,21 @@ In a hierarchy this limit would be shared between the levels, because their
 drops add. This block is closed flat and fed at its M9 pins, so it takes the
 whole 3% from those pins.
 
-We derive the pitches for the densest load, one 64x64 macro with 2 mW on
-234 um2 (2.86 mA at 0.70 V, 12.2 uA/um2), fed by a single M5 strap. The
-resistances are those of the platform's RC table. M8 and M9 are not listed
-there and are taken as M7 (0.40 ohm per square). A strap fed from both ends
-with an even load drops I R / 8.
+We estimate the drop by hand with sheet resistances from the platform's RC
+per micron (M1 1.27, M2 0.83, M5 0.46 and M8 0.34 ohm per square), 2 mW per
+macro and about 20 mW of logic.
 
-==================================  ======================================================  ==========
-part                                figures                                                 drop (mV)
-==================================  ======================================================  ==========
-M8 between M9 pins                  66 uA/um (12.2 uA/um2 x 5.44 um), 0.84 ohm/um,          0.8
-                                    10.88 um
-V8, M8 to M9                        0.72 mA through 4 cuts of 6.3 ohm                       1.1
-stack M5 to M8                      0.56 mA through 9.1 ohm (4 cuts on V5 and V6,           5.1
-                                    2 on V7)
-M5 between M8 straps                0.56 mA (2.86 mA x 5.44 / 28), 3.86 ohm/um, 5.44 um     1.5
-V4 onto the macro's M4 pins         2.86 mA over 18 single cuts of 11.8 ohm                 1.9
-total                                                                                       10.4
-==================================  ======================================================  ==========
+==================================  ==========  =============================================
+path                                drop (mV)   largest part
+==================================  ==========  =============================================
+logic region                        2.8         M8 between M9 straps (1.7), stacks M5 to M8 (0.6)
+beside a macro                      about 10    M8 carrying the macro's 2.86 mA per rail up to
+                                                10 um to an M9 strap (about 7)
+==================================  ==========  =============================================
 
-This leaves about half of the 21 mV. At the same density over the logic, the
-rails between M5 straps drop 0.7 mV and the stacks from M2 to M5 1.6 mV, and
-the path stays below 9 mV. The logic would have to draw more than 8.5 uW/um2,
-about 100 mW over the block, to exceed the macros' density. These are hand
-estimates that rest on the macros' typical view. The workload run gives the
-measured power, and the sign-off run gives the measured drop.
+The macro case sets the M9 pitch and leaves about half of the 21 mV. These
+figures rest on the macros' typical view and are estimates. The workload run
+gives the measured power, and the sign-off run gives the measured drop.
 
 Timing budgets
 --------------
