@@ -63,3 +63,19 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "the reset synchronizers have no scan flop, so shift keeps the functional reset structure"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike; only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CTRL holds two bits and a write to a counter clears it whatever the data, so the upper write-data bits carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["wb0_paddr[0]", "wb0_paddr[1]", "wb0_paddr[2]", "wb1_paddr[0]", "wb1_paddr[1]", "wb1_paddr[2]", "wb2_paddr[0]", "wb2_paddr[1]", "wb2_paddr[2]"]
+reason = "the byte offset within the doubleword is carried by the byte mask; the compare and the filters use paddr[43:3]"
