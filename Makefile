@@ -10,6 +10,7 @@ PYTHON_GDS ?= $(or $(PYTHON_EXE),python3)
 -include tools/sim.mk
 -include model/model.mk
 include tools/pnr.mk
+-include tools/dft.mk
 
 # LAYOUT STAGES
 .PHONY: floorplan rules pins macros pdn place place-timing picture cts route eco final gds
