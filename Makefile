@@ -165,7 +165,7 @@ ci-flow:
 # sign-off of the placed layout's constraints and taps.
 SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-equivalence ci-early
 ci: ci-function ci-flow ci-equivalence ci-early
