@@ -74,7 +74,8 @@
       "+test=full",
       "+test=reexec",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

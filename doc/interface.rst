@@ -276,6 +276,10 @@ room for four loads, and ``alloc_index`` is then the entry that lane 0
 receives. The block keeps ``ssn_now``, the newest ``alloc_ssn`` it has taken
 (by the wrap-aware compare); a squash never moves it back. Outside a squash,
 ``alloc_ssn`` never decreases (wrap-aware) across lanes and cycles.
+One allocation cycle advances the stamp by less than 2^15: every
+``alloc_ssn`` of a cycle lies less than 2^15 ahead of ``ssn_now`` as it
+stood before that cycle. The core's dispatch width keeps the real advance to
+a few stores a cycle.
 
 Write-back
 ----------
@@ -301,6 +305,10 @@ the store-commit port. The block is correct without the second rule.
 Every requested load gets exactly one verdict, in program order, in a cycle no
 later than t + 5. One cycle carries up to three verdicts, oldest in lane 0.
 
+``rob_commit_ready`` is high only when the re-execution queue can take every
+flagged load that has been requested and has no verdict yet, plus two more.
+A request taken with ready high therefore gets at most one flush verdict.
+
 .. list-table:: Verdicts
    :header-rows: 1
 
@@ -320,7 +328,9 @@ later than t + 5. One cycle carries up to three verdicts, oldest in lane 0.
      - 1
      - never driven
 
-An unflagged load always gets retire. A flagged load gets retire only when
+An unflagged load always gets retire. A flagged load whose request is the
+only one taken in its cycle and in the two cycles before, while no verdict,
+re-execution or cache response is outstanding, is always checked. A flagged load gets retire only when
 both of its filter stamps are not newer than its own stamp and its check could
 be made; otherwise it is held, or flushed when the re-execution queue is full.
 With ``FILTER_BYPASS`` set, every flagged load is held or flushed.
@@ -545,6 +555,11 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
      - RW
      - 0
      - cache reads sent as urgent
+
+Outside the last data cycle of a read that ends with OKAY, ``ahb_hrdata``
+keeps its value: the data of the last such read, or zero after a fabric reset.
+A clear started by CTRL.CLEAR ends within 1,024 cycles when no invalidation is
+presented during it, whatever the store commits.
 
 Counters count modulo 2^32. A write to a counter sets it to zero, whatever the
 data. An event in the cycle of that write is lost. Writes to ID, STATUS and SSN

@@ -119,7 +119,10 @@ The scoreboard and the port assertions check the following in every run.
        ``FILTER_BYPASS`` set, with a filter event to its slot taken before
        its request and after its allocation, or with ``ssn_committed`` older
        than its stamp; a flush verdict only with the re-execution queue
-       nearly full; held verdicts never exceed 16 open re-executions
+       nearly full; held verdicts never exceed 16 open re-executions; a
+       flagged load that is the only request taken in its cycle and the two
+       before, with no verdict, re-execution or response outstanding and no
+       filter event or clear on its slots since the clear after reset, retires
    * - memory safety
      - a flagged load whose masked bytes differ from memory at its request
        (with every store up to its stamp applied) never retires, by verdict
@@ -149,7 +152,10 @@ The scoreboard and the port assertions check the following in every run.
    * - ``ahb_*``
      - ERROR responses take exactly two cycles; ``ID`` answers without wait
        states; ``ahb_hreadyout`` low during a fabric reset (from its third
-       ``hclk`` edge) and in the first ``hclk`` cycle after it
+       ``hclk`` edge) and in the first ``hclk`` cycle after it;
+       ``ahb_hrdata`` in every ``hclk`` cycle equal to the data of the last
+       read that ended with OKAY (zero after a fabric reset), except in the
+       last data cycle of such a read
    * - registers
      - after each drain, exact values of ``CTRL``, ``STATUS``, ``SSN`` and
        every counter except ``CNT_CHECK`` and ``CNT_WBWAIT``, which are
@@ -233,6 +239,21 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        other ``hsize``, unaligned addresses and unmapped offsets; IDLE and
        BUSY transfers
      -
+   * - ``+test=corners``
+     - every entry in both SSBF banks, each flagged load hit by an older
+       store to the other half of its doubleword; bursts into each SSBF
+       bank's write queue with a flagged load behind every store of the
+       burst; squashes a few entries past loads waiting in the bank 0 write
+       buffer, then every load re-executed with ``FILTER_BYPASS``; held
+       loads removed behind a head that waits for its older store, then a
+       new held load with load pipe 2 idle; stamps in all 256
+       invalidation-filter slots before a core reset, then one lone flagged
+       load per slot, which must retire; filter stamps 2\ :sup:`15` - 1 to
+       2\ :sup:`15` - 16 newer than the load's stamp, with every value of the
+       low five stamp bits; for each SSBF bank a CTRL.CLEAR while store
+       commits keep that bank's queue busy in every cycle, which must end
+       within 1,024 cycles
+     -
 
 Workload figures
 ----------------
@@ -288,9 +309,14 @@ What is not checked
 - The exact cycle of a verdict, a held or retire choice for a flagged load
   that has no filter event, and ``wbN_ready`` and ``rob_commit_ready``
   beyond the rules above. The specification leaves them to the design.
-- The exact filter stamp after a clear. The bench keeps the lowest stamp an
-  event can have written and asserts a hit only where that bound reads as
-  newer, so a missed hit caused by the clear alone would pass.
+- The exact filter stamp after a clear other than the one after reset. The
+  bench keeps the lowest stamp an event can have written and asserts a hit
+  only where that bound reads as newer, so a missed hit caused by the clear
+  alone would pass. After the reset clear every stamp is zero, and lone
+  flagged loads on untouched slots must retire.
+- ``rob_commit_ready``, which the specification leaves to the design. A
+  ready that admits more flagged loads than the re-execution queue holds
+  gives flush verdicts with a full queue, which is allowed.
 - Events that land in the request cycle or later. The specification lets the
   check see them or not.
 - ``CNT_CHECK`` and ``CNT_WBWAIT``, which are held to bounds; ``CNT_CLEAR``
@@ -302,14 +328,68 @@ What is not checked
 - Scan shift, and an access during a fabric reset, which the specification
   does not define.
 
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over every module and 20 more in
+control logic, and counts a mutant as caught when a run fails or hangs. The
+mutants below change nothing at the ports, or change only what the
+interface specification leaves to the design, so no test can catch them.
+They stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - change
+     - why the ports cannot show it
+   * - 10
+     - reset value of the SSBF clear's idle count stuck at 0
+     - the reset value is already zero, so the logic is unchanged
+   * - 21
+     - bit 0 of that reset value inverted
+     - the count only raises a forced write at 7, and the clear after reset
+       is granted a write in its first cycle, because no store can be queued
+       while the readies are low; the grant clears the count
+   * - 16
+     - read enable of address bank 0 and of its bypass register stuck at 1
+     - the extra reads are never selected: the read data is used only in the
+       cycle after a requested read, and it is then the same
+   * - 25
+     - a released re-execution slot marked as dropped
+     - a free slot's dropped bit is read nowhere (every use is qualified by
+       busy, queued or a sent request) and the next insert overwrites it
+   * - 8
+     - bit 3 of the flagged-loads-in-flight count inverted in the commit
+       ready
+     - ``rob_commit_ready`` then admits flagged loads beyond the free
+       re-execution slots; they get flush verdicts with a full queue, which
+       the specification allows, and the throughput figures of
+       ``+test=workload`` are unchanged
+
+Two more survivors can change the ports but are not reached by the runs.
+Mutant 1 shifts by four the distance that the squash test of the bank 0
+write buffer computes, but only while bit 2 of the oldest entry's index is
+set. A squash close to a load that still waits in the buffer can then drop
+its write or keep a removed one. The squashes of ``+test=corners`` near
+buffered loads did not show it. Mutant 97 takes away the forced write slot of the SSBF
+clear, so a clear should not end while store commits keep that bank's queue
+busy. The clear-under-stores step of ``+test=corners`` still ended within
+1,024 cycles with the mutant, and the reason is not yet known.
+
 Results
 -------
 
-The last full set of runs passed on the RTL in both simulators, and the
-replay of ``+test=random +seed=1`` (113,110 transactions) and
+Every run passed on the RTL in Verilator. A twelfth run once put the flagged
+load and a younger load 2\ :sup:`15` - 2 ahead of ``ssn_now`` in one
+allocation group, and the RTL then kept ``ssn_now`` and retired the load after
+a hit. The specification now bounds the advance of one allocation cycle below
+2\ :sup:`15`, which the core's dispatch width guarantees, and that run was
+removed. The replay of ``+test=random +seed=1`` (113,110 transactions) and
 ``+test=filters`` (20,311) through the reference model found no fault. Run
-times are Verilator's, 9.1 s in all, on a machine that was also building
-other jobs.
+times are Verilator's, 9.1 s in all. The other simulator was not run on the
+new bench.
 
 .. list-table::
    :header-rows: 1
@@ -319,34 +399,37 @@ other jobs.
      - seconds
    * - ``+test=workload``
      - pass
-     - 0.90
+     - 0.79
    * - ``+test=random +seed=1``
      - pass
-     - 2.44
+     - 2.58
    * - ``+test=random +seed=2``
      - pass
-     - 2.47
+     - 2.35
    * - ``+test=filters``
      - pass
-     - 0.86
+     - 0.48
    * - ``+test=stamps``
      - pass
-     - 0.35
+     - 0.25
    * - ``+test=latency``
      - pass
-     - 0.33
+     - 0.30
    * - ``+test=full``
      - pass
-     - 0.29
+     - 0.17
    * - ``+test=reexec``
      - pass
-     - 0.57
+     - 0.40
    * - ``+test=resets``
      - pass
-     - 0.48
+     - 0.31
    * - ``+test=registers``
      - pass
-     - 0.44
+     - 0.34
+   * - ``+test=corners``
+     - pass
+     - 1.01
 
 Earlier versions of the RTL failed three of these checks, and the runs that
 found them are kept: held loads not sent to the cache for up to 26 cycles
@@ -403,3 +486,156 @@ the 2,483 cycles between the first and the last result of the phase. One
 result per cycle is the most the single cache port allows, so the limit holds
 only with no idle cycle at all in the window. We report the figure as
 measured.
+
+Scan shift and X check
+----------------------
+
+Two short gate-level and RTL runs in the simulator (its commands are in
+``tools/dft.mk``) cover what the sign-off command does not: the scan chains
+that the layout stitches, and unknown control outputs after reset. Both run
+four-state with the kit's cell models and no specify blocks, and with the
+register-file models of ``tb/macros``. The kit models only RVT cells, so
+``scripts/vt_cell_models.py`` writes an alias module for each LVT and SLVT
+cell that the netlist uses, which instantiates the RVT cell of the same name.
+A netlist cell without a model stops the run.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` runs ``tests/scan/scan_shift_tb.sv`` on the placed
+netlist (``build/pnr/6_place.v``, or ``NETLIST=``). ``scripts/scan_chains.py``
+reads the layout's chain report and gives the bench each chain's length, clock
+and inversion. It fails on a missing report, on a line it cannot parse, and
+unless chains 0 to 15 are each given once. Every scan cell drives the next one
+from QN, so a chain inverts once per cell and its inversion is its length
+modulo 2.
+
+The bench holds both resets high and ``scan_en`` high, with every other input
+idle, and runs both clocks at 100 MHz. ``hclk`` starts 32.5 ns after ``clk``,
+so a chain listed under the wrong clock is shifted at the wrong steps and
+fails. Each domain drives ``scan_in`` and samples ``scan_out`` on its falling
+edge. All 16 chains shift at once for 2,332 steps, in four segments of the
+longest chain plus 24 bits:
+
+- a walking one, at a different step in each chain,
+- a walking zero, placed the same way,
+- two segments of pseudo-random bits, with a stream of its own for each chain.
+
+From the step at which a chain has been flushed, every sample must equal the
+input of one chain length earlier, inverted by the chain's parity. An unknown
+counts as wrong. For a failing chain the bench also prints the delay and
+inversion that explain what it shifted out, if there is one.
+
+X check
+~~~~~~~
+
+``make xcheck`` runs ``tests/xcheck/xcheck_tb.sv`` on the RTL and on the
+placed netlist (``XCHECK_NETLIST=`` or ``NETLIST=`` for another one). Every
+flop, latch and macro word starts unknown, and the bench fails if the control
+outputs are all known before the first clock edge, since the run would then
+not have started from an unknown state. Both resets are low from power-up for
+8 ns, which is four ``hclk`` cycles and the minimum width that the interface
+specification gives for both clocks. They rise together between rising clock edges.
+The clocks run at 1.176 ns and 2.0 ns. All valids are low, data and addresses
+are zero, AHB-Lite is idle with ``ahb_hready`` high, and ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - outputs checked
+     - samples
+   * - ``clk``
+     - ``rob_commit_ready``, ``rob_verdict_valid``, ``rob_verdict_index``,
+       ``rob_verdict_retire``, ``rob_verdict_flush``, ``rob_reexec_valid``,
+       ``rob_reexec_ok``, ``rob_flush_valid``, ``alloc_ready``,
+       ``stc_ready``, ``wb0_ready``, ``wb1_ready``, ``wb2_ready``,
+       ``lp2_req_grant``, ``dc_rx_valid``
+     - after edges 2 to 600
+   * - ``hclk``
+     - ``ahb_hreadyout``, ``ahb_hresp``
+     - after edges 2 to 353
+
+The outputs are sampled at each falling edge, where they hold what the next
+rising edge delivers. Edges are counted from the release of the resets. Edge 1
+sets the first stage of the reset synchronizer and edge 2 raises the
+synchronized reset, which the domain's logic still sees low at that edge. The
+values after edge 2 are therefore the domain's reset state, and edge 3 is the
+first at which a register can leave it. The check starts with that reset
+state, so a register that misses its reset is seen even where its next value
+is known. The 600 ``clk`` cycles cover the filter clear after the core reset,
+at whose end the readies rise.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make scan-shift-selftest`` and ``make xcheck-selftest`` edit copies of the
+netlist and of the RTL under ``build/dft`` and expect each case to fail for
+the right reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result
+   * - scan inputs of the first cells of chains 3 and 4 swapped
+     - fail, chains 3 and 4 with 304 wrong bits each, no delay or inversion
+       explains them
+   * - chain 15 bypassing its first cell
+     - fail, 1,761 wrong bits, shifts like a chain of length 50 with
+       inversion 0
+   * - missing chain report
+     - fail, no chain report
+   * - chain report with a line cut short (``tests/cases``)
+     - fail, unparsed line 8
+   * - RTL copy in which the arbiter's urgent flag, behind
+       ``lp2_req_grant``, loses its reset
+     - fail, ``lp2_req_grant`` unknown after ``clk`` edge 2
+
+The last case is only seen in the first checked sample, because the flag's
+next value is known. A window starting one edge later would miss it. The
+ready registers, the result and flush registers and the AHB-Lite response
+registers that we read also take a known next value in every idle cycle, so a
+lost reset on one of them would likewise show only at edge 2.
+
+Results
+~~~~~~~
+
+We ran both checks on ``build/pnr/6_place.v`` of 2026-12-20 01:22 UTC with its
+chain report of 01:21, and on the RTL of commit ``d117cfe`` (no local change
+under ``rtl/``). Times are wall-clock for the whole make target on four
+threads, compilation included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - seconds
+   * - ``scan-shift``
+     - pass, 16 chains (15 on ``clk`` of 558 or 559 cells, one on ``hclk``
+       of 51)
+     - 2.9
+   * - ``scan-shift-selftest``
+     - every case failed as expected
+     - 6.8
+   * - ``xcheck`` (RTL and placed netlist)
+     - pass, no unknown sample on either clock, and none from edge 1 on
+     - 2.2
+   * - ``xcheck-selftest``
+     - failed as expected
+     - 0.8
+
+``scan-shift`` also passed on the routed netlist ``build/pnr/9_eco.v`` of
+01:19 with the same chain report. ``build/pnr/final.v`` (00:33) is older than
+the chain report and was not run. A one-off run of the X check with every
+data, address and index input unknown while its valid is low also passed on
+the RTL and the placed netlist. It is not part of the target.
+
+Not checked by these runs:
+
+- capture, with ``scan_en`` low for one clock, and scan timing, which is left
+  to the sign-off's timing of the ``shift`` mode,
+- delays, since the cells run without specify blocks,
+- unknown outputs during reset, and with inputs other than idle.

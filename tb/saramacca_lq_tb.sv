@@ -302,6 +302,8 @@ module saramacca_lq_tb;
   int  response_max = 8;
   int  response_fast_count = 0;    // requests that get response_min regardless
   int  squash_percent = 0;
+  int  squash_near_percent = 0;    // squash a few entries past the latest write-back
+  int  commit_spacing = 0;         // idle cycles after each taken commit request
   int  address_mode = 0;           // 0 pool, 1 sequential, 2 wide random, 3 list
   int  pool_lines = 24;
   int  size_any = 1;
@@ -357,6 +359,7 @@ module saramacca_lq_tb;
   int          e_req_cycle [LQ_DEPTH];
   bit          e_req_full [LQ_DEPTH];   // requested in a cycle with three lanes offered
   bit          e_must_hold [LQ_DEPTH];
+  bit          e_must_retire [LQ_DEPTH];
   logic [63:0] e_snapshot [LQ_DEPTH];
   int          e_outcome [LQ_DEPTH];
   int          e_final [LQ_DEPTH];      // 0 open, 1 retired, 2 flushed
@@ -366,6 +369,9 @@ module saramacca_lq_tb;
   int check_index = 0;
   int live_count = 0;
   int removed_at [int];               // uid to squash cycle
+  int last_request_taken = -100;
+  int last_writeback_entry = -1;
+  bit clear_since_reset = 1'b0;       // a clear other than the one that reset started
 
   longint ssn_now = 0;                // unwrapped
   longint ssn_committed = 0;
@@ -534,6 +540,8 @@ module saramacca_lq_tb;
     count_writeback = 0;
     count_urgent = 0;
     bypass = 1'b0;
+    clear_since_reset = 1'b0;
+    last_writeback_entry = -1;
     last_progress_cycle = cycle;
   endfunction
 
@@ -618,6 +626,15 @@ module saramacca_lq_tb;
     return bypass || hit;
   endfunction
 
+  // After the reset clear every stamp is zero. A lone flagged load with no event
+  // on its slots since then is always checked, so it must retire.
+  function automatic bit must_retire(int entry, int lanes);
+    return e_flagged[entry] && !bypass && lanes == 1 && cycle - last_request_taken > 2
+           && verdict_queue.size() == 0 && held_queue.size() == 0 && result_queue.size() == 0
+           && slots_high == 0 && stores_seen(e_stamp[entry]) && reset_clear_done && !clear_since_reset
+           && ssbf_event[ssbf_slot(e_paddr[entry])] == 0 && invf_event[invf_slot(e_paddr[entry])] == 0;
+  endfunction
+
   function automatic bit stores_seen(longint stamp);
     return ssn_committed >= stamp;
   endfunction
@@ -696,6 +713,9 @@ module saramacca_lq_tb;
         HELD: begin
           if (!e_flagged[entry])
             fail($sformatf("unflagged entry %0d was held", entry));
+          if (e_must_retire[entry])
+            fail($sformatf("flagged entry %0d held, requested alone with zero filter stamps (stamp %0d)",
+                           entry, e_stamp[entry]));
           slots_low++;
           slots_high++;
           if (slots_low > REEXEC_DEPTH)
@@ -705,6 +725,8 @@ module saramacca_lq_tb;
         default: begin
           if (!e_flagged[entry])
             fail($sformatf("unflagged entry %0d got a flush verdict", entry));
+          if (e_must_retire[entry])
+            fail($sformatf("flagged entry %0d flushed, requested alone with zero filter stamps", entry));
           if (slots_high + open_flagged_requests() < REEXEC_DEPTH)
             fail($sformatf("flush verdict for entry %0d with only %0d re-execution slots in use", entry, slots_high));
           e_final[entry] = 2;
@@ -946,11 +968,13 @@ module saramacca_lq_tb;
       e_req_cycle[entry] = cycle;
       e_req_full[entry] = rob_commit_valid == 3'b111;
       e_must_hold[entry] = e_flagged[entry] && must_hold(entry);
+      e_must_retire[entry] = must_retire(entry, lanes);
       e_snapshot[entry] = memory_read(e_paddr[entry][43:3]);
       verdict_queue.push_back('{entry, e_uid[entry]});
       trace_line($sformatf("request %h", entry));
       check_index = (check_index + 1) % LQ_DEPTH;
     end
+    last_request_taken = cycle;
   endfunction
 
   function automatic void take_writebacks(int squash_uid);
@@ -968,6 +992,7 @@ module saramacca_lq_tb;
         continue;
       e_wb_state[entry] = 2;
       e_wb_cycle[entry] = cycle;
+      last_writeback_entry = entry;
       e_wb_data[entry] = wb_data[p];
       e_inv_cycle[entry] = -1;
       trace_line($sformatf("writeback %h %h %h %h %h", entry, e_paddr[entry], e_mask[entry], wb_data[p], e_flagged[entry]));
@@ -1052,6 +1077,7 @@ module saramacca_lq_tb;
       void'(dispatch_queue.pop_front());
     end
     if ((previous_ssn >> 13) != (ssn_now >> 13)) begin
+      clear_since_reset = 1'b1;
       // A crossing while an earlier clear may still run can be merged with it
       if (cycle - last_clear_cycle < 1500)
         count_clear_extra++;
@@ -1205,6 +1231,13 @@ module saramacca_lq_tb;
         flush_pending_since = cycle + int'(rng.range(0, 2));
       if (cycle >= flush_pending_since)
         squash_entry = flushed;
+    end else if (squash_near_percent > 0 && rng.percent(squash_near_percent) && cycle > squash_cycle_last + 2
+                 && last_writeback_entry >= 0) begin
+      int near;
+      near = (last_writeback_entry + int'(rng.range(1, 6))) % LQ_DEPTH;
+      if (e_live[near] && e_final[near] == 0 && position(near) > position(check_index)
+          && position(near) < live_count && check_index != tail_index)
+        squash_entry = near;
     end else if (squash_percent > 0 && rng.percent(squash_percent) && cycle > squash_cycle_last + 2) begin
       int unrequested;
       unrequested = live_count - position(check_index);
@@ -1242,7 +1275,7 @@ module saramacca_lq_tb;
     if (flushed >= 0 && (stop_uid < 0 || e_uid[flushed] < stop_uid))
       stop_uid = e_uid[flushed];
     lanes = 0;
-    if (commit_enable && !rng.percent(commit_idle_percent)) begin
+    if (commit_enable && !rng.percent(commit_idle_percent) && cycle + 1 - last_request_taken > commit_spacing) begin
       int limit;
       limit = commit_lanes_max;
       if (limit < 3 && limit > 0)
@@ -1571,6 +1604,7 @@ module saramacca_lq_tb;
   logic [31:0] ahb_result_data;
   bit          ahb_result_error;
   int          ahb_waits;
+  logic [31:0] hrdata_held = '0;             // data of the last read that ended with OKAY
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -1578,6 +1612,7 @@ module saramacca_lq_tb;
       if (fabric_low_edges >= 2 && ahb_hreadyout)
         fail("ahb_hreadyout high during fabric reset");
       fabric_low_edges++;
+      hrdata_held = '0;
       if (ahb_state != 0 || ahb_command_pending) begin
         ahb_result_error = 1'b1;
         ahb_command_pending = 1'b0;
@@ -1591,6 +1626,13 @@ module saramacca_lq_tb;
       fabric_low_edges = 0;
       if (fabric_edges == 3'd0 && ahb_hreadyout)
         fail("ahb_hreadyout high in the first hclk cycle after the fabric reset");
+
+      // Read data changes only in the last cycle of a read that ends with OKAY
+      if (ahb_state == 2 && !ahb_command_write && ahb_hreadyout && !ahb_hresp)
+        hrdata_held = ahb_hrdata;
+      else if (fabric_up && ahb_hrdata !== hrdata_held)
+        fail($sformatf("ahb_hrdata %h outside a read's last data cycle, the last read gave %h",
+                       ahb_hrdata, hrdata_held));
       case (ahb_state)
         1: if (ahb_hreadyout) begin
           ahb_hsel <= 1'b0;
@@ -1854,6 +1896,8 @@ module saramacca_lq_tb;
     response_max = 8;
     response_fast_count = 0;
     squash_percent = 0;
+    squash_near_percent = 0;
+    commit_spacing = 0;
     address_mode = 0;
     pool_lines = 24;
     size_any = 1;
@@ -1906,6 +1950,10 @@ module saramacca_lq_tb;
       "reexec": test_reexec();
       "resets": test_resets();
       "registers": test_registers();
+      "corners": begin
+        test_banks();
+        test_edges();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -882,3 +882,272 @@
     $display("FIGURE flush_latency %0d", worst_flush_latency);
     $display("FIGURE cycles %0d", cycle - start_cycle);
   endtask
+
+  // ADDRESSES IN CHOSEN FILTER SLOTS
+
+  int address_salt = 1;
+
+  function automatic logic [43:0] address_in_ssbf_slot(logic [9:0] slot);
+    logic [40:0] a;
+    a = {1'b0, 10'(address_salt * 37 + 5), 10'(address_salt * 11 + 3), 10'(address_salt), 10'd0};
+    a[9:0] = slot ^ a[19:10] ^ a[29:20] ^ a[39:30] ^ {9'b0, a[40]};
+    address_salt++;
+    return {a, 3'b000};
+  endfunction
+
+  function automatic logic [43:0] address_in_invf_slot(logic [7:0] slot);
+    logic [37:0] b;
+    b = {6'd0, 8'(address_salt * 29 + 7), 8'(address_salt * 13 + 1), 8'(address_salt >> 8), 8'(address_salt), 8'd0};
+    b[7:0] = slot ^ b[15:8] ^ b[23:16] ^ b[31:24] ^ {2'b0, b[37:32]};
+    address_salt++;
+    return {b, 6'd0};
+  endfunction
+
+  // The store writes the upper half of a doubleword and the load reads the lower
+  // half, so the load is hit in its SSBF slot but its re-execution matches.
+  function automatic void dispatch_upper_store(logic [43:0] paddr);
+    dispatch_store(rng_test, paddr, 1'b1, 0);
+    store_queue[$].mask = 8'hF0;
+  endfunction
+
+  function automatic void dispatch_lower_load(logic [43:0] paddr, bit flagged, int rule);
+    dispatch_load(rng_test, paddr, flagged, rule, 0, 1'b1);
+    dispatch_queue[$].mask = 8'h0F;
+  endfunction
+
+  // Older stores held back until the younger flagged loads are written back,
+  // then committed two per cycle with the loads requested behind them
+  task automatic stores_then_loads(input logic [43:0] targets [$], input int rule, input bit reverse);
+    int uid_from;
+    stc_enable = 1'b0;
+    foreach (targets[k])
+      dispatch_upper_store(targets[k]);
+    uid_from = uid_next;
+    foreach (targets[k])
+      dispatch_lower_load(targets[reverse ? targets.size() - 1 - k : k], 1'b1, rule);
+    wait_written_back(uid_from);
+    stc_enable = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  // ENTRIES, SSBF QUEUES AND WRITE BUFFERS
+
+  task automatic test_banks();
+    logic [43:0] targets [$];
+    default_knobs();
+    generate_program = 1'b0;
+    garbage_percent = 30;
+
+    // Every entry in both SSBF banks, each load hit by an older store
+    for (int pass = 0; pass < 2; pass++)
+      for (int batch = 0; batch < 11; batch++) begin
+        targets.delete();
+        for (int k = 0; k < 12; k++)
+          targets.push_back(address_in_ssbf_slot({9'(rng_test.below(512)), 1'((k + pass) % 2)}));
+        stores_then_loads(targets, 0, 1'b0);
+      end
+    drain("entry sweep");
+
+    // Bursts into one SSBF bank queue, with a load behind every store of the
+    // burst, so that each queue position holds a store that a check must see
+    for (int bank = 0; bank < 2; bank++)
+      for (int round = 0; round < 24; round++) begin
+        targets.delete();
+        for (int k = 0; k < 3 + round % 6; k++)
+          targets.push_back(address_in_ssbf_slot({9'(rng_test.below(512)), 1'(bank)}));
+        stores_then_loads(targets, round % 3 == 2 ? 1 : 0, 1'b1);
+      end
+    drain("SSBF queue bursts");
+    check_registers("after SSBF queue bursts");
+
+    // Squashes just past loads that wait in the bank 0 write buffer; every
+    // load left is then re-executed, which reads back its value and address
+    for (int round = 0; round < 16; round++) begin
+      default_knobs();
+      generate_program = 1'b1;
+      flag_percent = 100;
+      store_percent = 0;
+      commit_enable = 1'b0;
+      wb_order = 3;
+      wb_delay = 6 + round % 4;
+      squash_near_percent = 20;
+      garbage_percent = 50;
+      wait_cycles(40 + 7 * round);
+      squash_near_percent = 0;
+      generate_program = 1'b0;
+      wait_cycles(20);
+      drain_with_bypass();
+    end
+    check_registers("end of banks test");
+  endtask
+
+  // STAMP WINDOW, CLEARS AND THE SEND ORDER
+
+  // Filter stamps up to 2^15 - 1 newer than the load's own stamp, the far edge
+  // of the compare window, with every value of the low five stamp bits. The
+  // younger load that moves ssn_now there is allocated in a later cycle, since
+  // one allocation cycle never advances the stamp by 2^15 or more.
+  task automatic stamp_window_rounds(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int uid_from;
+      longint stamp, distance;
+      logic [43:0] target;
+      target = address_in_ssbf_slot(10'(rng_test.below(1024)));
+      distance = 32767 - round % 16;
+      stc_enable = 1'b0;
+      uid_from = uid_next;
+      if (round % 4 >= 2)
+        dispatch_load(rng_test, pool_base, 1'b0, 0, 0, 1'b0);
+      while ((ssn_dispatch + 1) % 32 != (16 + round) % 32)
+        ssn_dispatch++;
+      stamp = ssn_dispatch + 1;
+      if (round % 2 == 0)
+        dispatch_upper_store(target);
+      else
+        dispatch_store(rng_test, pool_base + 44'(round * 64), 1'b1, 0);
+      dispatch_lower_load(target, 1'b1, 0);
+      wait_written_back(uid_from);
+      ssn_dispatch = stamp + distance - 2;
+      dispatch_store(rng_test, pool_base + 44'(round * 64 + 4096), 1'b1, 0);
+      dispatch_load(rng_test, pool_base + 44'(round * 64 + 8192), 1'b0, 0, 0, 1'b0);
+      wait_written_back(uid_from);
+      wait_cycles(6);
+      if (round % 2 == 1)
+        script_invalidation(cycle + 1, target, 1'b0);
+      wait_cycles(4);
+      stc_enable = 1'b1;
+      wait_cycles(60);
+      drain("stamp window edge");
+    end
+  endtask
+
+  task automatic test_edges();
+    // Before the window rounds, while ssn_now is still below 2^15
+    test_reset_clear();
+
+    default_knobs();
+    generate_program = 1'b0;
+    stamp_window_rounds(32);
+    poll_clear_done();
+    check_registers("after the stamp window edge");
+
+    test_clear_under_stores();
+    test_send_order_purge();
+    check_registers("end of edges test");
+  endtask
+
+  // Stamps in every invalidation-filter slot, then a core reset, whose clear
+  // must leave zero in every word
+  task automatic test_reset_clear();
+    int start;
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 0;
+    jump_percent = 30;
+    jump_max = 200;
+    while (ssn_now < 3000)
+      wait_cycles(50);
+    drain("before the filled filter");
+    for (int slot = 0; slot < 256; slot++)
+      script_invalidation(cycle + 2 + slot, address_in_invf_slot(8'(slot)), 1'b0);
+    wait_cycles(270);
+    core_reset(9);
+    wait_core_ready();
+    check_registers("after core reset with full filters");
+
+    // One flagged load at a time to every invalidation-filter slot
+    commit_lanes_max = 1;
+    commit_spacing = 5;
+    for (int slot = 0; slot < 256; slot++)
+      dispatch_load(rng_test, address_in_invf_slot(8'(slot)) + 44'(8 * (slot % 8)), 1'b1, 0, 0, 1'b0);
+    start = cycle;
+    while (!quiet() && cycle - start < 3000)
+      wait_cycles(10);
+    commit_lanes_max = 3;
+    commit_spacing = 0;
+    drain("lone loads after the reset clear");
+  endtask
+
+  // A clear while store commits keep one SSBF bank's write queue busy in every
+  // cycle must still end within 1,024 cycles
+  task automatic test_clear_under_stores();
+    logic [31:0] data;
+    bit error;
+    int start, started;
+    for (int bank = 0; bank < 2; bank++) begin
+      default_knobs();
+      address_list.delete();
+      for (int k = 0; k < 64; k++)
+        address_list.push_back(address_in_ssbf_slot({9'(k * 7), 1'(bank)}));
+      address_list_next = 0;
+      address_mode = 3;
+      generate_program = 1'b1;
+      store_percent = 100;
+      wait_cycles(60);
+      expect_write_ok(REG_CTRL, 32'h2, "CTRL.CLEAR under stores");
+      count_clear++;
+      last_clear_cycle = cycle;
+      clear_since_reset = 1'b1;
+      start = cycle;
+      do begin
+        started = cycle;
+        ahb_read(REG_STATUS, data, error);
+        if (error)
+          fail("STATUS read under stores ended with ERROR");
+        if (data[0] && started - start > 1024 + 16) begin
+          fail($sformatf("clear under store commits to SSBF bank %0d still busy %0d cycles after its start",
+                         bank, started - start));
+          break;
+        end
+      end while (data[0]);
+      generate_program = 1'b0;
+      drain("stores during a clear");
+    end
+  endtask
+
+  // Held loads removed behind a head that waits for its older store must not
+  // hold up a new held load once that head has been sent
+  task automatic test_send_order_purge();
+    default_knobs();
+    generate_program = 1'b0;
+    set_bypass(1'b1);
+    for (int round = 0; round < 12; round++) begin
+      int uid_from, second;
+      stc_enable = 1'b0;
+      dispatch_store(rng_test, pool_base + 44'(round * 8 + 65536), 1'b1, 0);
+      uid_from = uid_next;
+      for (int k = 0; k < 14 + round % 3; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 16 + k) * 8), 1'b1, 2, 0, 1'b0);
+      wait_written_back(uid_from);
+      wait_cycles(12);
+      second = -1;
+      foreach (held_queue[i])
+        if (held_queue[i].uid == uid_from + 1)
+          second = held_queue[i].entry;
+      if (second < 0) begin
+        fail("second directed load was never held");
+        drain("send order purge");
+        continue;
+      end
+      squash_script_entry = second;
+      squash_script_cycle = cycle + 2;
+      wait_cycles(6);
+      uid_from = uid_next;
+      for (int k = 0; k < 4; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 16 + k) * 8 + 16384), 1'b1, 0, 0, 1'b0);
+      wait_written_back(uid_from);
+      wait_cycles(4);
+
+      // The new loads are requested from zero to five cycles after the store
+      for (int position_index = 0; position_index < live_count; position_index++) begin
+        int entry;
+        entry = (head_index + position_index) % LQ_DEPTH;
+        if (e_uid[entry] >= uid_from)
+          e_not_before[entry] = cycle + 2 + round % 6;
+      end
+      stc_enable = 1'b1;
+      wait_cycles(60);
+      drain("send order purge");
+    end
+    set_bypass(1'b0);
+  endtask
