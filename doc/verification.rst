@@ -141,6 +141,9 @@ The scoreboard and the port assertions check the following in every run.
        in which it could be sent, and within 6 while load pipe 2 is idle
    * - ``lp2_req_grant``
      - low only with ``dc_rx_valid`` high
+   * - ``rob_commit_ready``
+     - high only while the busy re-execution slots, the flagged loads
+       requested without a verdict and two more add up to at most 16
    * - ``alloc_ready``, ``alloc_index``
      - ready only with room for four loads; index equal to the tail whenever
        ready is high; ready low in the cycle after a squash
@@ -217,7 +220,9 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        the rest, a flush from the oldest, then new held loads in the slots
        whose responses are still out; urgent reads with load pipe 2 always
        asking; a squash of the head load while it waits to become urgent, 12
-       to 23 cycles after its verdict; squashes with late responses
+       to 23 cycles after its verdict; squashes with late responses;
+       written-back flagged loads requested three and two at a time with
+       ``FILTER_BYPASS`` and responses 30 to 78 cycles late
      - R6, R7
    * - ``+test=resets``
      - fabric reset alone in traffic with a core-register read in flight and
@@ -244,7 +249,10 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        store to the other half of its doubleword; bursts into each SSBF
        bank's write queue with a flagged load behind every store of the
        burst; squashes a few entries past loads waiting in the bank 0 write
-       buffer, then every load re-executed with ``FILTER_BYPASS``; held
+       buffer, then every load re-executed with ``FILTER_BYPASS``; a
+       queue of 125 flagged loads whose youngest is squashed while older even
+       entries wait in the bank 0 write buffer and the oldest index has
+       bit 2 set, then every load left re-executed one per request; held
        loads removed behind a head that waits for its older store, then a
        new held load with load pipe 2 idle; stamps in all 256
        invalidation-filter slots before a core reset, then one lone flagged
@@ -314,9 +322,13 @@ What is not checked
   only where that bound reads as newer, so a missed hit caused by the clear
   alone would pass. After the reset clear every stamp is zero, and lone
   flagged loads on untouched slots must retire.
-- ``rob_commit_ready``, which the specification leaves to the design. A
-  ready that admits more flagged loads than the re-execution queue holds
-  gives flush verdicts with a full queue, which is allowed.
+- ``rob_commit_ready`` beyond its room rule. The bench counts a slot as
+  busy from its held verdict until its cache response, and the slot of a
+  removed load only while its request is out. The block frees a slot in
+  the cycle after the response, and the slot of a removed load whose request
+  was never sent at a skip or purge some cycles after the squash. The bench's
+  count is therefore never above the block's own, and the check needs no
+  allowance, but a ready that is late to fall by those few cycles passes.
 - Events that land in the request cycle or later. The specification lets the
   check see them or not.
 - ``CNT_CHECK`` and ``CNT_WBWAIT``, which are held to bounds; ``CNT_CLEAR``
@@ -332,10 +344,22 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over every module and 20 more in
-control logic, and counts a mutant as caught when a run fails or hangs. The
-mutants below change nothing at the ports, or change only what the
-interface specification leaves to the design, so no test can catch them.
-They stay listed as survivors.
+control logic, and counts a mutant as caught when a run fails or hangs.
+
+Mutant 1 clears bit 2 of the release pointer in the distance of the squash
+index that one bank 0 write-buffer entry uses for its squash test. With bit 2
+of the oldest index set, that distance grows by four. A squash among the four
+youngest of a nearly full queue then wraps it below every older entry, and a
+buffered write-back of a load older than the squash is dropped. The far squash
+step of ``+test=corners`` builds exactly that case. On the mutant bench the
+re-execution of the surviving loads read the block of the entry's earlier
+load::
+
+  BENCH FAIL cycle 8248: cache read of block 0004000057, the oldest held load is entry 124 at block 0004001010
+  BENCH FAIL cycle 8259: re-execution of entry 124 reports ok 1, the masked bytes give 0
+
+The mutants below change nothing at the ports, or change only what the
+interface specification leaves to the design, and stay listed as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +367,7 @@ They stay listed as survivors.
 
    * - mutant
      - change
-     - why the ports cannot show it
+     - why the ports do not show it
    * - 10
      - reset value of the SSBF clear's idle count stuck at 0
      - the reset value is already zero, so the logic is unchanged
@@ -363,20 +387,23 @@ They stay listed as survivors.
    * - 8
      - bit 3 of the flagged-loads-in-flight count inverted in the commit
        ready
-     - ``rob_commit_ready`` then admits flagged loads beyond the free
-       re-execution slots; they get flush verdicts with a full queue, which
-       the specification allows, and the throughput figures of
-       ``+test=workload`` are unchanged
+     - see below
 
-Two more survivors can change the ports but are not reached by the runs.
-Mutant 1 shifts by four the distance that the squash test of the bank 0
-write buffer computes, but only while bit 2 of the oldest entry's index is
-set. A squash close to a load that still waits in the buffer can then drop
-its write or keep a removed one. The squashes of ``+test=corners`` near
-buffered loads did not show it. Mutant 97 takes away the forced write slot of the SSBF
-clear, so a clear should not end while store commits keep that bank's queue
-busy. The clear-under-stores step of ``+test=corners`` still ended within
-1,024 cycles with the mutant, and the reason is not yet known.
+Mutant 8 was not caught by the room check on ``rob_commit_ready`` nor by the
+commit-space rounds of ``+test=reexec``, which we ran on the mutant bench. We
+believe, from reading the check pipeline but without a proof, that it can
+show only in rare cycles. With fewer than eight flagged loads in the check
+pipeline the mutant adds eight to the count, so its ready is lower than the
+design's. The count can pass seven only in a cycle after the ready was high
+with at most six flagged loads and busy slots counted, and with three more
+requested. The pipeline holds at most three loads in its first two stages
+together and, with ``FILTER_BYPASS``, usually two in each later stage, so
+such a spike lasts a cycle and the slots that it admits stay within the
+bound. The room check has therefore not yet been seen to fail on a bad
+input. Mutant 97 takes away the forced write slot of the SSBF clear, so a
+clear should not end while store commits keep that bank's queue busy. The
+clear-under-stores step of ``+test=corners`` still ended within 1,024 cycles
+with the mutant, and the reason is not yet known.
 
 Results
 -------
@@ -388,8 +415,9 @@ a hit. The specification now bounds the advance of one allocation cycle below
 2\ :sup:`15`, which the core's dispatch width guarantees, and that run was
 removed. The replay of ``+test=random +seed=1`` (113,110 transactions) and
 ``+test=filters`` (20,311) through the reference model found no fault. Run
-times are Verilator's, 9.1 s in all. The other simulator was not run on the
-new bench.
+times are Verilator's from ``make bench``, 9.9 s in all, taken while a
+second bench was being compiled on the same machine. The other simulator was
+not run on the new bench.
 
 .. list-table::
    :header-rows: 1
@@ -399,37 +427,37 @@ new bench.
      - seconds
    * - ``+test=workload``
      - pass
-     - 0.79
+     - 1.12
    * - ``+test=random +seed=1``
      - pass
-     - 2.58
+     - 2.32
    * - ``+test=random +seed=2``
      - pass
-     - 2.35
+     - 2.30
    * - ``+test=filters``
      - pass
-     - 0.48
+     - 0.86
    * - ``+test=stamps``
      - pass
-     - 0.25
+     - 0.45
    * - ``+test=latency``
      - pass
-     - 0.30
+     - 0.26
    * - ``+test=full``
      - pass
-     - 0.17
+     - 0.26
    * - ``+test=reexec``
      - pass
-     - 0.40
+     - 0.78
    * - ``+test=resets``
      - pass
-     - 0.31
+     - 0.43
    * - ``+test=registers``
      - pass
-     - 0.34
+     - 0.25
    * - ``+test=corners``
      - pass
-     - 1.01
+     - 1.30
 
 Earlier versions of the RTL failed three of these checks, and the runs that
 found them are kept: held loads not sent to the cache for up to 26 cycles

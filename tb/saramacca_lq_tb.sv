@@ -304,6 +304,7 @@ module saramacca_lq_tb;
   int  squash_percent = 0;
   int  squash_near_percent = 0;    // squash a few entries past the latest write-back
   int  commit_spacing = 0;         // idle cycles after each taken commit request
+  bit  commit_alternate = 1'b0;    // requests of three and two in turn
   int  address_mode = 0;           // 0 pool, 1 sequential, 2 wide random, 3 list
   int  pool_lines = 24;
   int  size_any = 1;
@@ -370,6 +371,7 @@ module saramacca_lq_tb;
   int live_count = 0;
   int removed_at [int];               // uid to squash cycle
   int last_request_taken = -100;
+  int last_request_lanes = 0;
   int last_writeback_entry = -1;
   bit clear_since_reset = 1'b0;       // a clear other than the one that reset started
 
@@ -747,6 +749,19 @@ module saramacca_lq_tb;
     return count + 1;
   endfunction
 
+  // With the commit ready high, the re-execution queue must have room for
+  // every open flagged request and two more. Slots count as free from their
+  // response cycle, which the block's own count reaches a cycle later.
+  function automatic void check_commit_ready();
+    int open;
+    if (!rob_commit_ready)
+      return;
+    open = open_flagged_requests() - 1;
+    if (slots_low + open + 2 > REEXEC_DEPTH)
+      fail($sformatf("rob_commit_ready with %0d re-execution slots busy and %0d flagged loads without a verdict",
+                     slots_low, open));
+  endfunction
+
   function automatic void release_load(int entry);
     e_final[entry] = 1;
     if (measuring && e_req_full[entry])
@@ -975,6 +990,7 @@ module saramacca_lq_tb;
       check_index = (check_index + 1) % LQ_DEPTH;
     end
     last_request_taken = cycle;
+    last_request_lanes = lanes;
   endfunction
 
   function automatic void take_writebacks(int squash_uid);
@@ -1224,7 +1240,8 @@ module saramacca_lq_tb;
     squash_entry = -1;
     flushed = oldest_flushed();
     if (squash_script_cycle == cycle + 1 && e_live[squash_script_entry] && e_final[squash_script_entry] == 0
-        && not_yet_sent(squash_script_entry) && (flushed < 0 || e_uid[flushed] > e_uid[squash_script_entry])) begin
+        && (not_yet_sent(squash_script_entry) || e_req_cycle[squash_script_entry] < 0)
+        && (flushed < 0 || e_uid[flushed] > e_uid[squash_script_entry])) begin
       squash_entry = squash_script_entry;
     end else if (flushed >= 0) begin
       if (flush_pending_since < 0)
@@ -1278,7 +1295,9 @@ module saramacca_lq_tb;
     if (commit_enable && !rng.percent(commit_idle_percent) && cycle + 1 - last_request_taken > commit_spacing) begin
       int limit;
       limit = commit_lanes_max;
-      if (limit < 3 && limit > 0)
+      if (commit_alternate)
+        limit = last_request_lanes == 3 ? 2 : 3;
+      else if (limit < 3 && limit > 0)
         limit = int'(rng.range(1, limit));
       while (lanes < limit && position(check_index) + lanes < live_count) begin
         int entry;
@@ -1556,6 +1575,7 @@ module saramacca_lq_tb;
       check_verdicts();
       check_results();
       check_cache_request();
+      check_commit_ready();
       check_allocation_outputs();
 
       // Transfers of this cycle
@@ -1898,6 +1918,7 @@ module saramacca_lq_tb;
     squash_percent = 0;
     squash_near_percent = 0;
     commit_spacing = 0;
+    commit_alternate = 1'b0;
     address_mode = 0;
     pool_lines = 24;
     size_any = 1;

@@ -403,7 +403,33 @@
     lp2_percent = 30;
     wait_cycles(3000);
     drain("squashes with late responses");
+    check_registers("after squashes with late responses");
+
+    commit_space_rounds(8);
     check_registers("end of re-execution test");
+  endtask
+
+  // Written-back flagged loads requested three and two at a time against slow
+  // responses, so that many are in the check pipeline while the queue fills
+  task automatic commit_space_rounds(input int rounds);
+    default_knobs();
+    set_bypass(1'b1);
+    for (int round = 0; round < rounds; round++) begin
+      int uid_from;
+      commit_enable = 1'b0;
+      commit_alternate = 1'b1;
+      response_min = 30 + 4 * round;
+      response_max = 50 + 4 * round;
+      uid_from = uid_next;
+      for (int k = 0; k < 36; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 36 + k) * 8 + 32768), 1'b1, 0, 0, 1'b0);
+      wait_written_back(uid_from);
+      commit_enable = 1'b1;
+      wait_cycles(80);
+      drain("commit space round");
+    end
+    set_bypass(1'b0);
+    default_knobs();
   endtask
 
   // R8 AND RESETS
@@ -978,7 +1004,45 @@
       wait_cycles(20);
       drain_with_bypass();
     end
+    far_squash_rounds(8);
     check_registers("end of banks test");
+  endtask
+
+  // A full queue whose youngest load is squashed while older even entries wait
+  // in the bank 0 write buffer. The oldest entry's index has bit 2 set. Every
+  // load left is then re-executed one per request, which reads back its value
+  // and address.
+  task automatic far_squash_rounds(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int pad, guard;
+      default_knobs();
+      pad = (12 + round % 4 - tail_index % 8) % 8;
+      for (int k = 0; k < pad; k++)
+        dispatch_load(rng_test, pool_base + 44'(k * 8), 1'b0, 0, 0, 1'b0);
+      drain("far squash padding");
+
+      commit_enable = 1'b0;
+      wb_idle_percent = 100;
+      wb_order = 3;
+      for (int k = 0; k < LQ_DEPTH - 3; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * LQ_DEPTH + k) * 8 + 65536), 1'b1, 0, 0, 1'b0);
+      guard = 0;
+      while (dispatch_queue.size() > 0 && guard < 200) begin
+        wait_cycles(1);
+        guard++;
+      end
+      if (dispatch_queue.size() > 0)
+        fail("far squash round: queue did not fill");
+
+      wb_idle_percent = 0;
+      wait_cycles(10 + 3 * round);
+      squash_script_entry = (head_index + LQ_DEPTH - 4) % LQ_DEPTH;
+      squash_script_cycle = cycle + 2;
+      wait_cycles(4);
+      commit_lanes_max = 1;
+      drain_with_bypass();
+    end
+    default_knobs();
   endtask
 
   // STAMP WINDOW, CLEARS AND THE SEND ORDER
