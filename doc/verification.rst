@@ -399,8 +399,10 @@ with at most six flagged loads and busy slots counted, and with three more
 requested. The pipeline holds at most three loads in its first two stages
 together and, with ``FILTER_BYPASS``, usually two in each later stage, so
 such a spike lasts a cycle and the slots that it admits stay within the
-bound. The room check has therefore not yet been seen to fail on a bad
-input. Mutant 97 takes away the forced write slot of the SSBF clear, so a
+bound. The room check was seen to fail on a copy of the RTL whose commit
+ready keeps no reserve for the next cycle (``+test=reexec``, first failure
+at cycle 199: "rob_commit_ready with 8 re-execution slots busy and 7 flagged
+loads without a verdict"). Mutant 97 takes away the forced write slot of the SSBF clear, so a
 clear should not end while store commits keep that bank's queue busy. The
 clear-under-stores step of ``+test=corners`` still ended within 1,024 cycles
 with the mutant, and the reason is not yet known.
