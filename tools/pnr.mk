@@ -13,28 +13,46 @@ PNR_REPORT_DIR := $(PNR_DIR)/reports
 
 include flow/settings
 
-LIB_FILES = $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(CORNER)_nldm_2*.lib*)))
+# One Liberty file a group, threshold and corner; the oldest release where the
+# kit ships two (SIMPLE at FF).
+corner_libs = $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),$(firstword $(sort \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
+LIB_FILES = $(call corner_libs,$(CORNER))
+LIB_FILES_SS = $(call corner_libs,SS)
+LIB_FILES_TT = $(call corner_libs,TT)
+LIB_FILES_FF = $(call corner_libs,FF)
 
 NETLIST ?= build/synth/saramacca_lq.v
 SDC_FUNC ?= constraints/saramacca_lq_func.sdc
 SDC_SHIFT ?= constraints/saramacca_lq_shift.sdc
 
 export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_FILES MACRO_LIBS
+export LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF
 export SITE TRACKS_TCL RC_TCL TOP NETLIST
 export CORE_ROWS CORE_SITES CORE_MARGIN SCAN_ENABLE_PORT
 export PAD_SITES PAD_MIN_SIGNAL_PINS BLOCKED_TRACK_LAYERS BLOCKED_TRACK_EVERY CLOCK_TRUNK_LAYERS
 export SOUTH_PIN_LAYER WEST_PIN_LAYER SOUTH_PIN_PITCH_TRACKS WEST_PIN_PITCH_TRACKS SOUTH_ORDER WEST_ORDER
 export MACRO_PAIRS MACRO_CHANNEL MACRO_MIN_GAP MACRO_HALO TAP_MASTER TAP_DISTANCE
-export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH CUT_PITCH_M8_M9
+export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH CUT_PITCH_M8_M9 CUT_PITCH_M5_M8
 export PLACE_DENSITY_MARGIN SCAN_CHAINS SIGNAL_LAYERS SCAN_ENABLE_FANOUT
+export CLOCK_PORTS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_WIRE_LAYER CLOCK_TREE_SKEW
+export MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_TOLERANCE MACRO_TAP_BUFFER MACRO_TAP_DELAY MACRO_TAP_DISTANCE_WEIGHT
+export CLOCK_STRAP_CLEARANCE
+export SETUP_MARGIN HOLD_MARGIN RCX_RULES FILL_CELLS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT ECO_ROUNDS ECO_HOLD_CELL ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(abspath $(PNR_DIR))
 export REPORTS_DIR := $(abspath $(PNR_REPORT_DIR))
 export SDC_FILE := $(SDC_FUNC)
 
+comma := ,
 PNR_RUN = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
 
-# Each stage: checkpoint name, script, settings sections, extra inputs.
+# Each stage: checkpoint name, script, settings sections, extra inputs, and
+# the environment of stages that time more than one corner.
+HOLD_ENV = env TIMING_CORNERS="$(HOLD_CORNERS)"
+ROUTE_HOOK = tools/hooks/trunk_layers.tcl
+ROUTE_ENV = $(HOLD_ENV) PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOK)
+
 define pnr_stage
 $(PNR_DIR)/$(1).stamp: $(5) FORCE
 	@mkdir -p $(PNR_LOG_DIR) $(PNR_REPORT_DIR)
@@ -42,7 +60,7 @@ $(PNR_DIR)/$(1).stamp: $(5) FORCE
 	  --inputs flow/$(2).tcl flow/stage.tcl flow/kit.tcl $(3) $(5) \
 	  --settings flow/settings:KIT,$(4) --env PNR_THREADS \
 	  --outputs $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def \
-	  -- $(PNR_RUN) flow/$(2).tcl
+	  -- $(6) $(PNR_RUN) flow/$(2).tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage $(2) $(PNR_LOG_DIR)/$(1).log
 endef
 
@@ -52,6 +70,18 @@ $(eval $(call pnr_stage,3_pins,pins,,PINS,$(PNR_DIR)/2_rules.stamp))
 $(eval $(call pnr_stage,4_macros,macros,,MACROS,$(PNR_DIR)/3_pins.stamp))
 $(eval $(call pnr_stage,5_pdn,pdn,,PDN,$(PNR_DIR)/4_macros.stamp))
 $(eval $(call pnr_stage,6_place,place,flow/scan.tcl $(SDC_FUNC),PLACE,$(PNR_DIR)/5_pdn.stamp))
+$(eval $(call pnr_stage,7_cts,cts,flow/repair.tcl $(SDC_FUNC),CTS,$(PNR_DIR)/6_place.stamp,$(HOLD_ENV)))
+$(eval $(call pnr_stage,8_route,route,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$(comma)ROUTE,$(PNR_DIR)/7_cts.stamp,$(ROUTE_ENV)))
+$(eval $(call pnr_stage,9_eco,eco,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$(comma)ROUTE$(comma)ECO,$(PNR_DIR)/8_route.stamp,$(ROUTE_ENV)))
+
+# Final views of the ECO checkpoint.
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/9_eco.stamp FORCE
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/final.log \
+	  --inputs flow/finish.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl $(SDC_FUNC) $< \
+	  --settings flow/settings:KIT,CTS,ROUTE --env PNR_THREADS \
+	  --outputs $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef \
+	  -- $(HOLD_ENV) $(PNR_RUN) flow/finish.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage finish $(PNR_LOG_DIR)/final.log
 
 # Timing of the placed block in each mode, in sessions of their own.
 $(PNR_DIR)/6_place_%.stamp: $(PNR_DIR)/6_place.stamp FORCE
@@ -61,6 +91,27 @@ $(PNR_DIR)/6_place_%.stamp: $(PNR_DIR)/6_place.stamp FORCE
 	  --outputs $(PNR_REPORT_DIR)/6_place_$*.rpt \
 	  -- env MODE=$* CHECKPOINT=6_place SDC_FILE=$(SDC_$(shell echo $* | tr a-z A-Z)) $(PNR_RUN) flow/timing.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing $(PNR_LOG_DIR)/6_place_$*.log
+
+# Timing of a checkpoint behind the tree, by mode and corner, in sessions of
+# their own: make stage-timing STAGE=9_eco PARASITICS=routed.
+STAGE ?= 9_eco
+PARASITICS ?= routed
+TIMING_MODES ?= func shift
+TIMING_REPORT_CORNERS ?= SS TT FF
+
+.PHONY: stage-timing
+stage-timing:
+	@mkdir -p $(PNR_LOG_DIR) $(PNR_REPORT_DIR)
+	@for mode in $(TIMING_MODES); do for corner in $(TIMING_REPORT_CORNERS); do \
+	  sdc=$$( [ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT) ); \
+	  libs=$$( case $$corner in SS) echo "$(LIB_FILES_SS)";; TT) echo "$(LIB_FILES_TT)";; FF) echo "$(LIB_FILES_FF)";; esac ); \
+	  env MODE=$$mode CORNER=$$corner CHECKPOINT=$(STAGE) PARASITICS=$(PARASITICS) TREE=1 SDC_FILE=$$sdc \
+	    LIB_FILES="$$libs" $(PNR_RUN) flow/timing.tcl > $(PNR_LOG_DIR)/$(STAGE)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(PNR_LOG_DIR)/$(STAGE)_$${mode}_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing $(PNR_LOG_DIR)/$(STAGE)_$${mode}_$$corner.log > /dev/null \
+	    || echo "$(STAGE) $$mode $$corner: see $(PNR_LOG_DIR)/$(STAGE)_$${mode}_$$corner.log"; \
+	  echo "$(STAGE) $$mode $$corner: $$(head -n 4 $(PNR_REPORT_DIR)/$(STAGE)_$${mode}_$$corner.rpt | tr '\n' ' ')"; \
+	done; done
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/6_place.stamp flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/6_place.def IMAGE_FILE=$@ \
