@@ -54,7 +54,7 @@ add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing $::en
   -pitch $::env(M9_STRAP_PITCH) -offset [expr {$::env(M9_STRAP_PITCH) / 4}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $::env(CUT_PITCH_M5_M8) $::env(CUT_PITCH_M5_M8)]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $::env(CUT_PITCH_M8_M9) $::env(CUT_PITCH_M8_M9)]
 
 # MACRO GRIDS
@@ -73,7 +73,7 @@ foreach inst [[block] getInsts] {
     -pitch [microns $macro_pitch] -offset [strap_offset M7 [$box xMin] $macro_pitch] \
     -starts_with POWER
   add_pdn_connect -grid macro_$name -layers {M4 M5}
-  add_pdn_connect -grid macro_$name -layers {M5 M8}
+  add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch [list $::env(CUT_PITCH_M5_M8) $::env(CUT_PITCH_M5_M8)]
 }
 
 pdngen

@@ -43,6 +43,12 @@ global_placement -timing_driven -density $density
 # Stitched by location after global placement, so that chains follow the
 # placement; the placer then sees the new nets in its incremental pass.
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(REPORTS_DIR)/scan_chains.txt
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own between the pin and the
+# logic. The scan enable is under case analysis here and keeps the tree that
+# repair_design builds for it below.
+buffer_ports -inputs -outputs
 global_placement -timing_driven -density $density -incremental
 
 # SCAN ENABLE TREE

@@ -1,0 +1,404 @@
+source $::env(FLOW_DIR)/stage.tcl
+source $::env(FLOW_DIR)/repair.tcl
+open_checkpoint 6_place
+read_constraints
+apply_padding
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [block_property clock_trunk_layers]
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# MACRO CLOCK PINS
+# The tree builder would put the register files on a macro tree of their own,
+# balanced apart from the registers. Their clock pins come off the clock nets
+# here and are tapped from the register tree once it stands.
+set macro_pins {}
+foreach port $::env(CLOCK_PORTS) {
+  set net [[[block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      dict lappend macro_pins $port $iterm
+    }
+  }
+}
+dict for {port iterms} $macro_pins {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  puts "cts: [llength $iterms] macro clock pins taken off $port"
+}
+
+# TREE
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -max_skew $::env(CLOCK_TREE_SKEW) -apply_ndr half
+report_cts -out_file $::env(REPORTS_DIR)/7_cts_tree.rpt
+estimate_parasitics -placement
+
+# MACRO TAPS
+# Each macro gets a buffer beside its clock pins, fed from the tree net whose
+# arrival puts the pins MACRO_CLOCK_LEAD ahead of the mean register arrival.
+# Up to three more passes move a tap whose measured lead is off by more
+# than MACRO_CLOCK_LEAD_TOLERANCE.
+proc rise_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc clock_of_port {port} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        return [get_name $clock]
+      }
+    }
+  }
+  fail "no clock is defined on $port"
+}
+
+proc mean_register_arrival {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} continue
+    set sum [expr {$sum + [rise_arrival $pin]}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "clock $clock_name reaches no register"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Outputs of the tree's buffers, walked from the port through buffers alone,
+# so that no tap hangs behind a clock gate.
+proc tree_drivers {port} {
+  set drivers {}
+  set nets [list [[[block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ni $::env(CLOCK_BUFFERS)
+          && [[$inst getMaster] getName] ne $::env(CLOCK_ROOT_BUFFER)} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lappend drivers $output
+      lappend nets [$output getNet]
+    }
+  }
+  return $drivers
+}
+
+proc iterm_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# The candidate nearest in arrival wins, and every micron from the tap costs
+# MACRO_TAP_DISTANCE_WEIGHT ps.
+proc nearest_driver {drivers wanted x y} {
+  set best ""
+  set best_cost 1e30
+  foreach output $drivers {
+    set arrival [rise_arrival [get_pins [get_full_name_of_iterm $output]]]
+    lassign [iterm_centre $output] driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set cost [expr {abs($arrival - $wanted) + $::env(MACRO_TAP_DISTANCE_WEIGHT) * $distance}]
+    if {$cost < $best_cost} {
+      set best $output
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "net [$net getName] has no driver"
+}
+
+proc get_full_name_of_iterm {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_BUFFER)]
+set halo [dbu $::env(MACRO_HALO)]
+set taps {}
+dict for {port iterms} $macro_pins {
+  set drivers [tree_drivers $port]
+  set clock_name [clock_of_port $port]
+  set target [expr {[mean_register_arrival $clock_name] - $::env(MACRO_CLOCK_LEAD)}]
+
+  set by_macro {}
+  foreach iterm $iterms {
+    dict lappend by_macro [$iterm getInst] $iterm
+  }
+  dict for {macro pins} $by_macro {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+
+    # The tap stands just outside the halo on the pin edge.
+    set box [$macro getBBox]
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+      set tap_x [expr {[$box xMax] + $halo + [dbu 1.0]}]
+    } else {
+      set tap_x [expr {[$box xMin] - $halo - [dbu 1.0] - [$tap_master getWidth]}]
+    }
+
+    set name "[$macro getName]_clock_tap"
+    set tap [odb::dbInst_create [block] $tap_master $name]
+    $tap setLocation $tap_x $pin_y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create [block] ${name}_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $pins {
+      $iterm connect $tap_net
+    }
+    set source [nearest_driver $drivers [expr {$target - $::env(MACRO_TAP_DELAY)}] $tap_x $pin_y]
+    [$tap findITerm A] connect [$source getNet]
+    dict set taps $tap [list $clock_name $target [lindex $pins 0] $drivers]
+  }
+}
+global_connect
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set means {}
+  foreach port $::env(CLOCK_PORTS) {
+    set clock_name [clock_of_port $port]
+    dict set means $clock_name [mean_register_arrival $clock_name]
+  }
+  set moved 0
+  dict for {tap entry} $taps {
+    lassign $entry clock_name target pin drivers
+    set mean [dict get $means $clock_name]
+    set arrival [rise_arrival [get_pins [get_full_name_of_iterm $pin]]]
+    set input [$tap findITerm A]
+    set source [driver_of [$input getNet]]
+    set source_arrival [rise_arrival [get_pins [get_full_name_of_iterm $source]]]
+    set lead [expr {$mean - $arrival}]
+    puts [format "cts: pass %d, %s lead %.1f ps (mean %.1f, pin %.1f, source %s %.1f)" \
+      $pass [$tap getName] $lead $mean $arrival [[$source getInst] getName] $source_arrival]
+    set error [expr {$lead - $::env(MACRO_CLOCK_LEAD)}]
+    if {$pass == 4 || abs($error) <= $::env(MACRO_CLOCK_LEAD_TOLERANCE)} continue
+
+    lassign [iterm_centre $input] x y
+    set better [nearest_driver $drivers [expr {$source_arrival + $error}] $x $y]
+    if {[$better getNet] ne [$input getNet]} {
+      $input disconnect
+      $input connect [$better getNet]
+      incr moved
+    }
+  }
+  if {$moved == 0} break
+}
+foreach tap [dict keys $taps] {
+  set_dont_touch [get_cells [$tap getName]]
+  set_dont_touch [get_nets [[[$tap findITerm Y] getNet] getName]]
+}
+
+detailed_placement
+
+# TRUNK PINS OFF THE M5 STRAPS
+# A pin of a trunk net under an M5 strap reaches M6 only by an M4 jog around
+# the strap, which puts trunk wire below M6. The buffers and clock gates on
+# the trunk nets move along their rows until every such pin clears the straps
+# by CLOCK_STRAP_CLEARANCE.
+set clearance [dbu $::env(CLOCK_STRAP_CLEARANCE)]
+set blocked {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}] \
+        [$box yMin] [$box yMax]]
+    }
+  }
+}
+
+# A clock net that reaches no register or macro clock pin is a trunk net.
+proc trunk_net {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK" || [$master isSequential]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pins_blocked {inst dx} {
+  global blocked
+  foreach iterm [$inst getITerms] {
+    if {![trunk_net [$iterm getNet]]} continue
+    lassign [iterm_centre $iterm] x y
+    set x [expr {$x + $dx}]
+    foreach box $blocked {
+      lassign $box low high bottom top
+      if {$x > $low && $x < $high && $y >= $bottom && $y <= $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc on_trunk {inst} {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[trunk_net [$iterm getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+# A buffer goes only to a free stretch of its row, with the padding of its
+# neighbours kept, so that the legalizer leaves it there.
+set padded_masters [block_property padded_masters]
+set pad [expr {$::env(PAD_SITES) * $site_width}]
+set row_spans {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set cells {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  set box [$inst getBBox]
+  set margin [expr {[[$inst getMaster] getName] in $padded_masters ? $pad : 0}]
+  dict lappend cells [$box yMin] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] $inst]
+}
+
+proc fits {inst dx} {
+  global row_spans cells padded_masters pad
+  set box [$inst getBBox]
+  set margin [expr {[[$inst getMaster] getName] in $padded_masters ? $pad : 0}]
+  set low [expr {[$box xMin] + $dx - $margin}]
+  set high [expr {[$box xMax] + $dx + $margin}]
+  set y [$box yMin]
+  if {![dict exists $row_spans $y]} {
+    return 0
+  }
+  set inside 0
+  foreach span [dict get $row_spans $y] {
+    if {$low >= [lindex $span 0] && $high <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  if {![dict exists $cells $y]} {
+    return 1
+  }
+  foreach other [dict get $cells $y] {
+    lassign $other other_low other_high other_inst
+    if {$other_inst ne $inst && $other_low < $high && $other_high > $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved 0
+set left 0
+foreach inst [[block] getInsts] {
+  if {![on_trunk $inst] || ![pins_blocked $inst 0]} continue
+  set shift ""
+  for {set step 1} {$step <= 200 && $shift eq ""} {incr step} {
+    foreach sign {1 -1} {
+      set dx [expr {$sign * $step * $site_width}]
+      if {![pins_blocked $inst $dx] && [fits $inst $dx]} {
+        set shift $dx
+        break
+      }
+    }
+  }
+  if {$shift eq ""} {
+    incr left
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  set box [$inst getBBox]
+  set entries {}
+  foreach other [dict get $cells [$box yMin]] {
+    if {[lindex $other 2] ne $inst} {
+      lappend entries $other
+    }
+  }
+  set margin [expr {[[$inst getMaster] getName] in $padded_masters ? $pad : 0}]
+  lappend entries [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] $inst]
+  dict set cells [$box yMin] $entries
+  incr moved
+}
+detailed_placement
+
+# The rest are shifted to the nearest clear place, and the legalizer makes
+# room around them, which can put some back under a strap.
+for {set round 1} {$round <= 3 && $left > 0} {incr round} {
+  foreach inst [[block] getInsts] {
+    if {![on_trunk $inst] || ![pins_blocked $inst 0]} continue
+    for {set step 1} {$step <= 40} {incr step} {
+      set dx [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+      if {![pins_blocked $inst $dx]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $dx}] $y
+        break
+      }
+    }
+  }
+  detailed_placement
+  set left 0
+  foreach inst [[block] getInsts] {
+    if {[on_trunk $inst] && [pins_blocked $inst 0]} {
+      incr left
+    }
+  }
+}
+puts "cts: $moved trunk cells moved to free places off the M5 straps, $left still under them"
+
+# REPAIR
+update_parasitics placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_scan_enable_tree
+
+# REPORTS
+update_parasitics placement
+report_slacks cts
+report_clock_latency
+report_design_area
+save_checkpoint 7_cts

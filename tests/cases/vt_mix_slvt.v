@@ -1,0 +1,12 @@
+module saramacca_lq (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1, n2, n3;
+  INVx1_ASAP7_75t_SL u1 (.A(a), .Y(n1));
+  NAND2xp5_ASAP7_75t_SL u2 (.A(n1), .B(b), .Y(n2));
+  BUFx2_ASAP7_75t_R u3 (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_L u4 (.A(n3), .Y(y));
+  TAPCELL_ASAP7_75t_R tap1 ();
+  FILLERxp5_ASAP7_75t_R fill1 ();
+endmodule
