@@ -471,14 +471,16 @@ layer       width (um)    pitch (um)  role
 M1, M2      0.018         0.54        cell rails
 M5          0.12          5.12        straps; 1.28 um wide over the macros' M4 supply pins
 M8          0.128         5.12        straps
-M9          1.6           20.48       straps, which are the block's supply pins
+M9          1.6           10.24       straps, which are the block's supply pins
 ==========  ============  ==========  ========================================
 
 The pitches are for each net. Every M5 and M8 strap is centred between two
 reserved M7 or M6 tracks, and the strap pitches are multiples of the 0.256 um
 period of the reserved tracks, so the via stacks from M5 to M8 keep at least
 0.048 um from every reserved track. The power-grid stage fails if a supply
-shape touches one. The M8 to M9 vias use a cut pitch of 0.114 um.
+shape touches one. The M8 to M9 vias use a cut pitch of 0.114 um, and the
+stacks from M5 to M8 a cut pitch of 0.08 um, because the default via arrays
+place V6 cuts closer than the 45 nm that the rules allow.
 
 The static drop is held to 3% of the supply on each rail, counting 2 mW per
 macro. Sign-off judges it at the typical corner (0.70 V), which gives 21 mV.
@@ -498,9 +500,13 @@ beside a macro                      about 10    M8 carrying the macro's 2.86 mA 
                                                 10 um to an M9 strap (about 7)
 ==================================  ==========  =============================================
 
-The macro case sets the M9 pitch and leaves about half of the 21 mV. These
-figures rest on the macros' typical view and are estimates. The workload run
-gives the measured power, and the sign-off run gives the measured drop.
+The first routed pass used an M9 pitch of 20.48 um. The sign-off run on it
+measured 9.8% on VSS at the east value macro, because the last VSS strap of
+that pitch would have lain beyond the die and the macro was fed over 20 um of
+M8. Halving the pitch to 10.24 um put a strap of each net over every macro
+pair, and the next sign-off run measured 2.15% on VDD and 1.96% on VSS at
+60.9 mW (run record "First whole sign-off run"). These figures rest on the
+macros' typical view and are estimates.
 
 Timing budgets
 --------------
