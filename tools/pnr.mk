@@ -117,6 +117,10 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/6_place.stamp flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/6_place.def IMAGE_FILE=$@ \
 	  $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1
 
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/final.def IMAGE_FILE=$@ \
+	  $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/routed_picture.log 2>&1
+
 .PHONY: FORCE
 FORCE:
 
