@@ -21,7 +21,7 @@ macros: $(PNR_DIR)/4_macros.stamp
 pdn: $(PNR_DIR)/5_pdn.stamp
 place: $(PNR_DIR)/6_place.stamp place-timing
 place-timing: $(PNR_DIR)/6_place_func.stamp $(PNR_DIR)/6_place_shift.stamp
-picture: $(PNR_DIR)/placed.png
+picture: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 cts: $(PNR_DIR)/7_cts.stamp
 route: $(PNR_DIR)/8_route.stamp
 eco: $(PNR_DIR)/9_eco.stamp
