@@ -172,9 +172,8 @@ chain by one bit per clock edge and opens every clock gate. Shift runs at
 The chains are stitched in the layout. Their order is produced by the layout
 flow, which writes each chain's cells in order, its length and its clock
 domain into a file that comes with the hand-off views. Every flop is in a
-chain except the eight flops of the four reset synchronizers (two in each
-clock domain for the block's own resets, two for each reset taken across into
-the other domain). They clear asynchronously and the kit has no scan flop
+chain except the eight flops of the four reset synchronizers, since each
+reset is synchronized into both clock domains. They clear asynchronously and the kit has no scan flop
 with an asynchronous reset, so they stay plain flops. Chains 0 to 14 hold
 558 or 559 cells each and chain 15 holds 51.
 
