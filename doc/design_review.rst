@@ -8,9 +8,8 @@ plan was then fixed, and the specification carries the fixes. The table gives
 each finding in the specification's terms.
 
 The last column names the testbench run (by its plusargs), the protocol model
-or the layout run that must show the fix. None of them had run when this table
-was written. Their results are kept in the testbench output and in the run
-records.
+or the layout run that must show the fix. Their results are in the table
+under Results.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +133,52 @@ at the check pointer (about 360 ps) and C3 (about 600 ps), the width of the
 macro row, the pin density on the south edge, the flush latency of three
 cycles, the filter sizes, and the clear's cadence against the 2^15 window of
 the stamp compare.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - finding
+     - result
+   * - R1
+     - ``+test=filters`` passes. The pipeline model's variant without the
+       queued-write compare was not caught, because the model's filters have
+       one word a bank and the clear's own stamp then holds the load. R1
+       therefore rests on the testbench alone.
+   * - R2
+     - ``+test=stamps`` passes. The message model passes, and its variants
+       that stamp the store's own SSN or ignore the waiting rule fail.
+   * - R3
+     - ``+test=latency`` passes, every run asserts the 5-cycle verdict, and
+       the workload prints ``verdict_latency`` 5.
+   * - R4
+     - The workload prints ``writeback_rate`` 2.004 and ``check_rate`` 2.015,
+       and without a limit ``writeback_rate_random`` 2.007 and
+       ``check_rate_random`` 1.370.
+   * - R5
+     - ``+test=full`` passes.
+   * - R6
+     - ``+test=reexec`` passes, ``reexec_rate`` is 1.000, and the pipeline
+       model's variant in which the release pointer frees held loads fails.
+   * - R7
+     - ``+test=reexec`` passes, and the message model's variant that frees a
+       slot at the squash fails.
+   * - R8
+     - ``+test=resets`` passes.
+   * - R9
+     - ``+test=filters`` and ``+test=resets`` pass. The pipeline model never
+       starts a clear in its bounded run, so its variant was not caught, and
+       R9 rests on the testbench alone.
+   * - R10
+     - The first synthesis set a 172.8 x 86.4 um die at 51.9%. Placement
+       reached 0.59 of the core with padding, and global routing had no
+       overflow (run records "First synthesis and placement" and "Clock tree,
+       routing and GDS").
+   * - R11
+     - Sign-off hold at FF is +7.4 ps on the routed block, with the macro
+       clock lead at 24 to 34 ps there and hold into the macros repaired with
+       buffers (run record "Clock tree, routing and GDS").
+
