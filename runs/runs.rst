@@ -2,9 +2,11 @@ Runs
 ====
 
 One row a run that reached a layout stage. Timing is at the SS corner with 5%
-derates and 35 ps setup uncertainty, from placement estimates with ideal clocks
-(hold before the clock tree is not judged). Area is standard-cell area from
-the placed layout, macros apart.
+derates and 35 ps setup uncertainty. Placement rows are estimates with ideal
+clocks (hold before the clock tree is not judged); route rows are the
+sign-off's figures on extracted parasitics, with hold as the worst over SS and
+FF. Area is standard-cell area, macros apart. The RTL is frozen at commit
+e4c7b9f, so every run from route-J on builds the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,42 @@ the placed layout, macros apart.
      - 40,768
      - 6,408
      - :doc:`first_synthesis_and_placement`
+   * - route-A
+     - netlist before e4c7b9f
+     - GDS, whole sign-off
+     - +42.6
+     - 0
+     - +965.1
+     - +2.7
+     - none
+     - 1,012 V6, 602 router markers
+     - 43,624
+     - 6,846
+     - :doc:`signoff_route_a`
+   * - route-J
+     - e4c7b9f (RTL)
+     - GDS, whole sign-off
+     - +52.1
+     - 0
+     - +962.9
+     - +7.4
+     - none
+     - 0, 592 router markers
+     - 44,246
+     - 6,914
+     - :doc:`layout_to_gds`
+   * - route-M
+     - 42bdd86
+     - GDS, whole sign-off
+     - +75.3
+     - 0
+     - +961.6
+     - +3.8
+     - none
+     - 0, 614 router markers
+     - 44,162
+     - 6,906
+     - :doc:`signoff_route_m`
 
 Bench and model runs that decided something:
 
