@@ -148,7 +148,8 @@ signoff:
 	$(MAKE) gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(PNR_LOG_DIR)/signoff.log; \
-	  $(MAKE) -k checks checks-selftest scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v scan-shift-selftest xcheck xcheck-selftest || status=1; exit $$status
+	  $(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
+	  $(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; exit $$status
 
 # CI FLOW
 # Synthesis through detailed placement, with the stage logs and the placed
