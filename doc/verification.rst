@@ -657,9 +657,11 @@ threads, compilation included.
      - failed as expected
      - 0.8
 
-``scan-shift`` also passed on the routed netlist ``build/pnr/9_eco.v`` of
-01:19 with the same chain report. ``build/pnr/final.v`` (00:33) is older than
-the chain report and was not run. A one-off run of the X check with every
+``scan-shift`` also passed on the final netlist of route-M with the same
+chain report, and ``make signoff`` runs it there. The selftest's swap of two
+scan inputs is made on the placed netlist only: on the final netlist the
+named nets lie behind hold buffers, and the swapped copy passed, so the
+selftest says nothing about the final netlist. A one-off run of the X check with every
 data, address and index input unknown while its valid is low also passed on
 the RTL and the placed netlist. It is not part of the target.
 
