@@ -273,13 +273,15 @@ Allocation
 The ROB allocates up to four loads per cycle. A transfer happens on lane k when
 ``alloc_valid[k]`` and ``alloc_ready`` are high. ``alloc_ready`` high promises
 room for four loads, and ``alloc_index`` is then the entry that lane 0
-receives. The block keeps ``ssn_now``, the newest ``alloc_ssn`` it has taken
-(by the wrap-aware compare); a squash never moves it back. Outside a squash,
-``alloc_ssn`` never decreases (wrap-aware) across lanes and cycles.
-One allocation cycle advances the stamp by less than 2^15: every
-``alloc_ssn`` of a cycle lies less than 2^15 ahead of ``ssn_now`` as it
-stood before that cycle. The core's dispatch width keeps the real advance to
-a few stores a cycle.
+receives. The block keeps ``ssn_now``, the newest of every ``alloc_ssn`` and
+every store-commit SSN that it has taken (by the wrap-aware compare). It is
+updated at the end of the cycle in which they are taken, and a squash never
+moves it back. Outside a squash, ``alloc_ssn`` never decreases (wrap-aware)
+across lanes and cycles. Every ``alloc_ssn`` lies less than 2^15 ahead of
+``ssn_now`` as it stood before its cycle. Because ``ssn_now`` follows the
+committed stores, this holds whenever fewer than 2^15 stores have been
+dispatched and not yet committed, whatever the number of stores between two
+loads.
 
 Write-back
 ----------
@@ -307,7 +309,11 @@ later than t + 5. One cycle carries up to three verdicts, oldest in lane 0.
 
 ``rob_commit_ready`` is high only when the re-execution queue can take every
 flagged load that has been requested and has no verdict yet, plus two more.
-A request taken with ready high therefore gets at most one flush verdict.
+A request taken with ready high therefore gets at most one flush verdict. Ready
+is also high in the cycle after any cycle in which every requested load has
+its verdict, no request is on the pins and at least two re-execution slots are
+free. A slot is busy from its held verdict until its cache response has come
+back.
 
 .. list-table:: Verdicts
    :header-rows: 1
@@ -364,7 +370,10 @@ i. Queued re-executions of removed loads are dropped, and their cache
 responses, if a request was already sent, are discarded when they arrive. No
 verdict, re-execution result or flush names a removed load from the second
 cycle after the squash cycle on. ``alloc_ready`` is low in the cycle after a
-squash. The core sends no write-back for a removed load after the squash cycle.
+squash. The core sends no write-back for a removed load after the squash
+cycle, also not one that was waiting for ``wbN_ready``. Write-backs of removed
+loads that were taken before the squash and are not yet written inside the
+block are dropped, so they never reach the entry's next load.
 
 Store commit and invalidation
 -----------------------------
@@ -380,7 +389,9 @@ that follows a core reset has ended.
 
 Each event writes the stamp ``ssn_now + 1`` into its filter: store commits into
 the store-sequence filter (SSBF) slot of their doubleword, invalidations into
-the invalidation-filter slot of their line.
+the invalidation-filter slot of their line. A store's stamp is formed after
+``ssn_now`` has taken the store's own SSN, so it is always newer than that
+SSN.
 
 Filter hashes
 -------------
@@ -417,6 +428,8 @@ Where requests meet on one filter slot, the outcome is as follows.
      - the slot ends with the event's stamp or a newer one
    * - filter read and stamp write on one slot in one cycle
      - the check sees the written stamp
+   * - filter read of a word that the background clear writes in the same cycle
+     - counts as newer for every slot of that word (the load is held)
 
 Correctness at commit
 ---------------------
@@ -568,8 +581,15 @@ complete with OKAY and change nothing.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. Each domain's logic is reset synchronously.
+``rst_n`` may be asserted at any time. It is released through a two-flop
+synchronizer in the ``clk`` domain, which it resets synchronously.
+``hresetn`` may be asserted at any time and must be released synchronously to
+``hclk``, just after a rising edge, as AHB-Lite asks. The slave uses it
+directly as its synchronous reset. Where a reset acts in the other clock
+domain (``hresetn`` on the core side of the register crossing, ``rst_n`` on the
+fabric side), both its assertion and its release pass through a two-flop
+synchronizer of that domain, so it takes effect there two or three cycles of
+that clock later.
 
 A core reset (``rst_n`` low) alone:
 
@@ -583,8 +603,9 @@ A core reset (``rst_n`` low) alone:
   ``lp2_req_grant`` high and ``dc_rx_valid`` low, and ignores invalidations
   while in reset and during that clear (no load can be in the queue then, and
   the clear must not be held off by invalidations in every cycle),
-- ends a core-register access that is in flight, or starts during it, with
-  ERROR; ``ID`` still answers.
+- ends with ERROR a core-register access that the core has not answered
+  before the fabric side sees the reset, or that starts during it; ``ID``
+  still answers.
 
 The cache is reset with the core, so no response from before a core reset
 arrives after it.
@@ -595,18 +616,18 @@ first ``hclk`` cycle after a core reset therefore ends with ERROR, and the
 next one completes normally.
 
 A fabric reset (``hresetn`` low) alone resets the AHB-Lite slave and, through
-its synchronized copy, the core side of the crossing. Counters and CTRL keep
-their values. ``ahb_hreadyout`` is low while ``hresetn`` is low and until the
-slave's own synchronized release, so an access in the first ``hclk`` cycle
-after the release waits and then completes normally. Note that AHB-Lite asks
-for ``ahb_hreadyout`` high in reset. The slave keeps it low instead, because a
-registered ready cannot be high in reset and low in the first cycle after the
-release, and the first access must not be lost.
+its synchronizer in the ``clk`` domain, the core side of the crossing.
+Counters and CTRL keep their values. ``ahb_hreadyout`` is high while
+``hresetn`` is low, and an address phase that ends at the first ``hclk`` edge
+after the release is taken normally. A register request that is already in
+the crossing when ``hresetn`` falls is either carried out whole or dropped.
 
 Each reset must stay low for at least four cycles of both clocks, so that a
-request already in the crossing is dropped before the release. The crossing
-carries a toggle bit, so an answer from before a reset never completes a later
-access.
+request already in the crossing is dropped or answered before the release.
+The crossing carries a toggle bit, so an answer from before a reset never
+completes a later access. The request and answer toggles pass three flops,
+one more than the reset synchronizers, so a reset is seen on the other side
+no later than a toggle change from the same moment.
 
 Scan
 ----

@@ -139,8 +139,14 @@ checked against is older than the load, so its own SSN is at most the load's
 stamp and would never read as newer. We stamp the filters with the time of the
 event instead:
 
-- ``ssn_now`` is the newest ``alloc_ssn`` allocated so far, by the wrap-aware
-  compare. A squash never moves it back.
+- ``ssn_now`` is the newest of every ``alloc_ssn`` allocated and every
+  store-commit SSN taken so far, by the wrap-aware compare. A squash never
+  moves it back. Following the stores matters for a long run of stores with no
+  load: with loads alone, 2^15 stores would leave ``ssn_now`` half the stamp
+  space behind the next load, which then reads as not newer and never moves
+  it, and the stores would stamp the filter with values older than the load.
+  With the stores, ``ssn_now`` lies behind a new load's stamp by no more than
+  the stores in flight.
 - A store commit writes ``ssn_now + 1`` into the SSBF slot of its doubleword,
   and an invalidation or eviction writes ``ssn_now + 1`` into the
   invalidation-filter slot of its line.
@@ -156,6 +162,10 @@ event instead:
 - A stamp that is still in a capture register or a write queue is seen by the
   checks. Each check lane compares its bank, word and slot with those of both
   filters, and a match counts as newer.
+- The clear's own write is compared in the same way, by bank and word for all
+  four slots, because a 1R1W macro that reads and writes one word in one cycle
+  can return a mixture of old and new bits. A mixture of 0x1FFF and 0x2001 can
+  read as 0x0001, which is older than a load stamp of 0x1FFE.
 
 A stale stamp that reads wrongly always reads as newer, so the filters are
 correct without a clear. A background clear keeps such re-executions rare:
@@ -190,7 +200,9 @@ Allocation
 
 - A0: ``alloc_valid`` and ``alloc_ssn`` are registered.
 - A1: the stamps and states of the new entries are written, the tail moves and
-  ``ssn_now`` is updated.
+  ``ssn_now`` takes the group's youngest stamp. A store commit taken in a
+  cycle moves ``ssn_now`` at the end of that cycle, so the stamp of its first
+  filter write, two cycles later, already includes its SSN.
 - ``alloc_ready`` and ``alloc_index`` leave registers. ``alloc_ready`` is high
   when four entries are free after the groups in A0 and A1, and ``alloc_index``
   is the tail after the group in A0.
@@ -318,11 +330,21 @@ mode       clocks
 ``shift``  both clocks at 100 MHz, ``scan_en`` high, every clock gate forced open
 =========  ========================================================================
 
-Both resets are asserted asynchronously and released through a two-flop
-synchronizer (``lq_reset_sync``) in their own domain. Apart from the
-synchronizers' own flops, every flop is reset synchronously, because the kit's
-scan flops have no reset pin. Full scan covers both domains, and every clock
-gate is an ``lq_clock_gate`` whose test enable is ``scan_en``.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer (``lq_reset_sync``) in the ``clk`` domain. ``hresetn`` is released
+synchronously to ``hclk``, as AHB-Lite asks, and the slave uses it directly, so
+that an address phase at the first ``hclk`` edge after the release is taken. A
+synchronizer there would hold the slave in reset for two more edges, while the
+interconnect's default slave already lets the master's first address phase
+end, and that access would be lost with OKAY. Where a reset acts in the other
+domain, both its assertion and its release pass through a two-flop
+synchronizer of that domain with no asynchronous clear (``lq_sync``). An
+asynchronous assertion there would reach some flops of a running domain at one
+edge and others at the next, and could, for example, clear a register
+request's address and data while its write strobe survives. Apart from the
+synchronizers' own flops, every flop is reset synchronously, because the
+kit's scan flops have no reset pin. Full scan covers both domains, and every
+clock gate is an ``lq_clock_gate`` whose test enable is ``scan_en``.
 
 What each reset does alone is stated in the interface document, section
 Resets. In short:
@@ -332,17 +354,20 @@ Resets. In short:
   the clear. Every ready stays low until that clear ends. A core-register
   access during the reset ends with ERROR, and ``ID`` still answers.
 - A fabric reset resets the slave, and its synchronized copy clears the core
-  side of the crossing. ``ahb_hreadyout`` stays low from the release of
-  ``hresetn`` until the slave's own synchronized release, so that an access in
-  the first cycle after the reset waits instead of being lost.
+  side of the crossing. ``ahb_hreadyout`` is high in reset, as AHB-Lite asks.
 
 The register crossing is a request and acknowledge handshake. Address and data
 are held stable while a toggle bit crosses through ``lq_sync``, and the toggle
-bit keeps an answer from before a reset from completing a later access. Paths
+bit keeps an answer from before a reset from completing a later access. The
+toggles pass three flops and the reset synchronizers two, so the side that
+receives a toggle has always seen a reset from the same moment first, and the
+held request registers have no reset, so a reset never leaves them half
+cleared while the core side captures them. Paths
 of the held data are bounded at 1,176 ps (one core period) without a hold
 check, because the data does not change until the toggle has been seen on the
-other side. The reset inputs are bounded in the same way up to their
-synchronizers, because only their release is synchronous.
+other side. ``rst_n`` is bounded in the same way up to its synchronizers.
+``hresetn`` is timed as an AHB-Lite input into the slave and bounded in the
+same way up to its synchronizer in the ``clk`` domain.
 
 Floorplan
 ---------
