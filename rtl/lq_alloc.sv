@@ -1,4 +1,4 @@
-// Allocation tail, occupancy, four-wide allocation and the newest allocated stamp.
+// Allocation tail, occupancy, four-wide allocation and the newest stamp of loads and stores.
 module lq_alloc
   import lq_pkg::*;
 #(
@@ -23,6 +23,10 @@ module lq_alloc
   // RELEASE
   input  index_t release_pointer,
   input  logic [1:0] release_count,
+
+  // STORE COMMIT (pins cycle)
+  input  logic [1:0] store_taken,
+  input  logic [31:0] store_ssn,
 
   // ENTRY WRITE (A0)
   output logic [3:0] write_valid,
@@ -156,6 +160,9 @@ module lq_alloc
   // NEWEST STAMP
   logic [3:0] a0_live;
   ssn_t youngest_ssn;
+  ssn_t load_ssn;
+  ssn_t store_youngest;
+  ssn_t ssn_next;
 
   assign a0_live = a0_valid_q & {4{~squash_valid}};
 
@@ -168,11 +175,18 @@ module lq_alloc
     end
   end
 
+  assign load_ssn = (a0_live[0] && newer(youngest_ssn, ssn_now_q)) ? youngest_ssn : ssn_now_q;
+
+  // A store moves ssn_now at the edge that ends its transfer cycle. Its SSN comes late from the
+  // pins, so it gets one compare against the result of the loads.
+  assign store_youngest = store_taken[1] ? store_ssn[31:16] : store_ssn[15:0];
+  assign ssn_next = ((|store_taken) && newer(store_youngest, load_ssn)) ? store_youngest : load_ssn;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ssn_now_q <= '0;
-    end else if (a0_live[0] && newer(youngest_ssn, ssn_now_q)) begin
-      ssn_now_q <= youngest_ssn;
+    end else begin
+      ssn_now_q <= ssn_next;
     end
   end
 

@@ -53,6 +53,8 @@ module lq_clear
   end
 
   // STAMP
+  // The stamp lags ssn_now by one cycle. A store leaves its bank queue two cycles after its
+  // transfer at the earliest, when the stamp already covers the store's own SSN.
   always_ff @(posedge clk) begin
     stamp_q <= ssn_now + 16'd1;
   end

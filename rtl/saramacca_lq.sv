@@ -160,6 +160,8 @@ module saramacca_lq
     .squash_index(squash_index),
     .release_pointer(release_pointer),
     .release_count(release_count),
+    .store_taken({stc1_valid, stc0_valid} & {2{stc_ready}}),
+    .store_ssn({stc1_ssn, stc0_ssn}),
     .write_valid(alloc_write_valid),
     .write_start(alloc_write_start),
     .write_ssn(alloc_write_ssn),
