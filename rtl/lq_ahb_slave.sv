@@ -3,7 +3,7 @@ module lq_ahb_slave #(
   parameter int LQ_DEPTH = 128
 ) (
   input  logic        hclk,
-  input  logic        fabric_reset_n,
+  input  logic        fabric_reset_n,  // hresetn, released synchronously to hclk
   input  logic        core_ready,      // core out of reset, seen in hclk
   input  logic        scan_en,
 
@@ -112,7 +112,7 @@ module lq_ahb_slave #(
   always_ff @(posedge hclk) begin
     if (!fabric_reset_n) begin
       state <= READY;
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       access_write <= 1'b0;
       access_index <= '0;
@@ -133,22 +133,18 @@ module lq_ahb_slave #(
   // HELD REQUEST
   lq_clock_gate u_request_gate (
     .clk         (hclk),
-    .enable      (issue | !fabric_reset_n),
+    .enable      (issue),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   // Write data is taken at issue, which is legal because the master holds it through the wait states.
+  // The held request has no reset. The core side can capture it at any time, and a reset that
+  // cleared only part of it there would carry out a mixed request.
   always_ff @(posedge request_clk) begin
-    if (!fabric_reset_n) begin
-      request_write <= 1'b0;
-      request_index <= '0;
-      request_data <= '0;
-    end else begin
-      request_write <= access_write;
-      request_index <= access_index;
-      request_data <= ahb_hwdata;
-    end
+    request_write <= access_write;
+    request_index <= access_index;
+    request_data <= ahb_hwdata;
   end
 
   // READ DATA

@@ -5,7 +5,6 @@ module lq_regs #(
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        hclk,
-  input  logic        fabric_reset_n,
   input  logic        rst_n_pin,
   input  logic        hresetn_pin,
   input  logic        scan_en,
@@ -63,6 +62,7 @@ module lq_regs #(
   );
 
   // FABRIC SIDE
+  // hresetn is released synchronously to hclk, so the slave takes it as its reset directly.
   logic request_toggle;
   logic request_write;
   logic [3:0] request_index;
@@ -74,7 +74,7 @@ module lq_regs #(
     .LQ_DEPTH (LQ_DEPTH)
   ) u_slave (
     .hclk           (hclk),
-    .fabric_reset_n (fabric_reset_n),
+    .fabric_reset_n (hresetn_pin),
     .core_ready     (core_ready),
     .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),

@@ -105,20 +105,13 @@ module saramacca_lq
   output logic [15:0] scan_out
 );
 
-  // RESETS
+  // CORE RESET
   logic core_reset_n;
-  logic fabric_reset_n;
 
   lq_reset_sync u_core_reset (
     .clk(clk),
     .async_reset_n(rst_n),
     .sync_reset_n(core_reset_n)
-  );
-
-  lq_reset_sync u_fabric_reset (
-    .clk(hclk),
-    .async_reset_n(hresetn),
-    .sync_reset_n(fabric_reset_n)
   );
 
   // Chains are stitched in the layout.
@@ -687,7 +680,6 @@ module saramacca_lq
     .clk(clk),
     .core_reset_n(core_reset_n),
     .hclk(hclk),
-    .fabric_reset_n(fabric_reset_n),
     .rst_n_pin(rst_n),
     .hresetn_pin(hresetn),
     .scan_en(scan_en),
