@@ -67,7 +67,11 @@ module lq_ahb_slave #(
   assign id_read = address_valid & word_access & id_register & !ahb_hwrite;
 
   // ANSWER SYNCHRONIZER
-  lq_sync u_answer_sync (
+  // Three stages against two for core_ready, so that an answer caused by a core reset is never
+  // seen ahead of that reset.
+  lq_sync #(
+    .STAGES (3)
+  ) u_answer_sync (
     .clk     (hclk),
     .reset_n (fabric_reset_n),
     .d       (answer_toggle),

@@ -46,19 +46,23 @@ module lq_regs #(
 );
 
   // RESETS OF THE OTHER DOMAIN
-  logic core_ready;        // rst_n released, in hclk
+  // These synchronizers have no reset of their own, so that assertion and release both reach the
+  // receiving domain on one of its edges and every flop there sees the reset at the same edge.
+  logic core_ready;        // rst_n high, in hclk
   logic crossing_reset_n;  // hresetn, in clk
 
-  lq_reset_sync u_core_reset_sync (
-    .clk           (hclk),
-    .async_reset_n (rst_n_pin),
-    .sync_reset_n  (core_ready)
+  lq_sync u_core_reset_sync (
+    .clk     (hclk),
+    .reset_n (1'b1),
+    .d       (rst_n_pin),
+    .q       (core_ready)
   );
 
-  lq_reset_sync u_fabric_reset_sync (
-    .clk           (clk),
-    .async_reset_n (hresetn_pin),
-    .sync_reset_n  (crossing_reset_n)
+  lq_sync u_fabric_reset_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (hresetn_pin),
+    .q       (crossing_reset_n)
   );
 
   // FABRIC SIDE

@@ -51,7 +51,11 @@ module lq_regs_core (
   logic [3:0] access_index;
   logic [1:0] access_data;
 
-  lq_sync u_request_sync (
+  // Three stages against two for the fabric reset, so that a request toggle caused by that reset is
+  // never seen ahead of it.
+  lq_sync #(
+    .STAGES (3)
+  ) u_request_sync (
     .clk     (clk),
     .reset_n (crossing_reset_n),
     .d       (request_toggle),

@@ -81,7 +81,9 @@ module saramacca_lq
 
   // CLOCKS AND RESETS
   input  logic clk,
-  input  logic rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic rst_n,                       // clears its clk synchronizer, sampled by its hclk one
+  /* verilator lint_on SYNCASYNCNET */
   input  logic hclk,
   input  logic hresetn,
 
