@@ -47,6 +47,12 @@ module lq_check
   input  logic invf_pending_valid,
   input  logic [7:0] invf_pending_hash,
 
+  // CLEAR WRITES OF THIS CYCLE
+  input  logic [1:0] ssbf_clear_write,
+  input  logic [13:0] ssbf_clear_word,
+  input  logic invf_clear_write,
+  input  logic [5:0] invf_clear_word,
+
   // RE-EXECUTION SLOTS
   input  logic [4:0] slots_available,
   output logic [1:0] hold_count_now,
@@ -341,12 +347,18 @@ module lq_check
   end
 
   // Stamps still waiting in a capture register or a write queue count as newer.
+  // A clear write to the word being read counts as newer for all four slots too, because a read
+  // and a write of one word on one edge can return a mixture of old and new bits.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      logic bank;
+      bank = read_lane_bank_q[lane];
       lane_queued[lane] = invf_pending_valid & (invf_pending_hash == lane_invf_hash[lane]);
       for (int pending = 0; pending < 10; pending++) begin
         lane_queued[lane] = lane_queued[lane] | (ssbf_pending_valid[pending] & (ssbf_pending_hash[10*pending +: 10] == lane_ssbf_hash[lane]));
       end
+      lane_queued[lane] = lane_queued[lane] | (ssbf_clear_write[bank] & (ssbf_clear_word[7*bank +: 7] == lane_ssbf_hash[lane][7:1]));
+      lane_queued[lane] = lane_queued[lane] | (invf_clear_write & (invf_clear_word == lane_invf_hash[lane][5:0]));
     end
   end
 
