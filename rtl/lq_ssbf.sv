@@ -84,6 +84,8 @@ module lq_ssbf
 
   // BANK QUEUES
   logic [1:0] bank_ok;
+  logic [DEPTH-1:0] queued_valid [2];
+  logic [10*DEPTH-1:0] queued_hash [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [8:0] entry_q [DEPTH];             // slot h[9:8] and word h[7:1]
@@ -172,8 +174,8 @@ module lq_ssbf
     // PENDING STAMPS
     always_comb begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        pending_valid[2 + DEPTH*bank + entry] = 3'(2'(2'(entry) - head_q)) < count_q;
-        pending_hash[10*(2 + DEPTH*bank + entry) +: 10] = {entry_q[entry], bank[0]};
+        queued_valid[bank][entry] = 3'(2'(2'(entry) - head_q)) < count_q;
+        queued_hash[bank][10*entry +: 10] = {entry_q[entry], bank[0]};
       end
     end
 
@@ -184,8 +186,8 @@ module lq_ssbf
     assign bank_ok[bank] = (count_next + 3'(pin_count)) <= 3'd2;
   end
 
-  assign pending_valid[1:0] = capture_valid_q;
-  assign pending_hash[19:0] = {capture_hash[1], capture_hash[0]};
+  assign pending_valid = {queued_valid[1], queued_valid[0], capture_valid_q};
+  assign pending_hash = {queued_hash[1], queued_hash[0], capture_hash[1], capture_hash[0]};
 
   // READY
   always_ff @(posedge clk) begin
