@@ -13,6 +13,68 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 
+# MACRO PIN ACCESS
+# Some register files end their supply stripes closer to the signal pins
+# than the spacing to wide metal. A via dropped on such a pin puts its
+# enclosure and area patch against the stripe or the macro's obstruction,
+# so the cut layer above every signal pin of these macros is blocked and
+# the router enters the pins on their own layer from outside the macro.
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc stripes_crowd_pins {master} {
+  set stripes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend stripes {*}[pin_shapes $mterm]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach pin [pin_shapes $mterm] {
+      lassign $pin layer x1 y1 x2 y2
+      foreach stripe $stripes {
+        lassign $stripe stripe_layer sx1 sy1 sx2 sy2
+        if {$stripe_layer ne $layer} continue
+        set dx [expr {max(0, $sx1 - $x2, $x1 - $sx2)}]
+        set dy [expr {max(0, $sy1 - $y2, $y1 - $sy2)}]
+        set run [expr {max(0, min($x2, $sx2) - max($x1, $sx1), min($y2, $sy2) - max($y1, $sy1))}]
+        set width [expr {min($sx2 - $sx1, $sy2 - $sy1)}]
+        if {hypot($dx, $dy) < [$layer getSpacing $width $run]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set access_margin [dbu 0.1]
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK" || ![stripes_crowd_pins $master]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set cut [[lindex [pin_shapes $mterm] 0 0] getUpperLayer]
+    set box [$iterm getBBox]
+    odb::dbObstruction_create [block] $cut [expr {[$box xMin] - $access_margin}] \
+      [expr {[$box yMin] - $access_margin}] [expr {[$box xMax] + $access_margin}] \
+      [expr {[$box yMax] + $access_margin}]
+  }
+  puts "route: [$cut getName] blocked over the signal pins of [$inst getName]"
+}
+
 # GLOBAL ROUTE
 # No -allow_congestion: an overflow stops the stage here.
 global_route -congestion_report_file $::env(REPORTS_DIR)/8_congestion.rpt -verbose
