@@ -121,11 +121,16 @@ proc output_net {inst pin} {
 }
 
 # The first stage of a synchronizer is a flop whose D comes straight from a
-# register of another clock domain.
+# register of another clock domain, or straight from a reset port.
 proc first_stage {inst domains} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $::env(RESET_PORTS)} {
+      return 1
+    }
   }
   set driver [driver_iterm $net]
   if {$driver eq "NULL"} {
