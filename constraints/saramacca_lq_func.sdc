@@ -65,7 +65,8 @@ set_output_delay {*}$core_edge -max 530 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 
 # HCLK: AHB-LITE
-set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+# hresetn is released just after an hclk edge, as AHB-Lite asks, and the slave takes it like its other inputs.
+set ahb_inputs [concat [get_ports -filter "direction == input" ahb_*] [get_ports hresetn]]
 set_input_delay {*}$fabric_edge -max 1000 $ahb_inputs
 set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
 
@@ -80,20 +81,17 @@ set_output_delay {*}$fabric_edge -max 530 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# rst_n reaches only the asynchronous clears of its two-flop synchronizers, one in each clock domain.
+# rst_n reaches only the asynchronous clear of its synchronizer in the core clock and the first stage of
+# its synchronizer in the fabric clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-# Removal is not checked at the asynchronous pin, because the second synchronizer stage absorbs a late release.
+# Neither synchronizer needs a hold check on rst_n, because its second stage absorbs a late edge.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn reaches only the asynchronous clears of its two-flop synchronizers, one in each clock domain.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports hresetn]
-# Removal is not checked at the asynchronous pin, because the second synchronizer stage absorbs a late release.
-set_false_path -hold -from [get_ports hresetn]
 
 # CLK AND HCLK CROSSING
-# Answers of the register handshake leave the core clock as a toggle through a two-flop synchronizer
+# Answers of the register handshake leave the core clock as a toggle through a three-flop synchronizer
 # with held data, so each path needs only to settle within one core period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Requests enter the core clock the same way and get the same bound.
+# Requests, and hresetn into its synchronizer, enter the core clock the same way and get the same bound.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold between them has no defined edge pair.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
