@@ -105,7 +105,7 @@ define xcheck_run
 	$(DFT_RUN) -f $(2) --top xcheck_tb $(3) --cache $(DFT_DIR)/xcheck/cache_$(1) > $(DFT_DIR)/xcheck/$(1).log 2>&1; \
 	status=$$?; \
 	printf "xcheck %s: %.1f s\n" $(1) $$(echo "$$(date +%s.%N) - $$start" | bc); \
-	grep "after release\|samples checked\|XCHECK" $(DFT_DIR)/xcheck/$(1).log; \
+	grep "after release\|after power-up\|samples checked\|XCHECK" $(DFT_DIR)/xcheck/$(1).log; \
 	[ $$status -eq 0 ] && grep -q "^XCHECK PASS$$" $(DFT_DIR)/xcheck/$(1).log \
 	  && ! grep -q "XCHECK FAIL" $(DFT_DIR)/xcheck/$(1).log \
 	  || { echo "xcheck $(1) FAIL ($(DFT_DIR)/xcheck/$(1).log)"; exit 1; }
