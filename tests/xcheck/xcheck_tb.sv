@@ -145,10 +145,13 @@ module xcheck_tb;
 
   // SAMPLING
   // Outputs are sampled at each falling edge, which holds what the next rising
-  // edge receives. Edge 1 after the release sets the synchronizer's first
-  // stage and edge 2 its output, so every reset register has taken its value
-  // by edge 2. The check starts with the sample after edge 2.
+  // edge receives. In clk, edge 1 after the release sets the synchronizer's
+  // first stage and edge 2 its output, so every reset register has taken its
+  // value by edge 2. The clk check starts with the sample after edge 2.
+  // The slave takes hresetn directly, so its registers take their reset
+  // values at the first hclk edge in reset, and the hclk check starts there.
   localparam int FIRST_CHECKED_EDGE = 2;
+  localparam int FIRST_CHECKED_FABRIC_EDGE = 1;
 
   int core_errors = 0;
   int fabric_errors = 0;
@@ -183,21 +186,20 @@ module xcheck_tb;
 
   initial begin
     int edge_count;
-    wait (hresetn === 1'b1);
     edge_count = 0;
-    while (edge_count < CYCLES * CLK_PERIOD_NS / HCLK_PERIOD_NS) begin
+    while (edge_count < (RESET_NS + CYCLES * CLK_PERIOD_NS) / HCLK_PERIOD_NS) begin
       @(posedge hclk);
       edge_count++;
       @(negedge hclk);
       if ($isunknown(fabric_control)) begin
         fabric_last_unknown = edge_count;
-        if (edge_count >= FIRST_CHECKED_EDGE) begin
+        if (edge_count >= FIRST_CHECKED_FABRIC_EDGE) begin
           if (fabric_errors < 8)
-            $display("hclk edge %0d after release: unknown%s", edge_count, fabric_names());
+            $display("hclk edge %0d after power-up: unknown%s", edge_count, fabric_names());
           fabric_errors++;
         end
       end
-      if (edge_count >= FIRST_CHECKED_EDGE)
+      if (edge_count >= FIRST_CHECKED_FABRIC_EDGE)
         fabric_samples++;
     end
     fabric_done = 1'b1;
