@@ -58,9 +58,13 @@ chip balances its own tree.
 Resets
 ------
 
-Both resets are low active, asserted asynchronously and released inside the
-block through a two-flop synchronizer on their own clock. Either can come
-alone, and no port takes a transfer while the logic behind it is in reset.
+Both resets are low active and may be asserted at any time. ``rst_n`` is
+released inside the block through a two-flop synchronizer on ``clk``.
+``hresetn`` must be released just after a rising edge of ``hclk``, as AHB-Lite
+asks, and the slave uses it directly. Where a reset acts in the other clock
+domain, both of its edges pass a two-flop synchronizer there. Either reset can
+come alone, and no port takes a transfer while the logic behind it is in
+reset. Each must stay low for at least four cycles of both clocks.
 
 =============  ===================================================================
 reset alone    effect at the ports
@@ -73,15 +77,15 @@ reset alone    effect at the ports
                Invalidations and cache responses are ignored during the reset.
                An AHB access to a core register ends with ERROR.
 ``hresetn``    The AHB-Lite slave and the core side of its crossing are reset.
-               ``ahb_hreadyout`` stays low until the slave's own release, so an
-               access right after the reset waits. Counters and CTRL keep their
+               ``ahb_hreadyout`` is high in reset, and an access in the first
+               cycle after the release is taken. Counters and CTRL keep their
                values.
 =============  ===================================================================
 
 The data cache must be reset with the core. The block tags its cache reads
 with the 4-bit re-execution slot and relies on this reset, so that no response
 from before a core reset arrives after it. During scan shift both resets must
-be held high, because the synchronizers' flops clear asynchronously.
+be held high, because the core reset's synchronizer clears asynchronously.
 
 Port timing
 -----------
@@ -157,9 +161,10 @@ follows ``lp2_req_valid`` within the same cycle, so the two budgets above
      - 4,000
      - 4,000
 
-``rst_n`` and ``hresetn`` are asynchronous, so the chip need not time them to a
-clock edge. Inside the block their paths to the synchronizers are bounded at
-1,176 ps.
+``rst_n`` is asynchronous, so the chip need not time it to a clock edge.
+Inside the block its paths to the synchronizers are bounded at 1,176 ps.
+``hresetn`` has the AHB-Lite input budget on ``hclk``, and its path into the
+``clk`` synchronizer is bounded at 1,176 ps.
 
 Scan
 ----
@@ -172,10 +177,9 @@ chain by one bit per clock edge and opens every clock gate. Shift runs at
 The chains are stitched in the layout. Their order is produced by the layout
 flow, which writes each chain's cells in order, its length and its clock
 domain into a file that comes with the hand-off views. Every flop is in a
-chain except the eight flops of the four reset synchronizers, since each
-reset is synchronized into both clock domains. They clear asynchronously and the kit has no scan flop
-with an asynchronous reset, so they stay plain flops. Chains 0 to 14 hold
-558 or 559 cells each and chain 15 holds 51.
+chain except the two flops of the core reset's synchronizer on ``clk``. They
+clear asynchronously and the kit has no scan flop with an asynchronous reset,
+so they stay plain flops. No chain ends on the first stage of a synchronizer.
 
 Routing over the block
 ----------------------

@@ -274,13 +274,15 @@ The ROB allocates up to four loads per cycle. A transfer happens on lane k when
 ``alloc_valid[k]`` and ``alloc_ready`` are high. ``alloc_ready`` high promises
 room for four loads, and ``alloc_index`` is then the entry that lane 0
 receives. The block keeps ``ssn_now``, the newest of every ``alloc_ssn`` and
-every store-commit SSN that it has taken (by the wrap-aware compare). It is
-updated at the end of the cycle in which they are taken, and a squash never
-moves it back. Outside a squash, ``alloc_ssn`` never decreases (wrap-aware)
-across lanes and cycles. Every ``alloc_ssn`` lies less than 2^15 ahead of
-``ssn_now`` as it stood before its cycle. Because ``ssn_now`` follows the
-committed stores, this holds whenever fewer than 2^15 stores have been
-dispatched and not yet committed, whatever the number of stores between two
+every store-commit SSN that it has taken (by the wrap-aware compare). A store
+commit moves it at the end of the cycle in which it is taken, and an
+allocation at the end of the next cycle. A squash never moves it back.
+Outside a squash, ``alloc_ssn`` never decreases (wrap-aware) across lanes and
+cycles. Every ``alloc_ssn`` and every store-commit SSN lies less than 2^15
+ahead of ``ssn_now`` as it stood before its cycle, and a store-commit SSN that
+is not ahead lies less than 2^15 behind. Because ``ssn_now`` follows the
+committed stores, this holds whenever fewer than 2^15 stores are in flight
+between dispatch and commit, whatever the number of stores between two
 loads.
 
 Write-back
