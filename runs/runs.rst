@@ -84,6 +84,10 @@ e4c7b9f, so every run from route-J on builds the frozen RTL.
      - 6,906
      - :doc:`signoff_route_m`
 
+Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
+and only the routing and LVS checks of the sign-off ran on it (record
+:doc:`route_pin_access`).
+
 Bench and model runs that decided something:
 
 - :doc:`reexec_throughput` (workload figure ``reexec_rate``)
