@@ -365,7 +365,7 @@ def check_scan(design, masters, settings, misses):
                 found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((owner, pin))
-            elif depth < 4 and pin == "A" and BUFFER_CELLS.match(components[owner][0]) and "Y" in terms[owner]:
+            elif depth < 16 and pin == "A" and BUFFER_CELLS.match(components[owner][0]) and "Y" in terms[owner]:
                 found += next_scan_inputs(terms[owner]["Y"], depth + 1)
         return found
 
