@@ -17,11 +17,17 @@ Reference model
 scoreboard mirrors: the two filter hashes, the wrap-aware 16-bit compare,
 ``ssn_now`` and the clear, the stamps that store commits and invalidations
 write, the verdicts that a load may receive, the re-execution compare,
-squash, and the registers and counters. ``--self-test`` checks the model's own
-rules (hash folding, newer-than across the wrap, the clear never making a
-stamp older, one stamp for two store commits to one slot) and walks random
-traffic through the stamp rule to show that every stale flagged load is held.
-We saw it fail on a broken hash and on a broken compare.
+squash, and the registers and counters. ``ssn_now`` follows both the
+allocations and the store commits, and a store's stamp is formed after
+``ssn_now`` has taken the store's own SSN. ``--self-test`` checks the model's
+own rules (hash folding, newer-than across the wrap, the clear never making a
+stamp older, one stamp for two store commits to one slot, ``ssn_now`` and the
+SSN register after store commits, a flagged load hit by its older store after
+32,767, 32,768 and 65,535 stores without a load) and walks random traffic
+through the stamp rule to show that every stale flagged load is held. We saw
+it fail on a broken hash, on a broken compare, and on a copy in which store
+commits leave ``ssn_now`` alone (the SSN register after every run, and the
+load after 32,767 stores).
 
 ``--generate`` writes the data files in ``tests/cases/`` that the bench reads
 with ``$readmemh``:

@@ -111,6 +111,13 @@ class LoadQueue:
         self.invf = [stamp] * INVF_SLOTS
         self.counters["CNT_CLEAR"] += 1
 
+    # ssn_now follows allocations and store commits alike
+    def advance(self, ssn):
+        before = self.ssn_now
+        self.ssn_now = wrap_max(self.ssn_now, ssn & SSN_MASK)
+        if newer(self.ssn_now, before) and (before // CLEAR_STEP) != (self.ssn_now // CLEAR_STEP):
+            self.clear()
+
     # Allocation
     def allocate(self, ssns):
         if LQ_DEPTH - self.allocated() < 4:
@@ -120,10 +127,7 @@ class LoadQueue:
             index = self.tail
             self.entries[index] = Entry(ssn & SSN_MASK)
             self.tail = (self.tail + 1) % LQ_DEPTH
-            before = self.ssn_now
-            self.ssn_now = wrap_max(self.ssn_now, ssn & SSN_MASK)
-            if newer(self.ssn_now, before) and (before // CLEAR_STEP) != (self.ssn_now // CLEAR_STEP):
-                self.clear()
+            self.advance(ssn)
             self.counters["CNT_ALLOC"] += 1
             indices.append(index)
         return indices
@@ -139,8 +143,9 @@ class LoadQueue:
         entry.data = data
         entry.flagged = bool(unresolved)
 
-    # Store commit and invalidation
+    # Store commit and invalidation; the store's stamp is newer than its own SSN
     def store_commit(self, paddr_dw, ssn):
+        self.advance(ssn)
         self.ssbf[ssbf_slot(paddr_dw << 3)] = self.event_stamp()
         self.ssn_committed = ssn & SSN_MASK
 
@@ -305,6 +310,29 @@ def self_test():
     queue.store_commit(0x40 ^ (1 << 10), 4)
     expect(queue.ssbf[ssbf_slot(0x40 << 3)] == 4, "one stamp for both store commits")
 
+    # Store commits move ssn_now, and their own stamp is newer than their SSN
+    queue = LoadQueue()
+    queue.store_commit(0x40, 100)
+    expect(queue.ssn_now == 100, "a store commit moves ssn_now")
+    expect(queue.read(0x0C) == (100 << 16) | 100, "SSN register after one store commit")
+    expect(newer(queue.ssbf[ssbf_slot(0x40 << 3)], 100), "a store's stamp is newer than its SSN")
+    queue.store_commit(0x41, CLEAR_STEP)
+    expect(queue.counters["CNT_CLEAR"] == 2, "a store commit crossing a multiple of 2^13 starts a clear")
+
+    # A run of stores with no load, then a flagged load whose older store
+    # commits after its write-back
+    for stores in (0x7FFF, 0x8000, 0xFFFF):
+        queue = LoadQueue()
+        target = 0x12345678 << 3
+        for ssn in range(1, stores + 1):
+            queue.store_commit(0x1000 + (ssn & 63) * 8, ssn)
+        expect(queue.read(0x0C) == (stores << 16) | stores, f"SSN register after {stores} stores")
+        index = queue.allocate([(stores + 1) & SSN_MASK])[0]
+        queue.writeback(index, target, 0xFF, 0, True)
+        queue.store_commit(target >> 3, stores + 1)
+        allowed = queue.commit(1)[0][1]
+        expect(RETIRE not in allowed, f"load after {stores} stores is hit by its older store")
+
     # Safety of the stamp rule over random traffic
     failures.extend(random_safety(generator, 3000))
 
@@ -425,9 +453,10 @@ class Replay:
             self.queue.writeback(index, paddr, mask, data, flagged)
         elif kind == "store":
             paddr_dw, ssn = fields
-            slot = ssbf_slot(paddr_dw << 3)
-            self.ssbf[slot] = max(self.ssbf[slot], self.event_stamp())
             self.committed = self.unwrap(ssn)
+            self.ssn_now = max(self.ssn_now, self.committed)
+            slot = ssbf_slot(paddr_dw << 3)
+            self.ssbf[slot] = max(self.ssbf[slot], max(self.history[3], self.committed) + 1)
         elif kind == "inv":
             slot = invf_slot(fields[0] << 6)
             self.invf[slot] = max(self.invf[slot], self.event_stamp())

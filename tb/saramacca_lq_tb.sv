@@ -1061,10 +1061,8 @@ module saramacca_lq_tb;
   endfunction
 
   function automatic void take_allocation();
-    longint previous_ssn;
     if (alloc_valid == 0 || !alloc_ready || rob_squash_valid)
       return;
-    previous_ssn = ssn_now;
     foreach (alloc_driven[k]) begin
       int entry;
       load_op_t op;
@@ -1092,22 +1090,27 @@ module saramacca_lq_tb;
       count_alloc++;
       void'(dispatch_queue.pop_front());
     end
-    if ((previous_ssn >> 13) != (ssn_now >> 13)) begin
-      clear_since_reset = 1'b1;
-      // A crossing while an earlier clear may still run can be merged with it
-      if (cycle - last_clear_cycle < 1500)
-        count_clear_extra++;
-      else
-        count_clear++;
-      last_clear_cycle = cycle;
-    end
     tail_index = (tail_index + alloc_driven.size()) % LQ_DEPTH;
     live_count += alloc_driven.size();
   endfunction
 
+  // ssn_now takes the allocations and store commits of the cycle together
+  function automatic void note_clear_start(longint previous_ssn);
+    if ((previous_ssn >> 13) == (ssn_now >> 13))
+      return;
+    clear_since_reset = 1'b1;
+    // A crossing while an earlier clear may still run can be merged with it
+    if (cycle - last_clear_cycle < 1500)
+      count_clear_extra++;
+    else
+      count_clear++;
+    last_clear_cycle = cycle;
+  endfunction
+
+  // The store's stamp is formed after ssn_now has taken its own SSN
   function automatic void apply_store(store_op_t op);
     longint stamp_low;
-    stamp_low = ssn_now_history[3] + 1;
+    stamp_low = (op.ssn > ssn_now_history[3] ? op.ssn : ssn_now_history[3]) + 1;
     memory_write(op.paddr[43:3], op.data, op.mask);
     trace_line($sformatf("store %h %h", op.paddr[43:3], op.ssn[15:0]));
     if (ssbf_event[ssbf_slot(op.paddr)] < stamp_low)
@@ -1129,6 +1132,8 @@ module saramacca_lq_tb;
       return;
     for (int k = 0; k < store_driven_count; k++) begin
       apply_store(store_driven[k]);
+      if (store_driven[k].ssn > ssn_now)
+        ssn_now = store_driven[k].ssn;
       void'(store_queue.pop_front());
     end
   endfunction
@@ -1548,6 +1553,7 @@ module saramacca_lq_tb;
       wb_valid[0] <= 1'b1;
     end else begin
       int squash_uid;
+      longint previous_ssn;
       if (core_high_edges == 0)
         release_cycle = cycle;
       core_high_edges++;
@@ -1584,8 +1590,10 @@ module saramacca_lq_tb;
       take_writebacks(squash_uid);
       if (squash_uid >= 0)
         take_squash(squash_driven_entry);
+      previous_ssn = ssn_now;
       take_allocation();
       take_stores();
+      note_clear_start(previous_ssn);
       take_invalidation();
       take_response();
       retire_in_order();

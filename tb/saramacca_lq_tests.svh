@@ -169,7 +169,70 @@
     drain("stamp wrap");
     if (ssn_now < 65536)
       fail($sformatf("stamp wrap was not reached (ssn_now %0d)", ssn_now));
+    check_registers("after stamp wrap");
+
+    // Store runs without loads, each from a core reset
+    long_store_run(32767);
+    long_store_run(32768);
+    long_store_run(65535);
     check_registers("end of stamps test");
+  endtask
+
+  // LONG STORE RUNS
+
+  // A run of stores with no load among them, then a flagged load L whose
+  // youngest older store commits to L's doubleword after L's write-back. The
+  // stores keep ssn_now up to date, so L's stamp is one ahead of it and the
+  // last store must hit L. With ssn_now left at zero, L's stamp lies 2^15 or
+  // more ahead and the store's filter stamp does not read as newer.
+  task automatic long_store_run(input int stores);
+    int uid_from, entry, guard;
+    logic [43:0] target;
+    logic [43:0] run_addresses [$];
+    core_reset(9);
+    wait_core_ready();
+    default_knobs();
+    generate_program = 1'b0;
+
+    target = address_in_ssbf_slot(10'(rng_test.below(1024)));
+    for (int k = 0; run_addresses.size() < 64; k++) begin
+      logic [43:0] paddr;
+      paddr = pool_base + 44'(k * 64 + 8 * (k % 8));
+      if (ssbf_slot(paddr) != ssbf_slot(target) && invf_slot(paddr) != invf_slot(target))
+        run_addresses.push_back(paddr);
+    end
+    for (int k = 0; k < stores; k++)
+      dispatch_store(rng_test, run_addresses[k % 64], 1'b1, 0);
+    guard = 0;
+    while (store_queue.size() > 0 && guard < stores) begin
+      wait_cycles(50);
+      guard += 50;
+    end
+    if (store_queue.size() > 0)
+      fail($sformatf("long store run of %0d: %0d stores never committed", stores, store_queue.size()));
+    wait_cycles(4);
+    expect_read(REG_SSN, {ssn_committed[15:0], ssn_now[15:0]}, 32'hFFFF_FFFF,
+                $sformatf("SSN after a run of %0d stores", stores));
+
+    last_progress_cycle = cycle;
+    stc_enable = 1'b0;
+    dispatch_store(rng_test, target, 1'b1, 0);
+    uid_from = uid_next;
+    dispatch_load(rng_test, target, 1'b1, 0, 0, 1'b1);
+    wait_written_back(uid_from);
+    entry = -1;
+    for (int position_index = 0; position_index < live_count; position_index++)
+      if (e_uid[(head_index + position_index) % LQ_DEPTH] == uid_from)
+        entry = (head_index + position_index) % LQ_DEPTH;
+    stc_enable = 1'b1;
+    wait_cycles(60);
+    if (entry < 0)
+      fail($sformatf("long store run of %0d: the flagged load was never allocated", stores));
+    else if (e_outcome[entry] != HELD || e_final[entry] != 2)
+      fail($sformatf("long store run of %0d: load at entry %0d (stamp %0d) got verdict %0d and ended %0d, expected held and flushed",
+                     stores, entry, e_stamp[entry], e_outcome[entry], e_final[entry]));
+    drain("long store run");
+    check_registers($sformatf("after a run of %0d stores", stores));
   endtask
 
   task automatic test_filters();
