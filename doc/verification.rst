@@ -92,7 +92,8 @@ specification:
   cycle it presents it, so the written-back value is the memory value in the
   write-back cycle. Unmasked bytes carry random data in a share of the
   write-backs. The order is near-order (a load displaced by at most four
-  places), random, or even entries first.
+  places), random, or even entries first. A pipe drops a removed load from
+  the cycle after the squash, also one that was waiting for ready.
 - The ROB requests commits in order, at least two cycles after write-back and
   normally only after every store up to the load's stamp has been presented.
   A request may also be made in the cycle of the last older store or before
@@ -147,6 +148,9 @@ The scoreboard and the port assertions check the following in every run.
        in which it could be sent, and within 6 while load pipe 2 is idle
    * - ``lp2_req_grant``
      - low only with ``dc_rx_valid`` high
+   * - write-back stimulus
+     - no write-back transfer after its squash cycle for a removed load, and
+       none for an entry that the presented load does not own
    * - ``rob_commit_ready``
      - high only while the busy re-execution slots, the flagged loads
        requested without a verdict and two more add up to at most 16
@@ -266,7 +270,11 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        2\ :sup:`15` - 16 newer than the load's stamp, with every value of the
        low five stamp bits; for each SSBF bank a CTRL.CLEAR while store
        commits keep that bank's queue busy in every cycle, which must end
-       within 1,024 cycles
+       within 1,024 cycles; a squash of load A whose write-back was taken in
+       the cycle before, or one or two cycles before in a cycle of three
+       write-backs to one value bank, or waits for ready, then load B of the
+       other flag, address and mask in A's entry, committed with
+       ``FILTER_BYPASS`` (held and re-executed against B's value, or retired)
      -
 
 Workload figures

@@ -439,6 +439,7 @@ module saramacca_lq_tb;
   logic [7:0]  inv_modify_mask;
   bit          inv_modify = 1'b0;
   int          pipe_entry [3] = '{-1, -1, -1};
+  int          pipe_uid [3] = '{-1, -1, -1};
   int          squash_driven_entry = -1;
   int          response_driven_tag = -1;
   int          flush_pending_since = -1;
@@ -455,6 +456,13 @@ module saramacca_lq_tb;
   inv_op_t inv_script [$];
   int      squash_script_cycle = -1;
   int      squash_script_entry = 0;
+
+  // Squash planned from the write-backs seen at the ports
+  int      squash_watch_mode = 0;      // 1 taken in a cycle of three to one bank, 2 waiting for ready
+  int      squash_watch_pipe = 0;
+  int      squash_watch_skip = 0;      // matching write-backs to let pass first
+  int      squash_watch_delay = 0;     // cycles between the write-back and the squash, less one
+  int      squash_watch_entry = -1;
 
   // STATISTICS
 
@@ -993,6 +1001,31 @@ module saramacca_lq_tb;
     last_request_lanes = lanes;
   endfunction
 
+  function automatic void watch_writebacks();
+    bit one_bank;
+    if (squash_watch_mode == 0 || rob_squash_valid || squash_script_cycle > cycle)
+      return;
+    one_bank = wb_valid[0] && wb_valid[1] && wb_valid[2] && wb_index[0][0] == wb_index[1][0]
+               && wb_index[1][0] == wb_index[2][0];
+    for (int p = 0; p < 3; p++) begin
+      int entry;
+      entry = pipe_entry[p];
+      if (entry < 0 || !wb_valid[p] || squash_watch_mode == 0)
+        continue;
+      if ((squash_watch_mode == 1 && one_bank && wb_ready[p] && p == squash_watch_pipe)
+          || (squash_watch_mode == 2 && !wb_ready[p])) begin
+        if (squash_watch_skip > 0) begin
+          squash_watch_skip--;
+        end else begin
+          squash_script_entry = entry;
+          squash_script_cycle = cycle + 1 + (squash_watch_mode == 1 ? squash_watch_delay : 0);
+          squash_watch_entry = entry;
+          squash_watch_mode = 0;
+        end
+      end
+    end
+  endfunction
+
   function automatic void take_writebacks(int squash_uid);
     int taken = 0;
     for (int p = 0; p < 3; p++) begin
@@ -1003,6 +1036,12 @@ module saramacca_lq_tb;
       pipe_entry[p] = -1;
       if (entry < 0)
         continue;
+      // The core sends no write-back of a removed load after the squash cycle
+      if (is_removed(pipe_uid[p]) && cycle > removed_at[pipe_uid[p]])
+        fail($sformatf("write-back of entry %0d taken on pipe %0d after the squash that removed it (cycle %0d)",
+                       wb_index[p], p, removed_at[pipe_uid[p]]));
+      else if (!e_live[wb_index[p]] || e_uid[wb_index[p]] != pipe_uid[p])
+        fail($sformatf("write-back of entry %0d taken on pipe %0d for a load that does not own it", wb_index[p], p));
       taken++;
       if (squash_uid >= 0 && e_uid[entry] >= squash_uid)
         continue;
@@ -1339,8 +1378,10 @@ module saramacca_lq_tb;
     // Write-back pipes
     for (int p = 0; p < 3; p++) begin
       int entry;
-      if (pipe_entry[p] < 0 && !rng.percent(wb_idle_percent))
+      if (pipe_entry[p] < 0 && !rng.percent(wb_idle_percent)) begin
         pipe_entry[p] = pick_writeback();
+        pipe_uid[p] = pipe_entry[p] >= 0 ? e_uid[pipe_entry[p]] : -1;
+      end
       entry = pipe_entry[p];
       if (entry >= 0) begin
         logic [63:0] value;
@@ -1587,6 +1628,7 @@ module saramacca_lq_tb;
       // Transfers of this cycle
       squash_uid = rob_squash_valid && squash_driven_entry >= 0 ? e_uid[squash_driven_entry] : -1;
       take_commit_requests();
+      watch_writebacks();
       take_writebacks(squash_uid);
       if (squash_uid >= 0)
         take_squash(squash_driven_entry);

@@ -1068,7 +1068,75 @@
       drain_with_bypass();
     end
     far_squash_rounds(8);
+    late_writeback_rounds(24);
     check_registers("end of banks test");
+  endtask
+
+  // A squash removes load A whose write-back the block took in the cycle
+  // before, or a cycle or two earlier in a cycle of three write-backs to one
+  // value bank, or whose write-back waits for ready. Load B then takes A's
+  // entry, and B's commit must show nothing of A: with FILTER_BYPASS set, a
+  // flagged B is held and its re-execution reads B's block and compares B's
+  // value, and an unflagged B retires. A and B differ in flag, address and
+  // mask.
+  task automatic late_writeback_rounds(input int rounds);
+    int taken_rounds, waiting_rounds;
+    taken_rounds = 0;
+    waiting_rounds = 0;
+    for (int round = 0; round < rounds; round++) begin
+      bit group_flagged;
+      int uid_after, start, guard, entry;
+      default_knobs();
+      generate_program = 1'b0;
+      set_bypass(1'b1);
+      commit_enable = 1'b0;
+      wb_idle_percent = 100;
+      wb_order = 3;
+      garbage_percent = 50;
+      group_flagged = round % 2;
+      for (int k = 0; k < 24; k++)
+        dispatch_load(rng_test, pool_base + 44'((round * 24 + k) * 8 + 196608), group_flagged, 0, 0, 1'b0);
+      guard = 0;
+      while (dispatch_queue.size() > 0 && guard < 100) begin
+        wait_cycles(1);
+        guard++;
+      end
+      wait_cycles(3);
+
+      squash_watch_entry = -1;
+      squash_watch_mode = round < rounds - 6 ? 1 : 2;
+      squash_watch_pipe = round % 3;
+      squash_watch_delay = (round / 3) % 3;
+      squash_watch_skip = round % 4;
+      wb_idle_percent = 0;
+      start = cycle;
+      while (squash_watch_entry < 0 && cycle - start < 100)
+        wait_cycles(1);
+      squash_watch_mode = 0;
+      entry = squash_watch_entry;
+      if (entry >= 0) begin
+        while (squash_taken_cycle < start && cycle - start < 120)
+          wait_cycles(1);
+        if (e_live[entry])
+          fail($sformatf("late write-back round %0d: planned squash of entry %0d was not made", round, entry));
+        if (round < rounds - 6)
+          taken_rounds++;
+        else
+          waiting_rounds++;
+        uid_after = uid_next;
+        dispatch_load(rng_test, pool_base + 44'(round * 64 + 262144), !group_flagged, 0, 0, round % 3 == 0);
+        dispatch_load(rng_test, pool_base + 44'(round * 64 + 262152), !group_flagged, 0, 0, 1'b0);
+        wait_written_back(uid_after);
+        if (e_uid[entry] != uid_after)
+          fail($sformatf("late write-back round %0d: load B is not in entry %0d", round, entry));
+      end
+      commit_enable = 1'b1;
+      drain("late write-back round");
+      set_bypass(1'b0);
+    end
+    $display("BENCH late write-back rounds: %0d with A taken before the squash, %0d with A waiting for ready",
+             taken_rounds, waiting_rounds);
+    default_knobs();
   endtask
 
   // A full queue whose youngest load is squashed while older even entries wait
