@@ -107,7 +107,10 @@ specification:
   to the same block is presented in that cycle.
 - The AHB-Lite master is also a clocked process and runs one transfer at a
   time. It can present an address phase before the first ``hclk`` edge after
-  a fabric reset.
+  a fabric reset. ``hresetn`` is released just after a rising ``hclk`` edge.
+  ``ahb_hready`` comes from a model of the interconnect: the block's
+  ``ahb_hreadyout`` in the data phase of an access to the block, and high
+  otherwise, as the default slave keeps it.
 
 Checks
 ------
@@ -164,13 +167,14 @@ The scoreboard and the port assertions check the following in every run.
        not counted as filter events until a ready has risen after the reset
    * - ``ahb_*``
      - ERROR responses take exactly two cycles; ``ID`` answers without wait
-       states; ``ahb_hreadyout`` low during a fabric reset (from its third
-       ``hclk`` edge) and in the first ``hclk`` cycle after it;
+       states; ``ahb_hreadyout`` high during a fabric reset (from its second
+       ``hclk`` edge);
        ``ahb_hrdata`` in every ``hclk`` cycle equal to the data of the last
        read that ended with OKAY (zero after a fabric reset), except in the
        last data cycle of such a read
    * - registers
-     - after each drain, exact values of ``CTRL``, ``STATUS``, ``SSN`` and
+     - after each drain, exact values of ``CTRL``, ``STATUS``, ``SSN`` (with
+       ``ssn_now`` following the store commits) and
        every counter except ``CNT_CHECK`` and ``CNT_WBWAIT``, which are
        bounded; counters read in traffic never decrease and never pass the
        bench's own count
@@ -244,8 +248,15 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        presented in the first ``clk`` cycle after it; an invalidation in
        every cycle of the clear after a core reset, which must still end
        within 500 cycles; core reset with reads outstanding; both resets
-       together. Every reset stays low for more than four cycles of both
-       clocks
+       together; a fabric reset alone 0 to 5.5 ``hclk`` cycles into a write
+       of ``CTRL`` or ``CNT_ALLOC`` with the core quiet, after which the
+       register holds exactly the old or the new value; a ``CTRL`` write
+       whose address phase ends at the first, second or third ``hclk`` edge
+       after a fabric reset alone in traffic, read back; the same after both
+       resets with ``rst_n`` released three ``hclk`` edges earlier (OKAY), and
+       released together (ERROR at the first edge, either at the second,
+       OKAY at the third, ``ID`` at the first). Every reset stays low for more
+       than four cycles of both clocks
      - R8
    * - ``+test=registers``
      - reset values; ``ID`` without wait states; ``CTRL`` bits; every counter

@@ -80,8 +80,18 @@ module saramacca_lq_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  // A single slave on the bus sees its own ready
-  assign ahb_hready = ahb_hreadyout;
+  // Interconnect: the block's ready drives the bus only in the data phase of
+  // an access to it, and the default slave keeps the bus ready otherwise
+  logic ahb_data_phase = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      ahb_data_phase <= 1'b0;
+    else if (ahb_hready)
+      ahb_data_phase <= ahb_hsel;
+  end
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
 
   saramacca_lq dut (
     .clk                (clk),
@@ -1664,6 +1674,7 @@ module saramacca_lq_tb;
   int          ahb_state = 0;               // 0 idle, 1 address phase, 2 data phase
   bit          ahb_immediate = 1'b0;
   int          fabric_low_edges = 0;
+  bit          hreadyout_reported = 1'b0;
   bit          ahb_command_pending = 1'b0;
   bit          ahb_command_done = 1'b0;
   bit          ahb_command_write;
@@ -1678,9 +1689,11 @@ module saramacca_lq_tb;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
-      // The first two edges reach the synchronizer and then the slave's flops
-      if (fabric_low_edges >= 2 && ahb_hreadyout)
-        fail("ahb_hreadyout high during fabric reset");
+      // The slave takes the reset at the first low edge; one report per reset
+      if (fabric_low_edges >= 1 && !ahb_hreadyout && !hreadyout_reported) begin
+        hreadyout_reported = 1'b1;
+        fail("ahb_hreadyout low during fabric reset");
+      end
       fabric_low_edges++;
       hrdata_held = '0;
       if (ahb_state != 0 || ahb_command_pending) begin
@@ -1694,17 +1707,16 @@ module saramacca_lq_tb;
       ahb_hwrite <= 1'b0;
     end else begin
       fabric_low_edges = 0;
-      if (fabric_edges == 3'd0 && ahb_hreadyout)
-        fail("ahb_hreadyout high in the first hclk cycle after the fabric reset");
+      hreadyout_reported = 1'b0;
 
       // Read data changes only in the last cycle of a read that ends with OKAY
-      if (ahb_state == 2 && !ahb_command_write && ahb_hreadyout && !ahb_hresp)
+      if (ahb_state == 2 && !ahb_command_write && ahb_hready && !ahb_hresp)
         hrdata_held = ahb_hrdata;
       else if (fabric_up && ahb_hrdata !== hrdata_held)
         fail($sformatf("ahb_hrdata %h outside a read's last data cycle, the last read gave %h",
                        ahb_hrdata, hrdata_held));
       case (ahb_state)
-        1: if (ahb_hreadyout) begin
+        1: if (ahb_hready) begin
           ahb_hsel <= 1'b0;
           ahb_htrans <= HTRANS_IDLE;
           ahb_hwrite <= 1'b0;
@@ -1713,7 +1725,7 @@ module saramacca_lq_tb;
           ahb_state = 2;
         end
         2: begin
-          if (ahb_hreadyout) begin
+          if (ahb_hready) begin
             ahb_result_data = ahb_hrdata;
             ahb_result_error = ahb_hresp;
             ahb_command_done = 1'b1;
@@ -1919,12 +1931,14 @@ module saramacca_lq_tb;
     rst_n = 1'b1;
   endtask
 
+  // Released just after a rising edge, as AHB-Lite asks; low for more than
+  // the given number of hclk cycles
   task automatic fabric_reset(input int cycles);
     #(hclk_period * 0.27);
     hresetn = 1'b0;
     ahb_idle();
-    repeat (cycles) @(posedge hclk);
-    #(hclk_period * 0.61);
+    repeat (cycles + 1) @(posedge hclk);
+    #(hclk_period * 0.05);
     hresetn = 1'b1;
   endtask
 

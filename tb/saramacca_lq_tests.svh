@@ -536,6 +536,8 @@
       fabric_first_access(REG_SSN, {ssn_committed[15:0], ssn_now[15:0]}, 1'b1);
     end
     check_registers("after fabric resets");
+    first_writes_after_fabric_reset();
+    first_writes_after_both_resets();
 
     // R8: core reset alone in mid-traffic with an AHB read of a core register
     for (int round = 0; round < 3; round++) begin
@@ -639,8 +641,90 @@
     check_registers("end of resets test");
   endtask
 
-  // An access driven before the first hclk edge after hresetn rises; that
-  // edge must not accept it, and it must then complete normally.
+  // Write CTRL with its address phase at once, then read it back. An ERROR
+  // must leave CTRL as it was.
+  task automatic write_ctrl_at_once(input bit value, input int edge_number, input int expect_error,
+                                    input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_immediate = 1'b1;
+    ahb_write(REG_CTRL, {31'd0, value}, error);
+    ahb_immediate = 1'b0;
+    if (expect_error == 1 && !error)
+      fail($sformatf("%s: write of CTRL at hclk edge %0d after the release completed OKAY, the core's release is not yet seen",
+                     what, edge_number));
+    if (expect_error == 0 && error)
+      fail($sformatf("%s: write of CTRL at hclk edge %0d after the release ended with ERROR", what, edge_number));
+    if (!error)
+      bypass = value;
+    expect_read(REG_CTRL, {31'd0, bypass}, 32'h3,
+                $sformatf("%s, CTRL written at hclk edge %0d after the release (error %0d)", what, edge_number, error));
+  endtask
+
+  // Fabric reset alone while the core runs unflagged traffic, which
+  // FILTER_BYPASS does not change; the address phase ends at the first,
+  // second or third hclk edge after hresetn rises
+  task automatic first_writes_after_fabric_reset();
+    default_knobs();
+    generate_program = 1'b1;
+    flag_percent = 0;
+    wait_cycles(100);
+    for (int round = 0; round < 6; round++) begin
+      fabric_reset(4);
+      wait_hcycles(round % 3);
+      write_ctrl_at_once(!bypass, round % 3 + 1, 0, "fabric reset alone");
+      wait_cycles(40);
+    end
+    drain("first writes after fabric resets");
+    set_bypass(1'b0);
+    check_registers("after first writes after fabric resets");
+  endtask
+
+  // Both resets low together. With rst_n released three hclk edges ahead,
+  // the first access completes. Released together, a core register gives
+  // ERROR at the first edge, either outcome at the second and OKAY from the
+  // third, while ID answers at once.
+  task automatic both_resets_low(input int core_lead);
+    #(hclk_period * 0.27);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (6) @(posedge hclk);
+    if (core_lead > 0) begin
+      #(hclk_period * 0.4);
+      rst_n = 1'b1;
+      repeat (core_lead) @(posedge hclk);
+    end else begin
+      @(posedge hclk);
+    end
+    #(hclk_period * 0.05);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic first_writes_after_both_resets();
+    for (int round = 0; round < 3; round++) begin
+      both_resets_low(3);
+      wait_hcycles(round);
+      write_ctrl_at_once(1'b1, round + 1, 0, "both resets, rst_n released first");
+      wait_core_ready();
+      set_bypass(1'b0);
+    end
+    for (int round = 0; round < 3; round++) begin
+      both_resets_low(0);
+      wait_hcycles(round);
+      write_ctrl_at_once(1'b1, round + 1, round == 0 ? 1 : (round == 1 ? -1 : 0), "both resets released together");
+      wait_core_ready();
+      set_bypass(1'b0);
+    end
+    both_resets_low(0);
+    fabric_first_access(REG_ID, ID_VALUE, 1'b1);
+    wait_core_ready();
+    check_registers("after first writes after both resets");
+  endtask
+
+  // An access driven before the first hclk edge after hresetn rises, which
+  // that edge takes; it must complete normally.
   task automatic fabric_first_access(input logic [7:0] address, input logic [31:0] expected, input bit exact);
     logic [31:0] data;
     bit error;
