@@ -364,6 +364,9 @@ What is not checked
   the ports by a few cycles.
 - Scan shift, and an access during a fabric reset, which the specification
   does not define.
+- A reset captured by half of a register at the clock crossing. The
+  simulation has no delays, so a synchronizer never resolves late and the
+  bench can show only that a write is carried out whole or dropped.
 
 Mutants
 -------

@@ -536,6 +536,7 @@
       fabric_first_access(REG_SSN, {ssn_committed[15:0], ssn_now[15:0]}, 1'b1);
     end
     check_registers("after fabric resets");
+    fabric_reset_during_writes();
     first_writes_after_fabric_reset();
     first_writes_after_both_resets();
 
@@ -639,6 +640,45 @@
     wait_cycles(400);
     drain("after both resets");
     check_registers("end of resets test");
+  endtask
+
+  // A write in flight when hresetn falls is carried out whole or dropped.
+  // The core is quiet, so CTRL and the counter hold exactly the old or the new
+  // value. The reset falls from 0 to 5.5 hclk cycles into the write.
+  task automatic fabric_reset_during_writes();
+    logic [31:0] data;
+    bit error;
+    for (int round = 0; round < 24; round++) begin
+      logic [7:0] address;
+      logic [31:0] old_value, new_value, mask;
+      for (int k = 0; k < 4; k++)
+        dispatch_load(rng_test, pool_base + 44'(k * 8), 1'b0, 0, 0, 1'b0);
+      drain("before a fabric reset during a write");
+      address = round % 2 ? REG_CNT_ALLOC : REG_CTRL;
+      old_value = round % 2 ? 32'(count_alloc) : {31'd0, bypass};
+      new_value = round % 2 ? 32'd0 : {31'd0, !bypass};
+      mask = round % 2 ? 32'hFFFF_FFFF : 32'h3;
+      fork
+        ahb_write(address, round % 2 ? 32'hFFFF_FFFF : new_value, error);
+        begin
+          #(hclk_period * 0.5 * (round / 2));
+          fabric_reset(4);
+        end
+      join
+      wait_hcycles(2);
+      ahb_read(address, data, error);
+      if (error)
+        fail($sformatf("read of %h after a fabric reset during its write ended with ERROR", address));
+      else if ((data & mask) != old_value && (data & mask) != new_value)
+        fail($sformatf("register %h reads %h after a fabric reset %0d half cycles into its write, expected %h or %h",
+                       address, data, round / 2, old_value, new_value));
+      if (round % 2)
+        count_alloc = data;
+      else
+        bypass = data[0];
+    end
+    set_bypass(1'b0);
+    check_registers("after fabric resets during writes");
   endtask
 
   // Write CTRL with its address phase at once, then read it back. An ERROR
