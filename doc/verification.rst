@@ -213,11 +213,18 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        cycle; the same through the invalidation path; two stores to one slot
        in one cycle and aliasing lines; a clear with an invalidation in every
        cycle and flagged loads of invalidated lines; clears started by
-       ``ssn_now`` crossing a multiple of 2\ :sup:`13`
+       ``ssn_now`` crossing a multiple of 2\ :sup:`13`; for each filter a
+       flagged load with stamp 2\ :sup:`13` k - 2, truly hit in that filter,
+       whose check reads its word in the cycle that the clear started by
+       the crossing writes it (request swept over 16 cycles, one round each),
+       which must be held
      - R1, R9
    * - ``+test=stamps``
      - commit requests before the older stores, whose re-execution must wait
-       for them; traffic across the 16-bit SSN wrap
+       for them; traffic across the 16-bit SSN wrap; from a core reset,
+       32,767, 32,768 and 65,535 store commits without a load, the SSN
+       register, then a flagged load written back before its older store
+       commits to its doubleword, which must be held and flushed
      - R2
    * - ``+test=latency``
      - flagged loads all in SSBF bank 0, three per request and back to back,
@@ -334,7 +341,14 @@ Running
 the replay of two runs (``make bench-replay``). ``make bench-cases`` and
 ``make model-check`` regenerate the test cases and run the model's self-test. The simulator's own commands are in ``tools/``.
 The clock gate's model comes from the kit's standard-cell Verilog, and the
-macros' models are in ``tb/macros/``.
+macros' models are in ``tb/macros/``. A read of a word that the write port
+writes at the same edge returns, in the written bits, the AND of old and new
+data (0x1FFF and 0x2001 give 0x0001), as a real macro returns a mixture there.
+With ``+macro_collisions`` each macro prints its count of such reads at the
+end of the run, after ``BENCH PASS``, so the listed runs leave it out.
+``make bench-collisions`` runs the clear collision rounds alone
+(``+test=collisions``) with it, and fails unless the run passes and both an
+SSBF and a 64x64 macro counted a collision.
 
 What is not checked
 -------------------
@@ -488,6 +502,18 @@ not run on the new bench.
    * - ``+test=corners``
      - pass
      - 1.30
+
+The bench now follows the settled rules for five further cases, which the
+RTL in this tree predates. On that RTL every run fails on ``ahb_hreadyout``
+low during the power-on fabric reset. Beyond that line, ``+test=stamps``
+retires the load after 32,767 stores with stale data and reads ``ssn_now``
+and ``CNT_CLEAR`` behind the stores, ``+test=filters`` retires the load in
+round 4 of both clear collision sweeps, where each filter macro counted
+exactly one collision, and ``+test=resets`` loses the first access after a
+fabric reset (OKAY with zero data). The write-back checks of
+``+test=corners`` pass there. We saw them fail on two local changes to the
+bench: pipes that keep presenting a removed load after the squash, and load
+B written back with A's address, mask and flag.
 
 Earlier versions of the RTL failed three of these checks, and the runs that
 found them are kept: held loads not sent to the cache for up to 26 cycles

@@ -24,7 +24,7 @@ BENCH_RUNS := test=workload test=random:seed=1 test=random:seed=2 test=filters t
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vsaramacca_lq_tb
 
-.PHONY: bench bench-build bench-replay bench-cases model-check
+.PHONY: bench bench-build bench-replay bench-collisions bench-cases model-check
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)
@@ -54,6 +54,7 @@ bench: $(BENCH_BINARY) $(BENCH_CASES)
 	done; \
 	exit $$status
 	$(MAKE) -f tb/bench.mk bench-replay
+	$(MAKE) -f tb/bench.mk bench-collisions
 
 # The reference model replays the transactions of two runs and checks them
 BENCH_REPLAY_RUNS := test=random:seed=1 test=filters
@@ -68,6 +69,22 @@ bench-replay: $(BENCH_BINARY) $(BENCH_CASES)
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# The macro models count reads of a word that is written at the same edge.
+# The clear collision rounds must make a check read its filter word in the
+# cycle that the clear writes it, in the SSBF (128x64) and in the invalidation
+# filter (64x64), and the load must still be held.
+bench-collisions: $(BENCH_BINARY) $(BENCH_CASES)
+	@log=$(BENCH_DIR)/collisions.log; \
+	$(BENCH_BINARY) +test=collisions +macro_collisions +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
+	grep "^BENCH read-write collisions" $$log; \
+	if grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log \
+	    && grep -q "collisions [1-9][0-9]* in fakeregfile_128x64" $$log \
+	    && grep -q "collisions [1-9][0-9]* in fakeregfile_64x64" $$log; then \
+	  echo "test=collisions          PASS"; \
+	else \
+	  echo "test=collisions          FAIL ($$log)"; exit 1; \
+	fi
 
 # Test cases that the reference model writes
 $(BENCH_CASES) &: model/reference.py

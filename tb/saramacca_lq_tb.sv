@@ -2029,6 +2029,7 @@ module saramacca_lq_tb;
       "workload": test_workload();
       "random": test_random();
       "filters": test_filters();
+      "collisions": test_clear_collisions();
       "stamps": test_stamps();
       "latency": test_latency();
       "full": test_full();

@@ -295,6 +295,94 @@
     check_registers("after R1");
 
     test_clear();
+    test_clear_collisions();
+  endtask
+
+  // CHECK READS IN THE CYCLE THE CLEAR WRITES
+
+  task automatic test_clear_collisions();
+    default_knobs();
+    generate_program = 1'b0;
+    clear_collision_rounds(1'b0, 16);
+    clear_collision_rounds(1'b1, 16);
+    check_registers("after clear collisions");
+  endtask
+
+  // A flagged load L with stamp S = 2^13 k - 2 is truly hit: its slot holds
+  // S + 1, written after its write-back by its older store (SSBF) or by an
+  // invalidation that changed its data. A younger load then moves ssn_now to
+  // 2^13 k, which starts a clear, and L's request follows that allocation by
+  // one more cycle each round. L's word is number 3 of its filter, and its
+  // word in the other filter is 24 or above, so that the other clear does not
+  // reach it during the sweep. In the round whose check reads L's word in the
+  // cycle the clear writes it, the macro model returns the AND of S + 1 and
+  // S + 3, which is older than S. The load must still be held.
+  task automatic clear_collision_rounds(input bit invalidation, input int offsets);
+    string filter;
+    filter = invalidation ? "invalidation filter" : "SSBF";
+    for (int offset = 0; offset < offsets; offset++) begin
+      int uid_load, uid_cross, entry, planned;
+      longint base;
+      logic [43:0] target, other;
+
+      target = '0;
+      for (int tries = 0; tries < 4096; tries++) begin
+        if (invalidation) begin
+          target = address_in_invf_slot({2'(tries), 6'd3});
+          if (ssbf_slot(target)[7:1] >= 24)
+            break;
+        end else begin
+          target = address_in_ssbf_slot({2'(tries), 7'd3, 1'b0});
+          if (invf_slot(target)[5:0] >= 24)
+            break;
+        end
+      end
+      other = pool_base + 44'(offset * 64 + 32768);
+      while (ssbf_slot(other) == ssbf_slot(target) || invf_slot(other) == invf_slot(target))
+        other = other + 44'd64;
+
+      base = ((ssn_now >> 13) + 1) << 13;
+      stc_enable = 1'b0;
+      ssn_dispatch = base - 3;
+      dispatch_store(rng_test, invalidation ? other : target, 1'b1, 0);
+      uid_load = uid_next;
+      dispatch_load(rng_test, target, 1'b1, 0, cycle + 100000, 1'b1);
+      wait_written_back(uid_load);
+      entry = -1;
+      for (int position_index = 0; position_index < live_count; position_index++)
+        if (e_uid[(head_index + position_index) % LQ_DEPTH] == uid_load)
+          entry = (head_index + position_index) % LQ_DEPTH;
+      if (entry < 0) begin
+        fail("clear collision round: the flagged load was never allocated");
+        continue;
+      end
+      stc_enable = 1'b1;
+      wait_cycles(8);
+      if (invalidation) begin
+        script_invalidation(cycle + 2, target, 1'b1);
+        wait_cycles(6);
+      end
+
+      // Crossing load, allocated in the next cycle
+      stc_enable = 1'b0;
+      ssn_dispatch = base - 1;
+      dispatch_store(rng_test, other + 44'd8, 1'b1, 0);
+      uid_cross = uid_next;
+      planned = cycle + 1;
+      e_not_before[entry] = planned + offset;
+      dispatch_load(rng_test, other + 44'd16, 1'b0, 0, 0, 1'b1);
+      wait_cycles(2);
+      if (dispatch_queue.size() > 0 || e_alloc_cycle[(entry + 1) % LQ_DEPTH] != planned)
+        fail($sformatf("clear collision round %0d: crossing load not allocated in cycle %0d", offset, planned));
+      wait_cycles(40);
+      if (e_outcome[entry] != HELD)
+        fail($sformatf("clear collision round %0d (%s): flagged entry %0d with stamp %h got verdict %0d, expected held",
+                       offset, filter, entry, e_stamp[entry][15:0],
+                       e_outcome[entry]));
+      stc_enable = 1'b1;
+      drain("clear collision round");
+      poll_clear_done();
+    end
   endtask
 
   // R3 AND R5: BANK CONFLICTS AND FULL QUEUES

@@ -23,15 +23,31 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
   reg [63:0] rdata_out;
 
+  integer collisions = 0;
+
   // READ PORT
+  // A read of the word that the write port writes at the same edge returns the
+  // AND of old and new data in the written bits, as a real 1R1W macro returns a
+  // mixture there. Both ports are taken to share one clock.
   always @(posedge rclk) begin
-    if (ren_in)
-      rdata_out <= mem[raddr_in];
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= mem[raddr_in] & (~wmask_in | wdata_in);
+        collisions = collisions + 1;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
   end
 
   // WRITE PORT
   always @(posedge wclk) begin
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  final begin
+    if ($test$plusargs("macro_collisions"))
+      $display("BENCH read-write collisions %0d in fakeregfile_128x64 %m", collisions);
   end
 endmodule
