@@ -243,7 +243,10 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        asking; a squash of the head load while it waits to become urgent, 12
        to 23 cycles after its verdict; squashes with late responses;
        written-back flagged loads requested three and two at a time with
-       ``FILTER_BYPASS`` and responses 30 to 78 cycles late
+       ``FILTER_BYPASS`` and responses 30 to 78 cycles late; 8, 10, 12 and
+       14 loads held by invalidation stamps with their responses held back,
+       and ``rob_commit_ready`` high in every cycle after one with no
+       request on the pins and no flagged load without a verdict
      - R6, R7
    * - ``+test=resets``
      - fabric reset alone in traffic with a core-register read in flight and

@@ -557,6 +557,7 @@
     check_registers("after squashes with late responses");
 
     commit_space_rounds(8);
+    busy_slot_ready_rounds();
     check_registers("end of re-execution test");
   endtask
 
@@ -580,6 +581,73 @@
       drain("commit space round");
     end
     set_bypass(1'b0);
+    default_knobs();
+  endtask
+
+  // N held loads keep their slots busy while the cache holds every response
+  // back. Each load's line is invalidated before its request, so the check is
+  // hit and the load is held. Once no flagged load is in flight and no request
+  // is on the pins, rob_commit_ready must be high in the next cycle.
+  task automatic busy_slot_ready_rounds();
+    int busy_counts [4] = '{8, 10, 12, 14};
+    default_knobs();
+    generate_program = 1'b0;
+    foreach (busy_counts[round]) begin
+      int busy, uid_from, held_from, checked;
+      bit reported, previous_idle;
+      logic [2:0] previous_commit_valid;
+      logic [43:0] base;
+      busy = busy_counts[round];
+      base = pool_base + 44'(round * 4096 + 131072);
+
+      // Flagged loads, written back and not yet requested
+      commit_enable = 1'b0;
+      uid_from = uid_next;
+      for (int k = 0; k < busy; k++)
+        dispatch_load(rng_test, base + 44'(k * 64), 1'b1, 0, 0, 1'b0);
+      wait_written_back(uid_from);
+
+      // Newer stamps in every load's invalidation slot
+      for (int k = 0; k < busy; k++)
+        script_invalidation(cycle + 2 + k, base + 44'(k * 64), 1'b0);
+      wait_cycles(busy + 4);
+
+      // Requests against responses held back
+      response_min = 4000;
+      response_max = 4000;
+      held_from = count_held;
+      commit_enable = 1'b1;
+      previous_commit_valid = 3'b111;
+      reported = 1'b0;
+      checked = 0;
+      for (int step = 0; step < 400 && checked < 48; step++) begin
+        wait_cycles(1);
+
+        // The model has taken the previous cycle's requests and verdicts
+        previous_idle = previous_commit_valid == 3'b000 && verdict_queue.size() == 0
+                        && slots_low <= REEXEC_DEPTH - 2;
+        if (previous_idle && !rob_commit_ready && !reported) begin
+          fail($sformatf("N = %0d busy slots: rob_commit_ready low with %0d re-execution slots busy after a cycle with every verdict given and no request",
+                         busy, slots_low));
+          reported = 1'b1;
+        end
+        if (previous_idle && count_held - held_from == busy && slots_low == busy)
+          checked++;
+        previous_commit_valid = rob_commit_valid;
+      end
+      if (checked < 48)
+        fail($sformatf("N = %0d busy slots: only %0d loads held and %0d slots busy, commit ready not checked",
+                       busy, count_held - held_from, slots_low));
+      expect_read(REG_STATUS, expected_status(), 32'h001F_FF01, $sformatf("N = %0d busy slots", busy));
+
+      // Release the responses
+      response_min = 2;
+      response_max = 8;
+      for (int t = 0; t < 16; t++)
+        if (tag_busy[t] && !tag_answered[t])
+          tag_due[t] = cycle + 2;
+      drain($sformatf("N = %0d busy slots", busy));
+    end
     default_knobs();
   endtask
 
