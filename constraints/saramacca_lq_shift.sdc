@@ -44,7 +44,7 @@ set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # HCLK: AHB-LITE AND CHAIN 15
-set fabric_inputs [concat [get_ports -filter "direction == input" ahb_*] [get_ports hresetn] [get_ports {scan_in[15]}]]
+set fabric_inputs [concat [get_ports -filter "direction == input" ahb_*] [get_ports {scan_in[15]}]]
 set_input_delay {*}$fabric_edge -max 4000 $fabric_inputs
 set_input_delay {*}$fabric_edge -min 0 $fabric_inputs
 
@@ -58,12 +58,17 @@ set_output_delay {*}$fabric_edge -min 0 $fabric_outputs
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 # Neither synchronizer needs a hold check on rst_n, because its second stage absorbs a late edge.
 set_false_path -hold -from [get_ports rst_n]
+# Both resets are held high while the chains shift, so hresetn gets the same bound as rst_n here and
+# not the 4 ns budget of the fabric inputs, which would leave no time for its path into the core clock.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports hresetn]
+# A late edge of a reset that is held high in this mode is absorbed by the synchronizer's second stage.
+set_false_path -hold -from [get_ports hresetn]
 
 # CLK AND HCLK CROSSING
 # No chain crosses the clocks, so only the handshake answers of functional mode leave the core clock,
 # with the functional bound of one core period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The handshake requests, and hresetn into its synchronizer, that enter the core clock get the same bound.
+# The handshake requests that enter the core clock get the same bound.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold between them has no defined edge pair.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
