@@ -35,7 +35,8 @@ reason = "the layout swaps the flops for scan flops and stitches the 16 chains; 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_slave.request_toggle"]
-reason = "request toggle of the register handshake, taken into the core clock by two flops"
+stages = 3
+reason = "request toggle of the register handshake, taken into the core clock by three flops so that the core side sees a fabric reset first"
 
 [[crossing]]
 scheme = "qualified"
@@ -45,7 +46,8 @@ reason = "request held on the fabric side until its answer returns, captured aft
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_core.answer_toggle"]
-reason = "answer toggle of the register handshake, taken into the fabric clock by two flops"
+stages = 3
+reason = "answer toggle of the register handshake, taken into the fabric clock by three flops so that the fabric side sees a core reset first"
 
 [[crossing]]
 scheme = "qualified"
@@ -53,16 +55,22 @@ from = ["u_regs.u_core.answer_data"]
 reason = "answer held on the core side until the next request, read after the synchronized toggle returns"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_regs.u_fabric_reset_sync.stage[0]"]
+reason = "the fabric reset reaches the core side of the crossing through two flops with no asynchronous clear, so both its edges fall on a core clock edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in the core clock, and reaches the fabric clock through two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
 modes = ["shift"]
-reason = "the reset synchronizers have no scan flop, so shift keeps the functional reset structure"
+reason = "the core reset synchronizer has no scan flop, so shift keeps the functional reset structure"
 
 # UNREAD INPUTS
 [[allow]]
