@@ -134,6 +134,74 @@ macro row, the pin density on the south edge, the flush latency of three
 cycles, the filter sizes, and the clear's cadence against the 2^15 window of
 the stamp compare.
 
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more cases.
+Each was turned into a test or a check and run on the design as it then stood
+(RTL e4c7b9f, layout run route-M) before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R12
+     - A program writes 32,768 doublewords with no load in between, so
+       ``ssn_now`` stays at 0. The next load L is stamped 32,768, which is not
+       newer than 0, so ``ssn_now`` does not move. The last store commits and
+       writes ``ssn_now + 1`` = 1, which is not newer than L's stamp, and a
+       flagged L retires a stale value.
+     - serious
+     - ``ssn_now`` also takes the SSN of every store commit, at the end of
+       the cycle that takes it, so a store's stamp is always newer than its
+       own SSN.
+     - ``+test=stamps``
+   * - R13
+     - Load A owns entry 40, misses the cache and is squashed. Entry 40 is
+       allocated to B, which writes back flagged. A's late write-back then
+       names entry 40 and overwrites B's flag, address and value.
+     - serious
+     - None in the design. The interface already forbade write-backs of
+       removed loads after the squash cycle, and now says so also for one
+       that waits for ready. Write-backs taken before the squash are dropped
+       inside the block.
+     - ``+test=corners``, write-back port check
+   * - R14
+     - The first AHB-Lite address phase after a fabric reset ends at the first
+       ``hclk`` edge, because the interconnect's default slave drives
+       ``ahb_hready`` high. The slave is still held by its two-flop release,
+       so the access is lost while the master gets OKAY.
+     - serious
+     - The slave uses ``hresetn`` directly, since AHB-Lite releases it just
+       after an ``hclk`` edge, and ``ahb_hreadyout`` is high in reset. This
+       replaces the fix of R8.
+     - ``+test=registers``
+   * - R15
+     - In a fabric reset alone, the core side of the register crossing sees
+       ``hresetn`` through a synchronizer with an asynchronous clear, so the
+       reset reaches its flops at any time relative to ``clk``. A write strobe
+       can survive while its address and data clear, and a core register is
+       written with zero.
+     - serious
+     - A reset that acts in the other clock domain passes a two-flop
+       synchronizer of that domain with no asynchronous clear, the toggles
+       pass three flops, and the held request registers have no reset.
+     - sign-off crossings, ``+test=resets``
+   * - R16
+     - A check reads an SSBF word in the cycle in which the background clear
+       writes it. A 1R1W macro can then return a mixture of old and new
+       bits, and 0x0001 from 0x1FFF and 0x2001 is not newer than a load stamp
+       of 0x1FFE, so a stale load retires.
+     - serious
+     - The clear's current write joins each check lane's compare with the
+       queued writes, by bank and word for all four slots, in both filters.
+     - ``+test=filters``
+
 Results
 -------
 
@@ -167,7 +235,9 @@ Results
      - ``+test=reexec`` passes, and the message model's variant that frees a
        slot at the squash fails.
    * - R8
-     - ``+test=resets`` passes.
+     - ``+test=resets`` passed with a bench whose ``ahb_hready`` followed
+       ``ahb_hreadyout``. With a model of the interconnect the fix was found
+       to lose the first access, and R14 replaces it.
    * - R9
      - ``+test=filters`` and ``+test=resets`` pass. The pipeline model never
        starts a clear in its bounded run, so its variant was not caught, and
@@ -181,4 +251,36 @@ Results
      - Sign-off hold at FF is +7.4 ps on the routed block, with the macro
        clock lead at 24 to 34 ps there and hold into the macros repaired with
        buffers (run record "Clock tree, routing and GDS").
-
+   * - R12
+     - On RTL e4c7b9f ``+test=stamps`` failed after 32,767 stores: "flagged
+       entry 0 retired with a newer filter stamp (stamp 32768, ... SSBF event
+       32769 ...)" and "retired a stale value". With the fix it passes, and
+       the load is held and flushed after 32,767, 32,768 and 65,535 stores.
+   * - R13
+     - ``+test=corners`` (24 rounds of late write-backs around a squash) and
+       the write-back port check pass on RTL e4c7b9f and after the fixes.
+       Two deliberate faults in a scratch copy of the bench (a pipe that keeps
+       presenting a removed load, and B written back with A's address and
+       flag) both failed the run.
+   * - R14
+     - On RTL e4c7b9f ``+test=resets`` failed: "fabric reset alone, CTRL
+       written at hclk edge 1 after the release (error 0): register 04 reads
+       00000000, expected 00000001". With the fix it passes for writes at the
+       first, second and third edge, after a fabric reset alone and after
+       both resets.
+   * - R15
+     - Sign-off's crossings check with ``hresetn`` listed as a synchronizer
+       into ``clk`` failed on route-M: "hresetn (asynchronous) to
+       u_regs.u_fabric_reset_sync.sync_reset_n (clk)" is a reset crossing
+       into an asynchronous clear. On the layout of the fixed RTL (run
+       route-P) it passes, 9 of 9 items. A zero-delay simulation cannot show
+       the partial capture. ``+test=resets`` checks that a fabric reset 0 to
+       5.5 ``hclk`` cycles into a register write leaves the old or the new
+       value, and passes before and after the fix.
+   * - R16
+     - With the macro models returning the AND of old and new data on a
+       same-cycle read and write, ``+test=filters`` failed on RTL e4c7b9f in
+       round 4 of both filters: "clear collision round 4 (SSBF): flagged
+       entry 63 with stamp bffe got verdict 1, expected held", with one
+       collision counted in ``u_ssbf0`` and one in ``u_invf0``. With the fix
+       it passes and every round holds the load.
