@@ -118,9 +118,6 @@ check-vt-mix-selftest:
 	  fi; \
 	done
 
-# A trunk net reaches its buffers' M1 pins through via stacks, whose landing
-# pads below M6 are no trunk wire.
-TRUNK_ACCESS_UM = 0.2
 RULES_ENV = LIB_FILES="$(LIB_FILES)" CLOCK_TRUNK_LAYERS=$(CLOCK_TRUNK_LAYERS) TRUNK_ACCESS_UM=$(TRUNK_ACCESS_UM)
 
 check-rules: $(PNR_DIR)/final.stamp
