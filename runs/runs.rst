@@ -88,6 +88,10 @@ Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
 :doc:`route_pin_access`).
 
+Route-P, the layout of the scripts at commit 3e053dd, ended with five clock
+trunk jogs. The ECO stage now moves the cells at such jogs and routes their
+nets again, which left none (record :doc:`trunk_jogs`).
+
 Bench and model runs that decided something:
 
 - :doc:`reexec_throughput` (workload figure ``reexec_rate``)

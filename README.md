@@ -39,7 +39,7 @@ sign-off recorded (written by `signoff run --record`).
 | cells | about 48,000 placed | 37,171 synthesized, 44,162 placed | route-M |
 | static IR drop | 3% per rail, 2 mW per macro | VDD 2.15%, VSS 1.96% (estimate) | route-M |
 | power | reported | 60.9 mW on the workload at TT, macros 53.7 mW (estimate) | route-M |
-| manufacturability rules | zero violations routed | padding 0, reserved tracks 0, clock trunk 5 | route-M |
+| manufacturability rules | zero violations routed | padding 0, reserved tracks 0, clock trunk 0 | route-P with the ECO trunk step |
 | DRC | no marker beyond a stock block's | 0 | route-M |
 | routing and LVS | clean | 0 router markers, 0 shorts, 0 LVS short groups (sign-off routing and LVS only) | route-N |
 | verdict latency | at most 5 cycles | 5 | bench workload |
@@ -70,10 +70,7 @@ electrical and clock checks pass at sign-off on route-M. Routing and LVS pass
 on route-N, which blocks vias on the SSBF macro pins, and the rest of the
 sign-off has not run on that layout yet.
 
-Open, each in `signoff/pending`:
-
-- the mutant check, 25 of 30 against 26;
-- five clock trunk jogs on M4 found by the project's rules check.
+Open, in `signoff/pending`: the mutant check, 25 of 30 against 26.
 
 ## Use
 
