@@ -641,17 +641,20 @@ are zero, AHB-Lite is idle with ``ahb_hready`` high, and ``scan_en`` is low.
      - after edges 2 to 600
    * - ``hclk``
      - ``ahb_hreadyout``, ``ahb_hresp``
-     - after edges 2 to 353
+     - after edges 1 to 357, counted from power-up
 
 The outputs are sampled at each falling edge, where they hold what the next
-rising edge delivers. Edges are counted from the release of the resets. Edge 1
-sets the first stage of the reset synchronizer and edge 2 raises the
-synchronized reset, which the domain's logic still sees low at that edge. The
-values after edge 2 are therefore the domain's reset state, and edge 3 is the
-first at which a register can leave it. The check starts with that reset
-state, so a register that misses its reset is seen even where its next value
-is known. The 600 ``clk`` cycles cover the filter clear after the core reset,
-at whose end the readies rise.
+rising edge delivers. In ``clk``, edges are counted from the release of the
+resets. Edge 1 sets the first stage of the reset synchronizer and edge 2
+raises the synchronized reset, which the domain's logic still sees low at
+that edge. The values after edge 2 are therefore the domain's reset state,
+and edge 3 is the first at which a register can leave it. The slave takes
+``hresetn`` directly, so its registers take their reset state at the first
+``hclk`` edge in reset, and the ``hclk`` check starts there, four edges
+before the release. Both checks start with the reset state, so a register
+that misses its reset is seen even where its next value is known. The 600
+``clk`` cycles cover the filter clear after the core reset, at whose end the
+readies rise.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -689,10 +692,10 @@ lost reset on one of them would likewise show only at edge 2.
 Results
 ~~~~~~~
 
-We ran both checks on ``build/pnr/6_place.v`` of 2026-12-20 01:22 UTC with its
-chain report of 01:21, and on the RTL of commit ``d117cfe`` (no local change
-under ``rtl/``). Times are wall-clock for the whole make target on four
-threads, compilation included.
+We ran both checks on ``build/pnr/6_place.v`` of run route-P (commit
+``33e8996`` for the layout scripts, RTL of commit ``cd4eb02``) with its chain
+report, and on the RTL of the same commit. Times are wall-clock for the
+checking step alone, compilation excluded.
 
 .. list-table::
    :header-rows: 1
@@ -701,20 +704,20 @@ threads, compilation included.
      - result
      - seconds
    * - ``scan-shift``
-     - pass, 16 chains (15 on ``clk`` of 558 or 559 cells, one on ``hclk``
-       of 51)
-     - 2.9
+     - pass, 16 chains (15 on ``clk`` of 559 cells, one on ``hclk`` of 54)
+     - 2.0
    * - ``scan-shift-selftest``
      - every case failed as expected
-     - 6.8
+     -
    * - ``xcheck`` (RTL and placed netlist)
-     - pass, no unknown sample on either clock, and none from edge 1 on
-     - 2.2
+     - pass, no unknown sample on either clock (599 ``clk`` and 357 ``hclk``
+       samples)
+     - 0.2 and 0.9
    * - ``xcheck-selftest``
      - failed as expected
-     - 0.8
+     -
 
-``scan-shift`` also passed on the final netlist of route-M with the same
+``scan-shift`` passed on the final netlist of route-M with its own
 chain report, and ``make signoff`` runs it there. The selftest's swap of two
 scan inputs is made on the placed netlist only: on the final netlist the
 named nets lie behind hold buffers, and the swapped copy passed, so the
