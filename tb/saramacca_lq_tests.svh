@@ -833,6 +833,32 @@
       else
         bypass = data[0];
     end
+    // CTRL holds one bit, so a toggling write reads back as the old or the new
+    // value whatever happens to it. Write 1 over 1 instead: a write carried out
+    // with its data lost then reads 0, which is neither. The reset falls in
+    // quarter hclk steps from 0 to 5.5 cycles into the write.
+    for (int step = 0; step <= 22; step++) begin
+      for (int k = 0; k < 4; k++)
+        dispatch_load(rng_test, pool_base + 44'(k * 8), 1'b0, 0, 0, 1'b0);
+      drain("before a fabric reset during a write of CTRL's own value");
+      if (!bypass)
+        set_bypass(1'b1);
+      fork
+        ahb_write(REG_CTRL, 32'd1, error);
+        begin
+          #(hclk_period * 0.25 * step);
+          fabric_reset(4);
+        end
+      join
+      wait_hcycles(2);
+      ahb_read(REG_CTRL, data, error);
+      if (error)
+        fail("read of CTRL after a fabric reset during a write of its own value ended with ERROR");
+      else if ((data & 32'h3) != 32'd1)
+        fail($sformatf("CTRL reads %h after a fabric reset %0d quarter cycles into a write of 1 over 1, expected 1",
+                       data, step));
+      bypass = data[0];
+    end
     set_bypass(1'b0);
     check_registers("after fabric resets during writes");
   endtask
