@@ -558,6 +558,7 @@
 
     commit_space_rounds(8);
     busy_slot_ready_rounds();
+    flagged_request_ready_rounds();
     check_registers("end of re-execution test");
   endtask
 
@@ -649,6 +650,80 @@
       drain($sformatf("N = %0d busy slots", busy));
     end
     default_knobs();
+  endtask
+
+  // Flagged loads requested one to three at a time with FILTER_BYPASS set, so
+  // every one is held and keeps its slot while the cache holds the responses
+  // back. A request of k loads with every earlier verdict given and N slots
+  // busy must see rob_commit_ready high in the next cycle when N + k + 2 is
+  // at most 16. Each pass starts the count of k at another value, so that
+  // every k meets both low and high N.
+  task automatic flagged_request_ready_rounds();
+    int checked [4] = '{0, 0, 0, 0};
+    default_knobs();
+    generate_program = 1'b0;
+    set_bypass(1'b1);
+    for (int pass = 0; pass < 3; pass++) begin
+      int round;
+      logic [43:0] base;
+      base = pool_base + 44'(pass * 8192 + 1048576);
+      response_min = 50000;
+      response_max = 50000;
+      round = 0;
+      while (slots_low + (pass + round) % 3 + 3 <= REEXEC_DEPTH) begin
+        int count, uid_from, busy, requested, guard;
+        count = (pass + round) % 3 + 1;
+
+        // Flagged loads written back, none requested
+        commit_enable = 1'b0;
+        uid_from = uid_next;
+        for (int k = 0; k < count; k++)
+          dispatch_load(rng_test, base + 44'((round * 3 + k) * 64), 1'b1, 0, 0, 1'b0);
+        wait_written_back(uid_from);
+
+        // One request of all of them
+        commit_enable = 1'b1;
+        requested = 0;
+        busy = 0;
+        for (guard = 0; guard < 20 && requested == 0; guard++) begin
+          wait_cycles(1);
+          if (rob_commit_valid != 0 && rob_commit_ready) begin
+            requested = $countones(rob_commit_valid);
+            busy = slots_low;
+            if (verdict_queue.size() != 0)
+              requested = -1;
+          end
+        end
+        commit_enable = 1'b0;
+        wait_cycles(1);
+        if (requested != count) begin
+          fail($sformatf("k = %0d: %0d loads requested with nothing in flight, ready not checked", count, requested));
+        end else if (busy + count + 2 <= REEXEC_DEPTH) begin
+          if (!rob_commit_ready)
+            fail($sformatf("rob_commit_ready low after a request of %0d flagged loads with %0d re-execution slots busy and every earlier verdict given",
+                           count, busy));
+          checked[count]++;
+        end
+
+        // Every verdict given and every read sent
+        for (guard = 0; guard < 100 && (verdict_queue.size() != 0 || held_queue.size() != 0); guard++)
+          wait_cycles(1);
+        wait_cycles(2);
+        round++;
+      end
+
+      // Release the responses
+      response_min = 2;
+      response_max = 8;
+      for (int t = 0; t < 16; t++)
+        if (tag_busy[t] && !tag_answered[t])
+          tag_due[t] = cycle + 2;
+      drain($sformatf("flagged request pass %0d", pass));
+    end
+    set_bypass(1'b0);
+    default_knobs();
+    $display("BENCH flagged request ready checks: %0d with k = 1, %0d with k = 2, %0d with k = 3",
+             checked[1], checked[2], checked[3]);
   endtask
 
   // R8 AND RESETS
