@@ -246,7 +246,14 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        ``FILTER_BYPASS`` and responses 30 to 78 cycles late; 8, 10, 12 and
        14 loads held by invalidation stamps with their responses held back,
        and ``rob_commit_ready`` high in every cycle after one with no
-       request on the pins and no flagged load without a verdict
+       request on the pins and no flagged load without a verdict; with
+       ``FILTER_BYPASS`` and the responses held back, requests of one to
+       three flagged loads with every earlier verdict given, after which
+       ``rob_commit_ready`` must be high whenever the busy slots, the
+       request and two more fit in 16 (three passes, 20 requests); a lone
+       held load squashed one to five cycles after its request, with 0 to
+       14 slots busy, so that the squash lands before, in and after the
+       cycle of its held verdict in every slot but the last
      - R6, R7
    * - ``+test=resets``
      - fabric reset alone in traffic with a core-register read in flight and
@@ -403,6 +410,26 @@ load::
   BENCH FAIL cycle 8248: cache read of block 0004000057, the oldest held load is entry 124 at block 0004001010
   BENCH FAIL cycle 8259: re-execution of entry 124 reports ok 1, the masked bytes give 0
 
+Mutant 9 inverts bit 3 of the count of flagged loads in flight in the copy of
+the commit ready that serves a request with one flagged load on the pins. With
+fewer than eight in flight the copy counts eight too many, so ready falls
+after a lone flagged request once six or more slots are busy. The flagged
+request step of ``+test=reexec`` caught it at its first such case::
+
+  BENCH FAIL cycle 11302: rob_commit_ready low after a request of 1 flagged loads with 6 re-execution slots busy and every earlier verdict given
+
+Requests of two and three flagged loads passed on the mutant, which places the
+change in the copy for one. The check goes beyond the interface
+specification's own ready rule, which names only the cycle after one with no
+request. We ask for that rule to cover requests too.
+
+Mutant 2 keeps re-execution slot 12 from taking the squash test of its held
+verdict when it is filled. A load removed by a squash in the cycle before its
+held verdict then stays live in that slot. The squash-at-hold step of
+``+test=reexec`` sweeps that squash over the slots and caught it::
+
+  BENCH FAIL cycle 13595: cache read of block 0004020c0c with no held load waiting
+
 The mutants below change nothing at the ports, or change only what the
 interface specification leaves to the design, and stay listed as survivors.
 
@@ -413,7 +440,7 @@ interface specification leaves to the design, and stay listed as survivors.
    * - mutant
      - change
      - why the ports do not show it
-   * - 10
+   * - 11
      - reset value of the SSBF clear's idle count stuck at 0
      - the reset value is already zero, so the logic is unchanged
    * - 21
@@ -421,36 +448,22 @@ interface specification leaves to the design, and stay listed as survivors.
      - the count only raises a forced write at 7, and the clear after reset
        is granted a write in its first cycle, because no store can be queued
        while the readies are low; the grant clears the count
-   * - 16
-     - read enable of address bank 0 and of its bypass register stuck at 1
+   * - 98
+     - the idle count held in reset, so the SSBF clear never gets a forced
+       write slot
+     - visible in principle: one store commit per cycle into one SSBF bank
+       keeps that bank's queue at one entry, and without the forced slot a
+       clear would never end (``STATUS`` busy stays set); the bench's store
+       lanes send two per cycle, so the queue empties every few cycles and
+       the clear ends
+   * - 17
+     - read enable of address bank 0 stuck at 1
      - the extra reads are never selected: the read data is used only in the
        cycle after a requested read, and it is then the same
-   * - 25
+   * - 26
      - a released re-execution slot marked as dropped
      - a free slot's dropped bit is read nowhere (every use is qualified by
        busy, queued or a sent request) and the next insert overwrites it
-   * - 8
-     - bit 3 of the flagged-loads-in-flight count inverted in the commit
-       ready
-     - see below
-
-Mutant 8 was not caught by the room check on ``rob_commit_ready`` nor by the
-commit-space rounds of ``+test=reexec``, which we ran on the mutant bench. We
-believe, from reading the check pipeline but without a proof, that it can
-show only in rare cycles. With fewer than eight flagged loads in the check
-pipeline the mutant adds eight to the count, so its ready is lower than the
-design's. The count can pass seven only in a cycle after the ready was high
-with at most six flagged loads and busy slots counted, and with three more
-requested. The pipeline holds at most three loads in its first two stages
-together and, with ``FILTER_BYPASS``, usually two in each later stage, so
-such a spike lasts a cycle and the slots that it admits stay within the
-bound. The room check was seen to fail on a copy of the RTL whose commit
-ready keeps no reserve for the next cycle (``+test=reexec``, first failure
-at cycle 199: "rob_commit_ready with 8 re-execution slots busy and 7 flagged
-loads without a verdict"). Mutant 97 takes away the forced write slot of the SSBF clear, so a
-clear should not end while store commits keep that bank's queue busy. The
-clear-under-stores step of ``+test=corners`` still ended within 1,024 cycles
-with the mutant, and the reason is not yet known.
 
 Results
 -------
@@ -495,7 +508,7 @@ not run on the new bench.
      - 0.26
    * - ``+test=reexec``
      - pass
-     - 0.78
+     - 0.98
    * - ``+test=resets``
      - pass
      - 0.43

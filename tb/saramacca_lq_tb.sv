@@ -1284,6 +1284,15 @@ module saramacca_lq_tb;
     return 1'b0;
   endfunction
 
+  // A flagged load with FILTER_BYPASS set is held or flushed, never retired,
+  // so it may be squashed while its verdict is still due
+  function automatic bit awaiting_verdict(int entry);
+    foreach (verdict_queue[i])
+      if (verdict_queue[i].entry == entry && verdict_queue[i].uid == e_uid[entry])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic drive_next();
     int squash_entry, squash_uid, flushed, lanes, stop_uid;
     longint scheduled_ssn;
@@ -1294,7 +1303,8 @@ module saramacca_lq_tb;
     squash_entry = -1;
     flushed = oldest_flushed();
     if (squash_script_cycle == cycle + 1 && e_live[squash_script_entry] && e_final[squash_script_entry] == 0
-        && (not_yet_sent(squash_script_entry) || e_req_cycle[squash_script_entry] < 0)
+        && (not_yet_sent(squash_script_entry) || e_req_cycle[squash_script_entry] < 0
+            || (bypass && e_flagged[squash_script_entry] && awaiting_verdict(squash_script_entry)))
         && (flushed < 0 || e_uid[flushed] > e_uid[squash_script_entry])) begin
       squash_entry = squash_script_entry;
     end else if (flushed >= 0) begin

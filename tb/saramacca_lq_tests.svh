@@ -559,6 +559,7 @@
     commit_space_rounds(8);
     busy_slot_ready_rounds();
     flagged_request_ready_rounds();
+    squash_at_hold_rounds();
     check_registers("end of re-execution test");
   endtask
 
@@ -724,6 +725,79 @@
     default_knobs();
     $display("BENCH flagged request ready checks: %0d with k = 1, %0d with k = 2, %0d with k = 3",
              checked[1], checked[2], checked[3]);
+  endtask
+
+  // A squash removes held load L one to five cycles after its lone request,
+  // so that in one round it lands in the cycle before the held verdict and
+  // the slot that L fills must drop it at once. L finds 0 to 14 slots busy
+  // with loads whose responses are held back, so it fills every slot but the
+  // last in turn. The bench fails on any read, result or flush for L from the
+  // second cycle after the squash.
+  task automatic squash_at_hold_rounds();
+    int taken = 0;
+    default_knobs();
+    generate_program = 1'b0;
+    set_bypass(1'b1);
+    for (int busy = 0; busy < REEXEC_DEPTH - 1; busy++) begin
+      logic [43:0] base;
+      base = pool_base + 44'(busy * 4096 + 2097152);
+
+      // One more slot busy, its response held back
+      if (busy > 0) begin
+        int uid_from, guard;
+        commit_enable = 1'b0;
+        response_min = 50000;
+        response_max = 50000;
+        uid_from = uid_next;
+        dispatch_load(rng_test, base, 1'b1, 0, 0, 1'b0);
+        wait_written_back(uid_from);
+        commit_enable = 1'b1;
+        wait_cycles(2);
+        for (guard = 0; guard < 100 && (verdict_queue.size() != 0 || held_queue.size() != 0); guard++)
+          wait_cycles(1);
+        if (slots_low != busy)
+          fail($sformatf("%0d re-execution slots busy, %0d expected", slots_low, busy));
+        response_min = 2;
+        response_max = 8;
+      end
+
+      for (int delay = 1; delay <= 5; delay++) begin
+        int uid, entry, guard;
+        commit_enable = 1'b0;
+        uid = uid_next;
+        dispatch_load(rng_test, base + 44'(delay * 64), 1'b1, 0, 0, 1'b0);
+        wait_written_back(uid);
+        entry = -1;
+        for (int position_index = 0; position_index < live_count; position_index++)
+          if (e_uid[(head_index + position_index) % LQ_DEPTH] == uid)
+            entry = (head_index + position_index) % LQ_DEPTH;
+
+        // Squash planned from the request cycle
+        commit_enable = 1'b1;
+        for (guard = 0; guard < 20 && !(rob_commit_valid != 0 && rob_commit_ready); guard++)
+          wait_cycles(1);
+        squash_script_entry = entry;
+        squash_script_cycle = cycle + delay;
+        wait_cycles(delay + 12);
+        if (is_removed(uid))
+          taken++;
+        for (guard = 0; guard < 200 && (slots_low > busy || verdict_queue.size() != 0 || held_queue.size() != 0
+                                       || result_queue.size() != 0); guard++)
+          wait_cycles(1);
+      end
+    end
+
+    response_min = 2;
+    response_max = 8;
+    for (int t = 0; t < 16; t++)
+      if (tag_busy[t] && !tag_answered[t])
+        tag_due[t] = cycle + 2;
+    drain("squash at hold");
+    set_bypass(1'b0);
+    default_knobs();
+    if (taken < 5 * (REEXEC_DEPTH - 1))
+      fail($sformatf("only %0d of %0d squashes at a held verdict were taken", taken, 5 * (REEXEC_DEPTH - 1)));
+    $display("BENCH squash at hold rounds: %0d of %0d squashes taken", taken, 5 * (REEXEC_DEPTH - 1));
   endtask
 
   // R8 AND RESETS
