@@ -314,7 +314,10 @@ flagged load that has been requested and has no verdict yet, plus two more.
 A request taken with ready high therefore gets at most one flush verdict. Ready
 is also high in the cycle after any cycle in which every requested load has
 its verdict, no request is on the pins and at least two re-execution slots are
-free. A slot is busy from its held verdict until its cache response has come
+free. It is also high in the cycle after a cycle in which one to three loads
+are requested while every earlier requested load has its verdict, when the
+busy re-execution slots, the loads requested and two more add up to at most
+16. A slot is busy from its held verdict until its cache response has come
 back.
 
 .. list-table:: Verdicts

@@ -267,7 +267,9 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        within 500 cycles; core reset with reads outstanding; both resets
        together; a fabric reset alone 0 to 5.5 ``hclk`` cycles into a write
        of ``CTRL`` or ``CNT_ALLOC`` with the core quiet, after which the
-       register holds exactly the old or the new value; a ``CTRL`` write
+       register holds exactly the old or the new value, and the same in
+       quarter-cycle steps during a write of 1 over 1 into ``CTRL``, which
+       must read 1 (a write whose data was lost reads 0); a ``CTRL`` write
        whose address phase ends at the first, second or third ``hclk`` edge
        after a fabric reset alone in traffic, read back; the same after both
        resets with ``rst_n`` released three ``hclk`` edges earlier (OKAY), and
@@ -390,7 +392,14 @@ What is not checked
   does not define.
 - A reset captured by half of a register at the clock crossing. The
   simulation has no delays, so a synchronizer never resolves late and the
-  bench can show only that a write is carried out whole or dropped.
+  bench can show only that a write is carried out whole or dropped. The
+  toggling writes of ``CTRL`` and ``CNT_ALLOC`` cannot show even that, since
+  their old and new values cover every value a lost write leaves. The write
+  of 1 over 1 into ``CTRL`` can: on a scratch copy of the core side that
+  clears the captured data but keeps the strobe and address through a fabric
+  reset, ``+test=resets`` failed with "CTRL reads 00000000 after a fabric
+  reset 11 quarter cycles into a write of 1 over 1, expected 1" (seeds 1 to
+  6), and it passes on the design.
 
 Mutants
 -------
