@@ -162,11 +162,15 @@ the flow.
 Not done
 --------
 
-- The sign-off was not run on this layout, and the GDS was not written again.
-- The rules check counts each wire shape alone, so a landing that the router
-  splits into touching shapes can pass it while longer than the bound. The
-  ECO step merges them, so it is stricter than the check, but the check itself
-  was not changed.
+- The layout with this step, rebuilt by make from the same commit's scripts
+  with the GDS, is route-Q. Its whole sign-off run is recorded in
+  :doc:`review_fixes`.
+- The rules check counted each wire shape alone, so a landing that the router
+  split into touching shapes could pass it while longer than the bound. It now
+  merges touching shapes first, as the ECO step does. Its bad input has a
+  landing of two touching M4 pieces of 0.144 and 0.154 um, which the old check
+  passed and the new one reports as one wire of 0.274 um. On route-Q it still
+  finds no miss.
 - The timing sessions report 41 unconstrained endpoints in the functional mode
   and 42 in shift mode. Route-P shows the same counts, and this step did not
   look into them.

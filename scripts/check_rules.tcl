@@ -230,6 +230,34 @@ proc shape_via {shape} {
   return $via
 }
 
+# Boxes that overlap or touch are joined into their bounding box.
+proc merge_touching {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set kept {}
+      foreach other $result {
+        lassign $other a1 b1 a2 b2
+        if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+          set x1 [expr {min($x1, $a1)}]
+          set y1 [expr {min($y1, $b1)}]
+          set x2 [expr {max($x2, $a2)}]
+          set y2 [expr {max($y2, $b2)}]
+          set merged 1
+        } else {
+          lappend kept $other
+        }
+      }
+      set result [lappend kept [list $x1 $y1 $x2 $y2]]
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
 # SHAPES
 # Off the trunk layers, a trunk net may have the landing pads of its via
 # stacks down to the pins, no longer than TRUNK_ACCESS_UM.
@@ -262,6 +290,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr wired
+  set low_wires [dict create]
   set iterator [odb::dbWirePathItr]
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
@@ -283,13 +312,21 @@ foreach net [$block getNets] {
       set layer [$shape getTechLayer]
       check_reserved $net_name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       if {$trunk && [$layer getName] ni $trunk_layers} {
-        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-        if {$length <= $access_length} {
-          incr access_shapes
-          continue
-        }
-        miss "clock trunk" "$net_name has a wire on [$layer getName] at ([microns [$shape xMin]], [microns [$shape yMin]]) to ([microns [$shape xMax]], [microns [$shape yMax]])"
+        dict lappend low_wires [$layer getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
+    }
+  }
+
+  # The router may split one landing into touching shapes, so they are merged
+  # before their length is judged.
+  foreach layer_name [dict keys $low_wires] {
+    foreach box [merge_touching [dict get $low_wires $layer_name]] {
+      lassign $box x_min y_min x_max y_max
+      if {max($x_max - $x_min, $y_max - $y_min) <= $access_length} {
+        incr access_shapes
+        continue
+      }
+      miss "clock trunk" "$net_name has a wire on $layer_name at ([microns $x_min], [microns $y_min]) to ([microns $x_max], [microns $y_max])"
     }
   }
 }

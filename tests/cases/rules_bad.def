@@ -29,7 +29,9 @@ SPECIALNETS 1 ;
 END SPECIALNETS
 NETS 4 ;
     - clk ( PIN clk ) ( clock_buffer A ) + USE CLOCK
-      + ROUTED M3 ( 2000 3000 ) ( 6000 * ) ;
+      + ROUTED M3 ( 2000 3000 ) ( 6000 * )
+      NEW M4 ( 7000 3000 ) ( 7120 * )
+      NEW M4 ( 7120 3000 ) ( 7250 * ) ;
     - clock_leaf ( clock_buffer Y ) ( flop_padded CLK ) ( flop_clear CLK ) + USE CLOCK
       + ROUTED M6 ( 1500 656 ) ( 6500 * ) ;
     - data_in ( PIN data_in ) ( inv_abutting A ) + USE SIGNAL
