@@ -3,7 +3,9 @@
 # since laypnr has no image writer and cannot hand its .odb to openroad.
 
 PNR_TOOL ?= laypnr
-PNR_THREADS ?= 4
+# Runs repeat exactly only at one thread count, which the stage stamps record.
+PNR_THREADS ?= 8
+export PNR_THREADS
 PICTURE_TOOL ?= openroad
 PYTHON ?= python3
 
