@@ -18,8 +18,8 @@ saramacca_lq,exceptions,16
 saramacca_lq,hold_slack_ns,0.004353
 saramacca_lq,max_delays_ns,1.176
 saramacca_lq,period_ns,1.176
-saramacca_lq,power_mw,60.7957
+saramacca_lq,power_mw,60.7959
 saramacca_lq,setup_slack_ns,0.038535
 saramacca_lq,synth_cells,37373
 saramacca_lq,timed_endpoints,35942
-saramacca_lq,wire_length_um,388222
+saramacca_lq,wire_length_um,388247
