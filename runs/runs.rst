@@ -5,8 +5,9 @@ One row a run that reached a layout stage. Timing is at the SS corner with 5%
 derates and 35 ps setup uncertainty. Placement rows are estimates with ideal
 clocks (hold before the clock tree is not judged); route rows are the
 sign-off's figures on extracted parasitics, with hold as the worst over SS and
-FF. Area is standard-cell area, macros apart. The RTL is frozen at commit
-e4c7b9f, so every run from route-J on builds the frozen RTL.
+FF. Area is standard-cell area, macros apart. The RTL was frozen at commit
+e4c7b9f for route-J to route-N. The fixes of the second review changed it, and
+route-P and route-Q build the RTL of commit cd4eb02, with the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +84,39 @@ e4c7b9f, so every run from route-J on builds the frozen RTL.
      - 44,162
      - 6,906
      - :doc:`signoff_route_m`
+   * - route-P
+     - 3e053dd
+     - GDS, whole sign-off
+     - +38.5
+     - 0
+     - +866.0
+     - +4.4
+     - none
+     - 0, 0 router markers
+     - 44,041
+     - 6,896
+     - :doc:`review_fixes`
+   * - route-Q
+     - f495541
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +38.5
+     - 0
+     - +866.0
+     - +4.4
+     - none
+     - 0, 0 router markers
+     - 44,041
+     - 6,896
+     - :doc:`signoff_route_q`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
 :doc:`route_pin_access`).
 
-Route-P, the layout of the scripts at commit 3e053dd, ended with five clock
+Route-P, the first layout of the second review's RTL, ended with five clock
 trunk jogs. The ECO stage now moves the cells at such jogs and routes their
-nets again, which left none (record :doc:`trunk_jogs`).
+nets again, which left none in route-Q (record :doc:`trunk_jogs`). The
+changes from route-M to route-Q are described in :doc:`review_fixes`.
 
 Bench and model runs that decided something:
 

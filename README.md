@@ -11,66 +11,75 @@ on ASAP7 at 850 MHz with eight SRAM macros.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed block of run route-M (die 172.8 x 86.4 um; macro
+The picture is the routed block of run route-Q (die 172.8 x 86.4 um; macro
 pairs along the north edge, interface pins on the south edge, AHB-Lite, clocks
 and scan on the west edge), drawn by `make picture` and reduced in size.
 
-**The block is not signed off.** The whole sign-off of route-M ends in
-SIGNOFF FAIL on routing and LVS at the pins of the two SSBF macros, and the
-mutant check is open. The RTL is frozen at commit e4c7b9f.
+**The block is signed off.** The whole sign-off of route-Q, on the tree of
+commit f495541, ends in SIGNOFF PASS with 28 checks passed and nothing
+pending.
 
 ## Targets and results
 
-Figures come from run route-M (layout of commit 42bdd86, frozen RTL) and its
-whole sign-off run, unless a row names another run. The run records are in
-[runs/](runs/runs.rst), and `runs/signoff.csv` holds the figures that the
-sign-off recorded (written by `signoff run --record`).
+Figures come from run route-Q (RTL of commit cd4eb02, layout scripts of commit
+f495541) and its whole sign-off run, unless a row names another source. The
+run records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the
+figures that the sign-off recorded (written by `signoff run --record`).
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, 35 ps | slack >= 0 | +75.3 ps, TNS 0 | route-M |
-| setup, shift | slack >= 0 | +961.6 ps | route-M |
-| hold, SS and FF, 8 ps | slack >= 0 | +22.7 ps (SS), +3.8 ps (FF) | route-M |
-| clock skew | 80 ps | 35.1 ps (sign-off, SS); 34.3 / 26.0 / 25.8 ps at SS / TT / FF | route-M |
-| clock insertion | at most 350 ps | 269.4 / 200.7 / 166.5 ps at SS / TT / FF | route-M |
-| port budgets | as the specification | met; port registers within 21 ps of the mean arrival | route-M |
-| SLVT share | at most 28% of cells | 1.2% | route-M |
-| outline | 2:1, long edge south, 52% | 172.8 x 86.4 um die, 51.9% at synthesis, 61.1% routed | route-M |
-| cells | about 48,000 placed | 37,171 synthesized, 44,162 placed | route-M |
-| static IR drop | 3% per rail, 2 mW per macro | VDD 2.15%, VSS 1.96% (estimate) | route-M |
-| power | reported | 60.9 mW on the workload at TT, macros 53.7 mW (estimate) | route-M |
-| manufacturability rules | zero violations routed | padding 0, reserved tracks 0, clock trunk 0 | route-P with the ECO trunk step |
-| DRC | no marker beyond a stock block's | 0 | route-M |
-| routing and LVS | clean | 0 router markers, 0 shorts, 0 LVS short groups (sign-off routing and LVS only) | route-N |
+| setup, func, SS, 5% OCV, 35 ps | slack >= 0 | +38.5 ps (TT +78.8, FF +100.0), TNS 0 | sign-off |
+| setup, shift | slack >= 0 | +866.0 ps | sign-off |
+| hold, SS and FF, 8 ps | slack >= 0 | +19.3 ps (SS), +4.4 ps (FF) | sign-off |
+| clock skew | 80 ps | 31.1 ps (sign-off, SS); 32.2 / 23.5 / 19.9 ps at SS / TT / FF | sign-off, `make check-clock` |
+| clock insertion | at most 350 ps | 267.0 / 199.6 / 162.6 ps at SS / TT / FF | `make check-clock` |
+| port budgets | as the specification | met; port registers within 9.8 ps of the mean arrival | sign-off |
+| SLVT share | at most 28% of cells | 3.28% | `make check-vt-mix` |
+| outline | 2:1, long edge south, 52% | 172.8 x 86.4 um die, 52.3% at synthesis, 61.0% routed | sign-off |
+| cells | about 48,000 placed | 37,373 synthesized, 44,041 placed | sign-off |
+| static IR drop | 3% per rail, 2 mW per macro | VDD 2.15%, VSS 1.96% (estimate) | sign-off |
+| power | reported | 60.8 mW on the workload at TT, macros 53.7 mW (estimate) | sign-off |
+| manufacturability rules | zero violations routed | padding 0, reserved tracks 0, clock trunk 0 | `make check-rules` |
+| DRC | no marker beyond a stock block's | 0 | sign-off |
+| routing and LVS | clean | 0 router markers, 0 shorts, 0 opens | sign-off |
 | verdict latency | at most 5 cycles | 5 | bench workload |
 | flush latency | at most 4 cycles | 3 | bench workload |
 | write-backs per cycle | at least 2.0, peak 3 | 2.004, peak 3 | bench workload |
-| commits per cycle | at least 2.0, peak 3 | 2.707, peak 3 | bench workload |
+| commits per cycle | at least 2.0, peak 3 | 2.721, peak 3 | bench workload |
 | filter checks per cycle | at least 2.0 | 2.015 | bench workload |
 | re-executions per cycle | at least 1.0 | 1.000 | bench workload |
-| write-backs, random order | reported | 2.007 | bench workload |
-| checks, random addresses | reported | 1.370 | bench workload |
-| coverage | 90% lines and branches | 98.0% and 96.2% | route-M |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | route-M |
-| equivalence | proved | placed and final netlists proved equal | route-M |
+| write-backs, random order | reported | 2.037 | bench workload |
+| checks, random addresses | reported | 1.357 | bench workload |
+| coverage | 90% lines and branches | 98.2% and 96.6% | sign-off |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off |
+| equivalence | proved | synthesized and final netlists proved equal; RTL against the final netlist with 8 of 26,628 points on random runs | sign-off |
 
 SRAM-based timing and power figures rest on the macros' typical-only views and
 are estimates.
 
 ## Status
 
-Closed: the specification and interface, the review table with a result for
-each finding, the two protocol models, the RTL at full size (frozen), the
-self-checking testbench (eleven runs, all throughput and latency figures met,
-coverage above 90%), the constraints for both modes, and the flow from
-synthesis to GDS with scan, clock tree, routing, ECO rounds and the own checks
-(floorplan, clock, utilization, Vt mix, manufacturability rules, scan shift
-through all sixteen chains, four-state reset check). Timing, IR drop, DRC,
-electrical and clock checks pass at sign-off on route-M. Routing and LVS pass
-on route-N, which blocks vias on the SSBF macro pins, and the rest of the
-sign-off has not run on that layout yet.
+Closed: the specification and interface, the review tables of both reviews
+with a result for each finding, the two protocol models, the RTL at full size
+(with the fixes of the second review), the self-checking testbench (eleven
+runs, all throughput and latency figures met), the constraints for both modes,
+and the flow from synthesis to GDS with scan, clock tree, routing, ECO rounds
+and the own checks (floorplan, clock, utilization, Vt mix, manufacturability
+rules, scan shift through all sixteen chains, four-state reset check). The
+whole sign-off passes on route-Q.
 
-Open, in `signoff/pending`: the mutant check, 25 of 30 against 26.
+Known weaknesses, none of which the sign-off judges:
+
+- the commit-pipeline protocol model is searched only 18 cycles deep, and two
+  broken variants (R1, R9) rest on the testbench alone;
+- surviving mutant 98 (the SSBF clear's forced slot held in reset) could be
+  shown by a stream of one store commit a cycle into one SSBF bank, which no
+  test makes yet;
+- a partial reset capture at the clock crossing cannot be shown in a
+  zero-delay simulation; the structure is held by the sign-off's crossing
+  check;
+- the macro clock taps were not tuned again for route-Q (the lead spreads from
+  26.5 to 79.7 ps at SS).
 
 ## Use
 
@@ -89,7 +98,9 @@ with the floorplan and log checks, equivalence of the placed netlist with the
 RTL, and the early sign-off of the placed layout.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
-sign-off and the project's own checks. Other targets: `make bench`,
+sign-off and the project's own checks. Route-Q was built by `make gds` on the
+layout tool's default of eight threads and signed off with
+`signoff run signoff/saramacca_lq.toml -j 8 --record --out build/signoff/final`. Other targets: `make bench`,
 `make model` (the protocol models, outside CI), `make synth`, `make place`,
 `make gds`, `make checks`, `make scan-shift`, `make xcheck`, `make picture`.
 
