@@ -131,11 +131,13 @@ FORCE:
 # endpoints unconstrained (an excerpt of such a run).
 .PHONY: check-log-selftest
 check-log-selftest:
-	@if $(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing tools/tests/unmatched_sdc.txt; then \
-	  echo "selftest: the log rules passed tools/tests/unmatched_sdc.txt"; exit 1; \
-	else \
-	  echo "selftest: tools/tests/unmatched_sdc.txt failed as expected"; \
-	fi
+	@for case in tools/tests/unmatched_sdc.txt tools/tests/one_unconstrained.txt; do \
+	  if $(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing $$case; then \
+	    echo "selftest: the log rules passed $$case"; exit 1; \
+	  else \
+	    echo "selftest: $$case failed as expected"; \
+	  fi; \
+	done
 
 # Any script against the checkpoints, for inspection.
 .PHONY: pnr-script
