@@ -84,6 +84,9 @@ set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]
 # rst_n reaches only the asynchronous clear of its synchronizer in the core clock and the first stage of
 # its synchronizer in the fabric clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no clock of its own. An arrival at the hclk edge only gives the timer a start for the bound
+# above, which stays the path's only requirement, so the synchronizer's first stage is not left unconstrained.
+set_input_delay 0 -clock hclk [get_ports rst_n]
 # Neither synchronizer needs a hold check on rst_n, because its second stage absorbs a late edge.
 set_false_path -hold -from [get_ports rst_n]
 

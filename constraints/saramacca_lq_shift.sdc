@@ -56,11 +56,16 @@ set_output_delay {*}$fabric_edge -min 0 $fabric_outputs
 # rst_n reaches only the asynchronous clear of its synchronizer in the core clock and the first stage of
 # its synchronizer in the fabric clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no clock of its own. An arrival at the hclk edge only gives the timer a start for the bound
+# above, which stays the path's only requirement, so the synchronizer's first stage is not left unconstrained.
+set_input_delay 0 -clock hclk [get_ports rst_n]
 # Neither synchronizer needs a hold check on rst_n, because its second stage absorbs a late edge.
 set_false_path -hold -from [get_ports rst_n]
 # Both resets are held high while the chains shift, so hresetn gets the same bound as rst_n here and
 # not the 4 ns budget of the fabric inputs, which would leave no time for its path into the core clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports hresetn]
+# As for rst_n, an arrival at the hclk edge gives the bound above a start.
+set_input_delay 0 -clock hclk [get_ports hresetn]
 # A late edge of a reset that is held high in this mode is absorbed by the synchronizer's second stage.
 set_false_path -hold -from [get_ports hresetn]
 
