@@ -472,6 +472,12 @@ What the models leave out
   loads that have been requested. Squashes of requested loads come only from
   flushes, which use the same squash path.
 - Resets, the register block and the counters.
+- ``ssn_now`` following the store commits (design review R12). Both models
+  move ``ssn_now`` with allocations only, as the first plan did, and their SSN
+  space of 4 cannot hold a run of stores half the space long. The testbench
+  covers R12.
+- A read and a write of one filter word in one cycle (R16). The models' filters
+  return clean old or new data, and the clear's own write is not compared.
 
 Decisions
 ---------
