@@ -116,8 +116,12 @@ checks passed and the mutant check open at 24 of 30. Two new tests then
 caught survivors 2 and 9 (``+test=reexec``), and a stronger fabric-reset test
 went into ``+test=resets``.
 
-The whole sign-off of route-Q (tree of commit f495541, pending list empty)
+The whole sign-off of route-Q (tree of commit 019c09d, pending list empty)
 ended in SIGNOFF PASS with 28 checks passed (record :doc:`signoff_route_q`).
+Commit 019c09d gives the reset ports an arrival at the ``hclk`` edge in the
+constraints, so that the flow's timer times their bound into the
+synchronizers. The layout did not change with it (the same final DEF), and an
+earlier whole run on commit f495541 had passed as well.
 
 .. list-table::
    :header-rows: 1

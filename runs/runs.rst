@@ -97,7 +97,7 @@ route-P and route-Q build the RTL of commit cd4eb02, with the same outline.
      - 6,896
      - :doc:`review_fixes`
    * - route-Q
-     - f495541
+     - 019c09d
      - GDS, whole sign-off (SIGNOFF PASS)
      - +38.5
      - 0

@@ -13,7 +13,7 @@ saramacca_lq,bench_writeback_rate_random,2.037
 saramacca_lq,cell_area_um2,6896.12
 saramacca_lq,core_area_um2,14651.2
 saramacca_lq,die_area_um2,14929.9
-saramacca_lq,excepted_endpoints,272
+saramacca_lq,excepted_endpoints,282
 saramacca_lq,exceptions,16
 saramacca_lq,hold_slack_ns,0.004353
 saramacca_lq,max_delays_ns,1.176

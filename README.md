@@ -16,19 +16,20 @@ pairs along the north edge, interface pins on the south edge, AHB-Lite, clocks
 and scan on the west edge), drawn by `make picture` and reduced in size.
 
 **The block is signed off.** The whole sign-off of route-Q, on the tree of
-commit f495541, ends in SIGNOFF PASS with 28 checks passed and nothing
+commit 019c09d, ends in SIGNOFF PASS with 28 checks passed and nothing
 pending.
 
 ## Targets and results
 
-Figures come from run route-Q (RTL of commit cd4eb02, layout scripts of commit
-f495541) and its whole sign-off run, unless a row names another source. The
+Figures come from run route-Q (RTL of commit cd4eb02, constraints and layout
+scripts of commit 019c09d) and its whole sign-off run, unless a row names
+another source. The
 run records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the
 figures that the sign-off recorded (written by `signoff run --record`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, 35 ps | slack >= 0 | +38.5 ps (TT +78.8, FF +100.0), TNS 0 | sign-off |
+| setup, func, SS, 5% OCV, 35 ps | slack >= 0 | +38.5 ps (TT +78.6, FF +93.4), TNS 0 | sign-off |
 | setup, shift | slack >= 0 | +866.0 ps | sign-off |
 | hold, SS and FF, 8 ps | slack >= 0 | +19.3 ps (SS), +4.4 ps (FF) | sign-off |
 | clock skew | 80 ps | 31.1 ps (sign-off, SS); 32.2 / 23.5 / 19.9 ps at SS / TT / FF | sign-off, `make check-clock` |
