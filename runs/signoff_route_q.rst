@@ -84,7 +84,7 @@ Other figures
    ir        drop/VDD 2.147 % (at most 3), 15 mV at u_invf0.u_macro
              drop/VSS 1.9633 % (at most 3), 13.7 mV at u_addr1.u_macro
    power     60.8 mW on the run test=workload, mode func, corner TT (macros 53.7 mW)
-   clocks    skew 31.1 ps, insertion 228.8 ps (SS, mean arrival), clock slew 32.5 ps
+   clocks    skew 31.0 ps, insertion 228.8 ps (SS, mean arrival), clock slew 32.5 ps
    mutants   all 86.667 % (at least 85), 26 of 30 caught
              control 95 % (at least 70), 19 of 20 caught
    coverage  lines 98.2 %, 982 of 1000; branches 96.562 %, 309 of 320

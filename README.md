@@ -32,9 +32,9 @@ figures that the sign-off recorded (written by `signoff run --record`).
 | setup, func, SS, 5% OCV, 35 ps | slack >= 0 | +38.5 ps (TT +78.6, FF +93.4), TNS 0 | sign-off |
 | setup, shift | slack >= 0 | +866.0 ps | sign-off |
 | hold, SS and FF, 8 ps | slack >= 0 | +19.3 ps (SS), +4.4 ps (FF) | sign-off |
-| clock skew | 80 ps | 31.1 ps (sign-off, SS); 32.2 / 23.5 / 19.9 ps at SS / TT / FF | sign-off, `make check-clock` |
+| clock skew | 80 ps | 31.0 ps (sign-off, SS); 32.2 / 23.5 / 19.9 ps at SS / TT / FF | sign-off, `make check-clock` |
 | clock insertion | at most 350 ps | 267.0 / 199.6 / 162.6 ps at SS / TT / FF | `make check-clock` |
-| port budgets | as the specification | met; port registers within 9.8 ps of the mean arrival | sign-off |
+| port budgets | as the specification | met; port registers within 9.7 ps of the mean arrival | sign-off |
 | SLVT share | at most 28% of cells | 3.28% | `make check-vt-mix` |
 | outline | 2:1, long edge south, 52% | 172.8 x 86.4 um die, 52.3% at synthesis, 61.0% routed | sign-off |
 | cells | about 48,000 placed | 37,373 synthesized, 44,041 placed | sign-off |
