@@ -35,6 +35,37 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.stamp scripts/merge_gds.py
 	  --out $@ > $(PNR_LOG_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_LOG_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(PNR_LOG_DIR)/gds.log
 
+# HAND-OFF VIEWS
+# The abstract must leave every reserved M6 and M7 track open, and each
+# faster corner's model must give earlier clock-to-output.
+VIEW_CHECK_ARGS = --tech $(TECH_LEF) --layers $(BLOCKED_TRACK_LAYERS) --every $(BLOCKED_TRACK_EVERY)
+VIEW_ARC_ARGS = --clock clk --output rob_flush_valid --input 'wb0_data[0]'
+
+.PHONY: views check-views check-views-selftest
+views: $(VIEW_DIR)/abstract.stamp $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/timing_$(corner).stamp)
+	$(MAKE) check-views
+
+check-views:
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/$(TOP).lef --def $(PNR_DIR)/final.def $(VIEW_CHECK_ARGS)
+	$(PYTHON) scripts/check_timing_views.py $(VIEW_ARC_ARGS) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_DIR)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
+
+check-views-selftest:
+	@for case in tests/cases/abstract_full_m6.lef tests/cases/missing.lef; do \
+	  if $(PYTHON) scripts/check_abstract.py --lef $$case --def tests/cases/abstract_tracks.def $(VIEW_CHECK_ARGS) > /dev/null; then \
+	    echo "selftest: $$case passed the abstract check but must fail"; exit 1; \
+	  else \
+	    echo "selftest: $$case failed the abstract check as expected"; \
+	  fi; \
+	done
+	@for case in tests/cases/timing_view_ff_slow.lib tests/cases/missing.lib; do \
+	  if $(PYTHON) scripts/check_timing_views.py $(VIEW_ARC_ARGS) SS=tests/cases/timing_view_ss.lib FF=$$case > /dev/null; then \
+	    echo "selftest: $$case passed the timing view check but must fail"; exit 1; \
+	  else \
+	    echo "selftest: $$case failed the timing view check as expected"; \
+	  fi; \
+	done
+
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(PNR_DIR)/6_place.stamp
@@ -70,7 +101,8 @@ LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: checks check-clock check-utilization check-vt-mix check-rules
 .PHONY: checks-selftest check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest
 checks: check-clock check-utilization check-vt-mix check-rules
-checks-selftest: check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest
+checks-selftest: check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest \
+  check-views-selftest
 
 $(PNR_REPORT_DIR)/clock_%.rpt: $(PNR_DIR)/final.stamp scripts/clock_report.tcl
 	@rm -f $@
