@@ -143,3 +143,29 @@ check-log-selftest:
 .PHONY: pnr-script
 pnr-script:
 	$(PNR_RUN) $(SCRIPT)
+
+# Hand-off views of the final checkpoint: the abstract, and one timing model
+# a corner in a session of its own with that corner's library alone. They
+# need few threads, and their stamps record the count in the command.
+VIEW_DIR := $(PNR_DIR)/views
+VIEW_CORNERS ?= SS TT FF
+VIEW_THREADS ?= 4
+VIEW_RUN = $(PNR_TOOL) -threads $(VIEW_THREADS) -no_init -exit
+
+$(VIEW_DIR)/abstract.stamp: $(PNR_DIR)/final.stamp FORCE
+	@mkdir -p $(VIEW_DIR) $(PNR_LOG_DIR)
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/views_abstract.log \
+	  --inputs flow/abstract.tcl flow/stage.tcl flow/kit.tcl $< \
+	  --settings flow/settings:KIT,RULES \
+	  --outputs $(VIEW_DIR)/$(TOP).lef \
+	  -- $(VIEW_RUN) flow/abstract.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage views $(PNR_LOG_DIR)/views_abstract.log
+
+$(VIEW_DIR)/timing_%.stamp: $(PNR_DIR)/final.stamp FORCE
+	@mkdir -p $(VIEW_DIR) $(PNR_LOG_DIR)
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/views_timing_$*.log \
+	  --inputs flow/timing_model.tcl flow/stage.tcl flow/kit.tcl $(SDC_FUNC) $< \
+	  --settings flow/settings:KIT \
+	  --outputs $(VIEW_DIR)/$(TOP)_$(shell echo $* | tr A-Z a-z).lib \
+	  -- env CORNER=$* LIB_FILES="$(LIB_FILES_$*)" $(VIEW_RUN) flow/timing_model.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage views $(PNR_LOG_DIR)/views_timing_$*.log
