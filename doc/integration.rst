@@ -213,19 +213,40 @@ the chip's own share. The sign-off run record gives the measured drop.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+The views are built from the final checkpoint of the routed block. ``make
+final`` writes the netlist and the SPEF, ``make gds`` merges the GDS, and
+``make views`` writes the LEF and the Liberty models into
+``build/pnr/views``.
 
-============  ==========================================================================
-view          contents
-============  ==========================================================================
-GDS           the routed block, merged with the kit's cells and macros
-LEF           outline, pins, and obstructions that leave the reserved M6 and M7 tracks
-              open
-Liberty       timing model of the block at the slow and fast corners
-netlist       Verilog of the routed block, scan included
-SPEF          parasitics extracted from the routed block
-SDC           constraints of the ``func`` and ``shift`` modes
-============  ==========================================================================
+============  ===========================  =================================================
+view          file                         contents
+============  ===========================  =================================================
+GDS           ``final.gds``                the routed block, merged with the kit's cells
+LEF           ``saramacca_lq.lef``         outline, signal pins on M4 and M5, supply pins on
+                                           M9, and obstructions
+Liberty       ``saramacca_lq_ss.lib``,     one timing model of the block for each corner
+              ``saramacca_lq_tt.lib``,
+              ``saramacca_lq_ff.lib``
+netlist       ``final.v``                  Verilog of the routed block, scan included
+SPEF          ``final.spef``               parasitics extracted from the routed block
+SDC           ``saramacca_lq_func.sdc``,   constraints of the ``func`` and ``shift`` modes
+              ``saramacca_lq_shift.sdc``
+============  ===========================  =================================================
+
+The LEF obstructs M1 to M5 over the whole block. On M6 and M7 it obstructs
+everything except a corridor 0.096 um wide centred on each reserved track,
+which holds a wire of the layer's width and its spacing on both sides. On M8
+and M9 it gives the shapes of the block's grid.
+
+Each Liberty model is written in a session that loads only its own corner,
+with the parasitics of the final SPEF and the functional constraints. The
+constraints' driving cell is left out, so no arc includes the delay of a port
+driver. Path exceptions given with ``-to``, which are the bounds between the
+two clocks, are not in the models.
+
+``make views`` then reads both views back. It fails if an M6 or M7
+obstruction enters the corridor of a reserved track, or if a faster corner
+does not give every output an earlier clock-to-output than the slower one.
 
 The macros have a typical Liberty view only, so every figure that rests on them
 is an estimate. This covers the macro paths in the block's Liberty, the hold
