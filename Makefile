@@ -174,7 +174,7 @@ SIGNOFF_DIR ?= build/signoff/full
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds
+	$(MAKE) gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(PNR_LOG_DIR)/signoff.log; \
 	  $(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
