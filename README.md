@@ -99,7 +99,10 @@ with the floorplan and log checks, equivalence of the placed netlist with the
 RTL, and the early sign-off of the placed layout.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
-sign-off and the project's own checks. Route-Q was built by `make gds` on the
+sign-off and the project's own checks. `make views` builds the hand-off views
+(abstract LEF, and a Liberty model for each of SS, TT and FF) from the final
+checkpoint and reads them back; the integration notes list every view. Route-Q
+was built by `make gds` on the
 layout tool's default of eight threads and signed off with
 `signoff run signoff/saramacca_lq.toml -j 8 --record --out build/signoff/final`. Other targets: `make bench`,
 `make model` (the protocol models, outside CI), `make synth`, `make place`,
