@@ -458,13 +458,17 @@ interface specification leaves to the design, and stay listed as survivors.
        is granted a write in its first cycle, because no store can be queued
        while the readies are low; the grant clears the count
    * - 98
-     - the idle count held in reset, so the SSBF clear never gets a forced
-       write slot
-     - visible in principle: one store commit per cycle into one SSBF bank
-       keeps that bank's queue at one entry, and without the forced slot a
-       clear would never end (``STATUS`` busy stays set); the bench's store
-       lanes send two per cycle, so the queue empties every few cycles and
-       the clear ends
+     - the reset signal stuck at 0 in the enable of the branch that clears
+       bank 0's idle count when a clear starts (the reset branch itself is
+       not changed)
+     - the count is nonzero only while a clear runs, so the mutant only lets
+       a clear that restarts in the middle of its walk take its first forced
+       slot up to seven cycles early; that moves when ``stc_ready`` falls
+       and can only shorten the clear, and the interface leaves both open.
+       A scratch bench with one store commit a cycle into one SSBF bank and
+       a second CTRL.CLEAR during the clear, at eight phases, saw the clear
+       end within 1,038 cycles of the second write on the design and on the
+       mutant alike, and both runs passed
    * - 17
      - read enable of address bank 0 stuck at 1
      - the extra reads are never selected: the read data is used only in the

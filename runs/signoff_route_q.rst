@@ -93,8 +93,8 @@ Other figures
 
 Power and IR drop rest on the macros' typical views and the 2 mW per macro
 that the specification states, so both are estimates. The surviving mutants
-are 11, 21 and 98 (the reset value of the clear's idle count), 17 (address
-bank 0 read every cycle) and 26 (the dropped bit of a free re-execution slot).
-The testbench notes in the verification document give the reasons why no
-port shows 11, 21, 17 and 26, and how a store stream of one commit a cycle into
-one SSBF bank could show 98, which no test does yet.
+are 11 and 21 (the reset value of the clear's idle count), 98 (the clear of
+that count when a clear restarts), 17 (address bank 0 read every cycle) and 26
+(the dropped bit of a free re-execution slot). The verification notes, section
+Mutants, give for each why no port shows it within what the interface
+defines.

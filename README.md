@@ -73,9 +73,6 @@ Known weaknesses, none of which the sign-off judges:
 
 - the commit-pipeline protocol model is searched only 18 cycles deep, and two
   broken variants (R1, R9) rest on the testbench alone;
-- surviving mutant 98 (the SSBF clear's forced slot held in reset) could be
-  shown by a stream of one store commit a cycle into one SSBF bank, which no
-  test makes yet;
 - a partial reset capture at the clock crossing cannot be shown in a
   zero-delay simulation; the structure is held by the sign-off's crossing
   check;
