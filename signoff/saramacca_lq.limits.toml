@@ -97,3 +97,10 @@ max = 5
 [[goal]]
 figure = "bench_flush_latency"
 max = 4
+
+# Outline fixed at RTL freeze: 172.8 x 86.4 um, 2:1 with the long edge south,
+# 52% starting utilization of the first synthesis's cell and macro area.
+[[goal]]
+figure = "die_area_um2"
+min = 14929.0
+max = 14931.0
