@@ -182,37 +182,127 @@ dict for {port iterms} $macro_pins {
 }
 global_connect
 
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  set means {}
-  foreach port $::env(CLOCK_PORTS) {
-    set clock_name [clock_of_port $port]
-    dict set means $clock_name [mean_register_arrival $clock_name]
-  }
-  set moved 0
-  dict for {tap entry} $taps {
-    lassign $entry clock_name target pin drivers
-    set mean [dict get $means $clock_name]
-    set arrival [rise_arrival [get_pins [get_full_name_of_iterm $pin]]]
-    set input [$tap findITerm A]
-    set source [driver_of [$input getNet]]
-    set source_arrival [rise_arrival [get_pins [get_full_name_of_iterm $source]]]
-    set lead [expr {$mean - $arrival}]
-    puts [format "cts: pass %d, %s lead %.1f ps (mean %.1f, pin %.1f, source %s %.1f)" \
-      $pass [$tap getName] $lead $mean $arrival [[$source getInst] getName] $source_arrival]
-    set error [expr {$lead - $::env(MACRO_CLOCK_LEAD)}]
-    if {$pass == 4 || abs($error) <= $::env(MACRO_CLOCK_LEAD_TOLERANCE)} continue
-
-    lassign [iterm_centre $input] x y
-    set better [nearest_driver $drivers [expr {$source_arrival + $error}] $x $y]
-    if {[$better getNet] ne [$input getNet]} {
-      $input disconnect
-      $input connect [$better getNet]
-      incr moved
-    }
-  }
-  if {$moved == 0} break
+# The lead of a tap: mean register arrival of its clock minus the arrival at
+# the macro's clock pin.
+proc tap_lead {tap} {
+  global taps
+  lassign [dict get $taps $tap] clock_name target pin drivers
+  set arrival [rise_arrival [get_pins [get_full_name_of_iterm $pin]]]
+  return [expr {[mean_register_arrival $clock_name] - $arrival}]
 }
+
+proc tap_source {tap} {
+  return [driver_of [[$tap findITerm A] getNet]]
+}
+
+proc move_tap {tap source} {
+  set input [$tap findITerm A]
+  if {[$source getNet] ne [$input getNet]} {
+    $input disconnect
+    $input connect [$source getNet]
+  }
+}
+
+# Tree buffers by their cost for a wanted arrival, as in nearest_driver.
+proc ranked_drivers {drivers wanted x y} {
+  set ranked {}
+  foreach output $drivers {
+    set arrival [rise_arrival [get_pins [get_full_name_of_iterm $output]]]
+    lassign [iterm_centre $output] driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    lappend ranked [list [expr {abs($arrival - $wanted) + $::env(MACRO_TAP_DISTANCE_WEIGHT) * $distance}] $output]
+  }
+  set result {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend result [lindex $entry 1]
+  }
+  return $result
+}
+
+# Moves each tap in turn to the best of the MACRO_TAP_TRIALS tree buffers
+# that the source arrivals suggest, each timed in place. The tree's levels lie
+# 20 to 30 ps apart, and a tap's load moves the arrival of a shared source,
+# so a guess from the arrivals alone can overshoot. Later passes take up a tap
+# that another tap's move has pushed off its lead.
+proc settle_taps {wanted label} {
+  global taps
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set off 0
+    dict for {tap entry} $taps {
+      set source [tap_source $tap]
+      set wanted_lead [dict get $wanted $tap]
+      set best_error [expr {abs([tap_lead $tap] - $wanted_lead)}]
+      if {$best_error <= $::env(MACRO_CLOCK_LEAD_TOLERANCE)} continue
+      incr off
+
+      lassign $entry clock_name target pin drivers
+      set source_arrival [rise_arrival [get_pins [get_full_name_of_iterm $source]]]
+      set guess [expr {$source_arrival + [tap_lead $tap] - $wanted_lead}]
+      lassign [iterm_centre [$tap findITerm A]] x y
+      set best $source
+      foreach candidate [lrange [ranked_drivers $drivers $guess $x $y] 0 [expr {$::env(MACRO_TAP_TRIALS) - 1}]] {
+        if {$candidate eq $source} continue
+        move_tap $tap $candidate
+        estimate_parasitics -placement
+        set error [expr {abs([tap_lead $tap] - $wanted_lead)}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      move_tap $tap $best
+      estimate_parasitics -placement
+    }
+    if {$off == 0} break
+  }
+  dict for {tap entry} $taps {
+    puts [format "cts: %s %s lead %.1f ps, wanted %.1f ps, source %s" $label [$tap getName] \
+      [tap_lead $tap] [dict get $wanted $tap] [[[tap_source $tap] getInst] getName]]
+  }
+}
+
+update_parasitics placement
+set wanted {}
+foreach tap [dict keys $taps] {
+  dict set wanted $tap $::env(MACRO_CLOCK_LEAD)
+}
+settle_taps $wanted nominal
+
+# LEADS FROM THE MACRO PATHS
+# An earlier macro clock gives its reads what it takes from its writes. Each
+# lead moves by half the difference of the write and read setup slack at SS,
+# so that both end with the same margin, but never so far that the reads or
+# writes keep less than MACRO_LEAD_HOLD_MARGIN of hold at FF. Hold is read
+# before hold repair, so the lead, not a buffer chain, keeps the macros' hold.
+proc worst_slack_of {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    fail "no timing path $args"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set margin $::env(MACRO_LEAD_HOLD_MARGIN)
+set wanted {}
+set path_slacks {}
+dict for {tap entry} $taps {
+  set macro [get_cells [[[lindex $entry 2] getInst] getName]]
+  set read_setup [worst_slack_of -from $macro -path_delay max -corner ss]
+  set write_setup [worst_slack_of -to $macro -path_delay max -corner ss]
+  set read_hold [worst_slack_of -from $macro -path_delay min -corner ff]
+  set write_hold [worst_slack_of -to $macro -path_delay min -corner ff]
+  set lead [tap_lead $tap]
+  set shift [expr {($write_setup - $read_setup) / 2.0}]
+  set shift [expr {min($shift, $read_hold - $margin)}]
+  set shift [expr {max($shift, $margin - $write_hold)}]
+  set target [expr {max($::env(MACRO_CLOCK_LEAD_MIN), min($::env(MACRO_CLOCK_LEAD_MAX), $lead + $shift))}]
+  dict set wanted $tap $target
+  dict set path_slacks $tap [list $read_setup $write_setup $read_hold $write_hold $lead]
+  puts [format "cts: %s read setup %.1f, write setup %.1f, read hold %.1f, write hold %.1f ps; lead %.1f, wanted %.1f ps" \
+    [$tap getName] $read_setup $write_setup $read_hold $write_hold $lead $target]
+}
+settle_taps $wanted paths
+
 foreach tap [dict keys $taps] {
   set_dont_touch [get_cells [$tap getName]]
   set_dont_touch [get_nets [[[$tap findITerm Y] getNet] getName]]
