@@ -31,7 +31,7 @@ Ports, transfers, verdicts, registers and resets are specified in the
 document does not repeat its rules.
 
 The block is closed flat, as one level named ``saramacca_lq``, on ASAP7 at
-850 MHz. With about 48,000 placed cells and eight macros a flat run takes
+850 MHz. With about 44,000 placed cells and eight macros a flat run takes
 minutes, and a partition would only add budgets and views. ``LQ_DEPTH`` is 128.
 A depth of 96 to 128 is accepted, and the first synthesis decides whether it
 has to come down.
@@ -69,8 +69,13 @@ wrappers            ``lq_sram_64x64``, ``lq_sram_128x64``, ``lq_clock_gate``,
                     ``lq_sync``, ``lq_reset_sync``
 ==================  ==========================================================  ======================  =============
 
-The estimates add up to about 45,000 cells at synthesis. Scan, the clock tree
-and repair bring the placed design to about 48,000. The check path
+The estimates add up to about 45,000 cells at synthesis, and the first plan
+expected about 48,000 placed. At ``LQ_DEPTH`` = 128, the top of the accepted
+range, the RTL synthesizes to about 37,400 cells, and scan, the clock tree and
+repair bring the placed design to about 44,000 (44,041 in the sign-off run on
+route-Q). The planned size is therefore about 44,000 placed cells. The
+estimates assumed more logic per entry than the RTL needs, and the design is
+neither padded to reach them nor cut. The check path
 (``lq_check`` with ``lq_entries`` and ``lq_commit``) is the hardest part and is
 written first. ``lq_pkg`` holds the widths, the hashes and the stamp compare
 that the units share.
@@ -387,7 +392,7 @@ synthesized standard cells and the macros at 52% (cell area without padding):
 
 The first estimate is 170 x 85 um (14,450 um2). At 52% that holds 7,514 um2,
 which leaves 5,548 um2 for the standard cells, or 0.116 um2 per cell at
-48,000 cells. The first synthesis gave 5,634 um2 of cells, so the core
+the 48,000 cells first planned. The first synthesis gave 5,634 um2 of cells, so the core
 needs 14,616 um2. We use 316 rows of 3,180 sites, a core of 171.72 x 85.32 um
 (51.9%) and a die of 172.8 x 86.4 um, exactly 2:1 (run record "First
 synthesis and placement"). The outline is fixed at RTL freeze.
