@@ -213,25 +213,38 @@ the chip's own share. The sign-off run record gives the measured drop.
 Hand-off views
 --------------
 
-The views are built from the final checkpoint of the routed block. ``make
-final`` writes the netlist and the SPEF, ``make gds`` merges the GDS, and
-``make views`` writes the LEF and the Liberty models into
-``build/pnr/views``.
+``make views`` builds every view but the SDC from the final checkpoint of the
+routed block, collects them in ``build/views`` and reads them back.
 
 ============  ===========================  =================================================
 view          file                         contents
 ============  ===========================  =================================================
-GDS           ``final.gds``                the routed block, merged with the kit's cells
+GDS           ``saramacca_lq.gds``         the routed block, merged with the kit's cells
 LEF           ``saramacca_lq.lef``         outline, signal pins on M4 and M5, supply pins on
                                            M9, and obstructions
 Liberty       ``saramacca_lq_ss.lib``,     one timing model of the block for each corner
               ``saramacca_lq_tt.lib``,
               ``saramacca_lq_ff.lib``
-netlist       ``final.v``                  Verilog of the routed block, scan included
-SPEF          ``final.spef``               parasitics extracted from the routed block
+netlist       ``saramacca_lq.v``           Verilog of the routed block, scan included
+SPEF          ``saramacca_lq.spef``        parasitics extracted from the routed block
+scan chains   ``scan_chains.txt``          cells of each chain in shift order, with its
+                                           length and clock domain
 SDC           ``saramacca_lq_func.sdc``,   constraints of the ``func`` and ``shift`` modes
               ``saramacca_lq_shift.sdc``
 ============  ===========================  =================================================
+
+The kit gives one RC corner. Its one set of extraction rules is the platform's
+``rcx_patterns.rules`` (``RCX_RULES`` in the flow settings), with which the
+final stage writes the SPEF, so one SPEF serves the SS, TT and FF corners. The
+sign-off likewise times every corner with the kit's one set.
+
+The LEF and the three Liberty models are also committed in ``views/`` at the
+top of the repository, so that the chip can read them without a build. The
+first line of each is a comment that names ``make views`` as its generator.
+After a new layout, ``make update-views`` builds the views, copies these four
+into ``views/`` and runs the checks below. The sign-off fails while a
+committed view differs from the one in ``build/views``. The GDS, netlist and
+SPEF are never committed.
 
 The LEF obstructs M1 to M5 over the whole block. On M6 and M7 it obstructs
 everything except a corridor 0.096 um wide centred on each reserved track,
@@ -244,9 +257,10 @@ constraints' driving cell is left out, so no arc includes the delay of a port
 driver. Path exceptions given with ``-to``, which are the bounds between the
 two clocks, are not in the models.
 
-``make views`` then reads both views back. It fails if an M6 or M7
-obstruction enters the corridor of a reserved track, or if a faster corner
-does not give every output an earlier clock-to-output than the slower one.
+``make views`` then reads the views back (``make check-views``). It fails if
+an M6 or M7 obstruction of the LEF enters the corridor of a reserved track, or
+if a faster corner does not give every output an earlier clock-to-output than
+the slower one.
 
 The macros have a typical Liberty view only, so every figure that rests on them
 is an estimate. This covers the macro paths in the block's Liberty, the hold

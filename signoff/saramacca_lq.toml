@@ -87,3 +87,20 @@ reason = "CTRL holds two bits and a write to a counter clears it whatever the da
 what = "unread_input"
 names = ["wb0_paddr[0]", "wb0_paddr[1]", "wb0_paddr[2]", "wb1_paddr[0]", "wb1_paddr[1]", "wb1_paddr[2]", "wb2_paddr[0]", "wb2_paddr[1]", "wb2_paddr[2]"]
 reason = "the byte offset within the doubleword is carried by the byte mask; the compare and the filters use paddr[43:3]"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/saramacca_lq.lef"
+built = "build/views/saramacca_lq.lef"
+
+[[rebuilt]]
+committed = "views/saramacca_lq_ss.lib"
+built = "build/views/saramacca_lq_ss.lib"
+
+[[rebuilt]]
+committed = "views/saramacca_lq_tt.lib"
+built = "build/views/saramacca_lq_tt.lib"
+
+[[rebuilt]]
+committed = "views/saramacca_lq_ff.lib"
+built = "build/views/saramacca_lq_ff.lib"
