@@ -15,30 +15,54 @@ The ports and their rules are specified in the *Saramacca-LQ interface*.
 Pins
 ----
 
-The south edge holds these groups, west to east, in the order of the
+The south edge holds the wide interfaces, west to east, in the order of the
 interface's port table. The pins of each store lane and of each load pipe stay
 together. ``lp2_req_valid``, ``lp2_req_grant`` and ``dc_rx_valid`` sit next to
 each other, because the one combinational path of the block runs from
-``lp2_req_valid`` to ``dc_rx_valid``.
+``lp2_req_valid`` to ``dc_rx_valid``. The west edge holds ``clk``, ``hclk``,
+``rst_n``, ``hresetn``, the ``ahb_*`` ports, ``scan_en``, ``scan_in`` and
+``scan_out``, with the clocks at the north end.
 
-==========================  ==========================================  ======
-group                       ports                                       pins
-==========================  ==========================================  ======
-ROB commit and flush        ``rob_*``                                   59
-allocation                  ``alloc_*``                                 76
-store commit                ``stc0_*``, ``stc1_*``, ``stc_ready``       117
-invalidations               ``inv_*``                                   39
-load pipe 0                 ``wb0_*``                                   126
-load pipe 1                 ``wb1_*``                                   126
-load pipe 2                 ``wb2_*``                                   126
-cache request               ``lp2_req_*``, ``dc_rx_*``                  47
-cache return                ``dc_resp_*``                               133
-==========================  ==========================================  ======
+The tables of pins, tracks, layers and straps in these notes are written from
+the committed abstract LEF (``views/saramacca_lq.lef``) by ``make
+update-views``. Positions are pin centres, measured from the block's origin
+along the edge (x on the south edge, y on the west edge). The pitch is every
+fourth M5 track on the south edge and every eighth M4 track on the west edge.
 
-These 849 pins are on M5, every fourth track. The west edge holds ``clk``,
-``hclk``, ``rst_n``, ``hresetn``, the ``ahb_*`` ports, ``scan_en``,
-``scan_in`` and ``scan_out`` (119 pins) on M4, every eighth track. The LEF
-gives the place of every pin.
+.. Table written from the abstract LEF by make update-views (scripts/lef_notes.py, edges).
+
+=====  =====  ====  ==========  =================  ================  ==============
+edge   layer  pins  pitch (um)  first centre (um)  last centre (um)  pin size (um)
+=====  =====  ====  ==========  =================  ================  ==============
+south  M5     849   0.192       4.908              167.724           0.024 by 0.096
+west   M4     119   0.384       20.364             65.676            0.024 by 0.096
+=====  =====  ====  ==========  =================  ================  ==============
+
+.. End of the written table.
+
+The load-store unit's owner can check this order against its own pins. Inside
+an interface the layout places the ports in alphabetical order and every bus
+from bit 0 in the west, except that the cache request begins with
+``lp2_req_grant``, ``lp2_req_valid`` and ``dc_rx_valid``. The LEF gives the
+place of every pin.
+
+.. Table written from the abstract LEF by make update-views (scripts/lef_notes.py, south-order).
+
+====================  =====================================  ====================  ========================  ====  ===========  =========  =========
+interface             ports                                  first pin (west)      last pin (east)           pins  from x (um)  to x (um)  span (um)
+====================  =====================================  ====================  ========================  ====  ===========  =========  =========
+ROB commit and flush  ``rob_*``                              ``rob_commit_ready``  ``rob_verdict_valid[2]``  59    4.908        16.044     11.136
+allocation            ``alloc_*``                            ``alloc_index[0]``    ``alloc_valid[3]``        76    16.236       30.636     14.400
+store commit          ``stc0_*``, ``stc1_*``, ``stc_ready``  ``stc0_paddr[0]``     ``stc_ready``             117   30.828       53.100     22.272
+invalidations         ``inv_*``                              ``inv_paddr[0]``      ``inv_valid``             39    53.292       60.588     7.296
+load pipe 0           ``wb0_*``                              ``wb0_data[0]``       ``wb0_valid``             126   60.780       84.780     24.000
+load pipe 1           ``wb1_*``                              ``wb1_data[0]``       ``wb1_valid``             126   84.972       108.972    24.000
+load pipe 2           ``wb2_*``                              ``wb2_data[0]``       ``wb2_valid``             126   109.164      133.164    24.000
+cache request         ``lp2_req_*``, ``dc_rx_*``             ``lp2_req_grant``     ``dc_rx_tag[3]``          47    133.356      142.188    8.832
+cache return          ``dc_resp_*``                          ``dc_resp_data[0]``   ``dc_resp_valid``         133   142.380      167.724    25.344
+====================  =====================================  ====================  ========================  ====  ===========  =========  =========
+
+.. End of the written table.
 
 Clocks
 ------
@@ -186,23 +210,59 @@ Routing over the block
 
 Every fourth M6 and M7 track across the block carries no block net and is left
 for the chip. These are the tracks whose index is a multiple of four, counted
-from the kit's first track at 0.016 um from the block's origin:
+from the kit's first track. With the block's origin on a multiple of the track
+pitch in both axes, they lie on the chip's own M6 and M7 grid.
 
-- M6 (horizontal) at y = 0.016 + 0.256 k um,
-- M7 (vertical) at x = 0.016 + 0.256 k um.
+.. Table written from the abstract LEF by make update-views (scripts/lef_notes.py, reserved-tracks).
 
-The LEF leaves these tracks open and obstructs the rest of M1 to M7. With the
-block's origin on a multiple of 0.064 um in both axes, they lie on the chip's
-own M6 and M7 grid. M8 and M9 carry the block's grid, so the chip routes no
-signal over the block on them.
+=====  ==========  ======  ===========  ===========  ===========  ================  ==================
+layer  direction   tracks  first track  last track   period (um)  track pitch (um)  open corridor (um)
+=====  ==========  ======  ===========  ===========  ===========  ================  ==================
+M6     horizontal  338     y = 0.016    y = 86.288   0.256        0.064             0.096
+M7     vertical    675     x = 0.016    x = 172.560  0.256        0.064             0.096
+=====  ==========  ======  ===========  ===========  ===========  ================  ==================
+
+.. End of the written table.
+
+The LEF leaves a corridor open around each reserved track, wide enough for a
+wire of the layer's width with its spacing on both sides, and no block shape
+enters it. M8 and M9 carry the block's grid, so the chip routes no signal over
+the block on them. The LEF's layers are as follows.
+
+.. Table written from the abstract LEF by make update-views (scripts/lef_notes.py, layers).
+
+=====  ==================  ====================================
+layer  pins                obstructions
+=====  ==================  ====================================
+M1     none                the whole block
+M2     none                the whole block
+M3     none                the whole block
+M4     west edge signals   the whole block
+M5     south edge signals  the whole block
+M6     none                all but the reserved-track corridors
+M7     none                all but the reserved-track corridors
+M8     none                32 grid shapes, 0.128 um wide
+M9     ``VDD``, ``VSS``    34 grid shapes, 1.600 um wide
+=====  ==================  ====================================
+
+.. End of the written table.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, VDD and VSS, running the full height
-of the block. Each is 0.48 um wide, with a pitch of 10.88 um for each net and
-VSS half a pitch from VDD. The chip's grid connects to them at M9, and the LEF
-gives their places.
+The supply pins are the block's M9 straps, VDD and VSS, which run from south
+to north over the core rows. The chip's grid connects to them at M9.
+
+.. Table written from the abstract LEF by make update-views (scripts/lef_notes.py, supply).
+
+=======  =====  =========  ======  ==========  ==========  =================  ===================
+net      layer  direction  straps  width (um)  pitch (um)  first centre (um)  extent (um)
+=======  =====  =========  ======  ==========  ==========  =================  ===================
+``VDD``  M9     vertical   17      1.600       10.240      x = 3.100          y = 0.531 to 85.869
+``VSS``  M9     vertical   17      1.600       10.240      x = 6.300          y = 0.531 to 85.869
+=======  =====  =========  ======  ==========  ==========  =================  ===================
+
+.. End of the written table.
 
 The static IR drop inside the block is held to 3% of the supply on each rail,
 measured from the M9 pins and counting 2 mW per SRAM macro. In a hierarchy the
@@ -220,8 +280,7 @@ routed block, collects them in ``build/views`` and reads them back.
 view          file                         contents
 ============  ===========================  =================================================
 GDS           ``saramacca_lq.gds``         the routed block, merged with the kit's cells
-LEF           ``saramacca_lq.lef``         outline, signal pins on M4 and M5, supply pins on
-                                           M9, and obstructions
+LEF           ``saramacca_lq.lef``         outline, pins and obstructions
 Liberty       ``saramacca_lq_ss.lib``,     one timing model of the block for each corner
               ``saramacca_lq_tt.lib``,
               ``saramacca_lq_ff.lib``
@@ -242,14 +301,10 @@ The LEF and the three Liberty models are also committed in ``views/`` at the
 top of the repository, so that the chip can read them without a build. The
 first line of each is a comment that names ``make views`` as its generator.
 After a new layout, ``make update-views`` builds the views, copies these four
-into ``views/`` and runs the checks below. The sign-off fails while a
-committed view differs from the one in ``build/views``. The GDS, netlist and
-SPEF are never committed.
-
-The LEF obstructs M1 to M5 over the whole block. On M6 and M7 it obstructs
-everything except a corridor 0.096 um wide centred on each reserved track,
-which holds a wire of the layer's width and its spacing on both sides. On M8
-and M9 it gives the shapes of the block's grid.
+into ``views/``, rewrites the tables of these notes that are written from the
+LEF, and runs the checks below. The sign-off fails while a committed view
+differs from the one in ``build/views``. The GDS, netlist and SPEF are never
+committed.
 
 Each Liberty model is written in a session that loads only its own corner,
 with the parasitics of the final SPEF and the functional constraints. The
@@ -258,9 +313,11 @@ driver. Path exceptions given with ``-to``, which are the bounds between the
 two clocks, are not in the models.
 
 ``make views`` then reads the views back (``make check-views``). It fails if
-an M6 or M7 obstruction of the LEF enters the corridor of a reserved track, or
-if a faster corner does not give every output an earlier clock-to-output than
-the slower one.
+an M6 or M7 obstruction of the LEF enters the corridor of a reserved track, if
+a faster corner does not give every output an earlier clock-to-output than the
+slower one, or if a table of these notes that is written from the LEF differs
+from it. The last check also fails on a length in um or a pin count written by
+hand in the sections on pins, routing over the block, power and these views.
 
 The macros have a typical Liberty view only, so every figure that rests on them
 is an estimate. This covers the macro paths in the block's Liberty, the hold
