@@ -270,6 +270,56 @@ limit is shared between the levels, because their drops add. This block takes
 the whole 3% from its pins, so the chip's drop down to those pins must come from
 the chip's own share. The sign-off run record gives the measured drop.
 
+Manufacturability rules
+-----------------------
+
+The specification's manufacturability rules tighten the kit. The layout flow
+applies them to the kit at build time, and a second script checks the routed
+block against them. Both scripts are handed off with the views, so that the
+chip can apply the same rules and check them with its own copy of the kit.
+
+- ``flow/rules.tcl`` is the flow's rule stage (``make rules``). It pads every
+  sequential cell, clock gates and latches included, and every cell with
+  enough signal pins, by the given sites on each side. It obstructs the
+  reserved tracks for the router, and it records the clock trunk layers, which
+  the clock tree and routing stages read back. It runs with
+  ``flow/stage.tcl`` and ``flow/kit.tcl``, and takes the RULES section of
+  ``flow/settings``.
+- ``scripts/check_rules.tcl`` (``make check-rules``) reads the kit's LEF and
+  Liberty files and the block's final DEF, and counts the violations of each
+  rule. A violation is a cell with signal pins inside the padding of a padded
+  cell, a shape of any net that comes nearer to a reserved track than the
+  layer's spacing from a wire of the layer's width on it, or a wire of a clock
+  trunk net off the trunk layers that is longer than a via landing. It exits
+  with 1 on any violation and with 2 when it cannot run, and
+  ``make check-rules-selftest`` shows it failing on a DEF with violations.
+
+========================  =======  =====================================================
+setting                   value    meaning
+========================  =======  =====================================================
+``PAD_SITES``             1        placement sites of padding on each side
+``PAD_MIN_SIGNAL_PINS``   5        signal pins from which a combinational cell is padded
+``BLOCKED_TRACK_LAYERS``  M6 M7    layers with reserved tracks
+``BLOCKED_TRACK_EVERY``   4        every fourth track, from the first, is reserved
+``CLOCK_TRUNK_LAYERS``    M6-M7    the only layers of the clock trunk nets
+``TRUNK_ACCESS_UM``       0.2      longest via landing of a trunk net below M6 (um)
+========================  =======  =====================================================
+
+Both scripts take the kit from ``PLATFORM_DIR``, which is the ASAP7 platform
+under ``FLOW_HOME`` unless one of them is set on the make command line. To
+check the block with the chip's own copy of the kit, and to apply the rules
+with it from the synthesized netlist, we run::
+
+    make check-rules PLATFORM_DIR=/path/to/chip/platforms/asap7
+    make rules PNR_DIR=build/chip_kit/pnr PLATFORM_DIR=/path/to/chip/platforms/asap7
+
+The second needs a build folder of its own, because the stage stamps do not
+cover the kit's files and would take the existing checkpoints as up to date.
+The chip can also check its own routed DEF by running
+``scripts/check_rules.tcl`` in OpenROAD with the variables that
+``make check-rules`` passes (``DEF_FILE``, ``TECH_LEF``, ``CELL_LEFS``,
+``MACRO_LEFS``, ``LIB_FILES`` and the settings above).
+
 Hand-off views
 --------------
 
