@@ -169,3 +169,47 @@ $(VIEW_DIR)/timing_%.stamp: $(PNR_DIR)/final.stamp FORCE
 	  --outputs $(VIEW_DIR)/$(TOP)_$(shell echo $* | tr A-Z a-z).lib \
 	  -- env CORNER=$* LIB_FILES="$(LIB_FILES_$*)" $(VIEW_RUN) flow/timing_model.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage views $(PNR_LOG_DIR)/views_timing_$*.log
+
+# Stand-alone constraints of each mode for the chip. Every view corner is
+# loaded in the one session, so that a single register clock pin can stand
+# for the mean clock arrival at each of them.
+HANDOFF_MODES ?= func shift
+
+$(VIEW_DIR)/sdc_%.stamp: $(PNR_DIR)/final.stamp FORCE
+	@mkdir -p $(VIEW_DIR) $(PNR_LOG_DIR)
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/views_sdc_$*.log \
+	  --inputs flow/handoff_sdc.tcl flow/stage.tcl flow/kit.tcl $(SDC_$(shell echo $* | tr a-z A-Z)) $< \
+	  --settings flow/settings:KIT \
+	  --outputs $(VIEW_DIR)/$(TOP)_$*.sdc \
+	  -- env MODE=$* SDC_FILE=$(SDC_$(shell echo $* | tr a-z A-Z)) TIMING_CORNERS="$(VIEW_CORNERS)" \
+	  $(VIEW_RUN) flow/handoff_sdc.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage views $(PNR_LOG_DIR)/views_sdc_$*.log
+
+# Fresh timer sessions on the final netlist and SPEF, one mode and corner
+# each, for the check of the hand-off constraints. Arguments: report name,
+# mode, corner, constraints, their prerequisite and extra environment.
+HANDOFF_CHECK_DIR := $(PNR_REPORT_DIR)/handoff_sdc
+HANDOFF_CHECK_CORNERS ?= SS TT FF
+SDC_TIMING_THREADS ?= 4
+SDC_TIMING_RUN ?= $(PNR_TOOL) -threads $(SDC_TIMING_THREADS) -no_init -exit
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+define sdc_timing_session
+$(HANDOFF_CHECK_DIR)/$(1).rpt: $(5) scripts/sdc_timing.tcl $(PNR_DIR)/final.stamp
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(PNR_LOG_DIR)
+	@rm -f $$@
+	@echo "sdc_timing: $(2) at $(3) with $(4)"
+	@NETLIST_FILE=$(PNR_DIR)/final.v SPEF_FILE=$(PNR_DIR)/final.spef SDC_FILE=$(4) MODE=$(2) CORNER=$(3) \
+	  LIB_FILES="$(LIB_FILES_$(3))" REPORT=$$@ $(6) $(SDC_TIMING_RUN) scripts/sdc_timing.tcl \
+	  > $(PNR_LOG_DIR)/sdc_timing_$(1).log 2>&1 || { tail -n 5 $(PNR_LOG_DIR)/sdc_timing_$(1).log; exit 1; }
+endef
+
+# The flow's constraints take their budget reference from the built tree.
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(eval $(call sdc_timing_session,source_$(mode)_$(corner),$(mode),$(corner),$(SDC_$(call upper,$(mode))), \
+    $(SDC_$(call upper,$(mode))),TREE=1)) \
+  $(eval $(call sdc_timing_session,handoff_$(mode)_$(corner),$(mode),$(corner),$(VIEW_DIR)/$(TOP)_$(mode).sdc, \
+    $(VIEW_DIR)/sdc_$(mode).stamp,))))
+
+$(eval $(call sdc_timing_session,no_reference_func_SS,func,SS,tests/cases/handoff_sdc_no_reference.sdc, \
+  tests/cases/handoff_sdc_no_reference.sdc,))
