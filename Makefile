@@ -56,8 +56,8 @@ VIEW_CHECK_ARGS = --tech $(TECH_LEF) --layers $(BLOCKED_TRACK_LAYERS) --every $(
 VIEW_ARC_ARGS = --clock clk --output rob_flush_valid --input 'wb0_data[0]'
 NOTES_ARGS = --every $(BLOCKED_TRACK_EVERY)
 
-.PHONY: views update-views check-views check-notes check-views-selftest
-views: $(HANDOFF_FILES)
+.PHONY: views update-views handoff-sdc check-views check-notes check-views-selftest
+views: $(HANDOFF_FILES) handoff-sdc
 	$(MAKE) check-views
 
 update-views: $(HANDOFF_FILES)
@@ -65,6 +65,10 @@ update-views: $(HANDOFF_FILES)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(COMMITTED_VIEW_DIR)/
 	$(PYTHON) scripts/lef_notes.py --lef $(COMMITTED_VIEW_DIR)/$(TOP).lef --notes $(NOTES) $(NOTES_ARGS) --write
 	$(MAKE) check-views
+
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/sdc_$(mode).stamp)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -165,9 +169,9 @@ LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: checks check-clock check-utilization check-vt-mix check-rules
 .PHONY: checks-selftest check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest
-checks: check-clock check-utilization check-vt-mix check-rules
+checks: check-clock check-utilization check-vt-mix check-rules check-handoff-sdc
 checks-selftest: check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest \
-  check-views-selftest
+  check-views-selftest check-handoff-sdc-selftest
 
 $(PNR_REPORT_DIR)/clock_%.rpt: $(PNR_DIR)/final.stamp scripts/clock_report.tcl
 	@rm -f $@
@@ -227,6 +231,44 @@ check-rules-selftest:
 	    echo "selftest: $$case passed the rules check but must fail"; exit 1; \
 	  else \
 	    echo "selftest: $$case failed the rules check as expected"; \
+	  fi; \
+	done
+
+# HAND-OFF CONSTRAINTS CHECK
+# Each mode is timed at each corner in fresh sessions on the final netlist
+# and SPEF, once with the flow's constraints and once with the hand-off file
+# alone (tools/pnr.mk runs them). Their worst slacks must agree within
+# HANDOFF_TOLERANCE_PS, and the hand-off file must read without a message,
+# leave nothing unconstrained and need nothing from the flow.
+HANDOFF_TOLERANCE_PS = 1
+HANDOFF_CHECK_ARGS = --tolerance $(HANDOFF_TOLERANCE_PS)
+HANDOFF_PAIRS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  --pair $(HANDOFF_CHECK_DIR)/source_$(mode)_$(corner).rpt $(HANDOFF_CHECK_DIR)/handoff_$(mode)_$(corner).rpt))
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+check-handoff-sdc: $(filter %.rpt,$(HANDOFF_PAIRS))
+	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_CHECK_ARGS) \
+	  --standalone $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_PAIRS)
+
+# The bad hand-off file counts its budgets from the ideal clock edge, and
+# the flow's own file is not stand-alone. The committed reports carry a
+# message from reading and a session cut short.
+HANDOFF_SELFTEST_CASES = \
+  "--pair $(HANDOFF_CHECK_DIR)/source_func_SS.rpt $(HANDOFF_CHECK_DIR)/no_reference_func_SS.rpt" \
+  "--standalone $(SDC_FUNC) --pair $(HANDOFF_CHECK_DIR)/source_func_SS.rpt $(HANDOFF_CHECK_DIR)/handoff_func_SS.rpt" \
+  "--pair tests/cases/handoff_sdc_source.rpt tests/cases/handoff_sdc_unmatched.rpt" \
+  "--pair tests/cases/handoff_sdc_source.rpt tests/cases/handoff_sdc_truncated.rpt" \
+  "--pair tests/cases/handoff_sdc_source.rpt tests/cases/missing.rpt"
+
+check-handoff-sdc-selftest: $(HANDOFF_CHECK_DIR)/source_func_SS.rpt $(HANDOFF_CHECK_DIR)/handoff_func_SS.rpt \
+  $(HANDOFF_CHECK_DIR)/no_reference_func_SS.rpt
+	@for case in $(HANDOFF_SELFTEST_CASES); do \
+	  output=$$($(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_CHECK_ARGS) $$case); status=$$?; \
+	  echo "$$output" | grep "^check_handoff_sdc" | head -n 4; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "selftest: $$case passed the hand-off constraints check but must fail"; exit 1; \
+	  else \
+	    echo "selftest: $$case failed the hand-off constraints check as expected"; \
 	  fi; \
 	done
 
