@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/stage.tcl
 
 # Every view corner is loaded at once, so that one register can stand for the
-# mean clock arrival at all of them.
+# flow's budget reference at all of them.
 set corners [string tolower $::env(TIMING_CORNERS)]
 if {[llength $corners] < 2} {
   fail "the hand-off constraints need every view corner, not $::env(TIMING_CORNERS)"
@@ -116,14 +116,15 @@ proc reference_comments {resolved} {
   set corners [string toupper $::corners]
   set listed "[join [lrange $corners 0 end-1] {, }] and [lindex $corners end]"
   set out [list "# PORT BUDGET REFERENCE" \
-    "# Budgets count from the mean clock arrival at the registers. On the final layout" \
-    "# the early and late arrivals at each register clock pin below stay within the" \
-    "# given offset of the mean early and late arrivals at $listed, so the pin" \
-    "# stands for the mean at whichever corner is timed (ps)."]
+    "# Budgets count from the mean clock arrival at the registers. The flow takes," \
+    "# at each corner, the register clock pin whose arrival lies nearest that mean." \
+    "# Here one pin serves every corner: the early and late arrivals at each pin" \
+    "# below, and their spread, stay within the given offset of those at the flow's" \
+    "# pin at $listed (ps)."]
   dict for {clock entry} $resolved {
-    set means [lmap corner $::corners {format "%s %.2f/%.2f" [string toupper $corner] {*}[dict get $entry means $corner]}]
+    set means [lmap corner $::corners {format "%s %.2f" [string toupper $corner] [dict get $entry means $corner]}]
     lappend out "#   $clock: [dict get $entry pin]"
-    lappend out [format "#     mean early/late %s, off by at most %.2f" [join $means {, }] [dict get $entry offset]]
+    lappend out [format "#     mean arrival %s, off by at most %.2f" [join $means {, }] [dict get $entry offset]]
   }
   return $out
 }
@@ -138,8 +139,7 @@ proc pin_words {clock pin} {
 # MEASURE
 # The commands ahead of the first reference are read as they will stand in
 # the hand-off file. Then the early and late rising-edge arrivals at every
-# register are taken at each corner. Macros are tapped ahead of the registers
-# on purpose and stay out of the mean.
+# register clock pin are taken at each corner.
 lassign [rewrite $items $references ""] head stopped
 if {!$stopped} {
   fail "no budget reference found while rewriting $::env(SDC_FILE)"
@@ -155,10 +155,6 @@ proc rising_arrivals {clock} {
   set found {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
-    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      continue
-    }
     foreach corner $::corners {
       with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
       set pattern "\\([string map {. \\.} $clock] \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)"
@@ -174,40 +170,69 @@ proc rising_arrivals {clock} {
   return $found
 }
 
+proc is_macro_pin {name} {
+  set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+
+# At each corner the flow's constraints take the register clock pin whose
+# arrival, midway between early and late, lies nearest the mean of all of
+# them. The flow's timer does not mark the register-file macros as macros,
+# so their clock pins count in that mean.
+proc flow_reference {arrivals corner} {
+  set sum 0.0
+  dict for {name times} $arrivals {
+    set sum [expr {$sum + [tcl::mathop::+ {*}[dict get $times $corner]] / 2.0}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set best ""
+  foreach name [lsort [dict keys $arrivals]] {
+    set gap [expr {abs([tcl::mathop::+ {*}[dict get $arrivals $name $corner]] / 2.0 - $mean)}]
+    if {$best eq "" || $gap < $nearest} {
+      set best $name
+      set nearest $gap
+    }
+  }
+  return [list $best $mean]
+}
+
+# One pin serves every corner here, so the hand-off takes the register whose
+# early and late arrivals, and the spread between them, lie nearest those of
+# the flow's pin at each corner. With no common path credit on a reference
+# pin, an input launches on its late arrival, an output is captured on its
+# early one, and a path from input to output sees the spread.
 set resolved {}
 foreach clock [lsort -unique [dict values $references]] {
   set arrivals [rising_arrivals $clock]
+  set flow_pins {}
   set means {}
   foreach corner $corners {
-    set early 0.0
-    set late 0.0
-    dict for {name times} $arrivals {
-      lassign [dict get $times $corner] one two
-      set early [expr {$early + $one}]
-      set late [expr {$late + $two}]
-    }
-    set count [dict size $arrivals]
-    dict set means $corner [list [expr {$early / $count}] [expr {$late / $count}]]
+    lassign [flow_reference $arrivals $corner] flow_pin mean
+    dict set flow_pins $corner $flow_pin
+    dict set means $corner $mean
   }
-  # A timer launches an input on the reference's late arrival and captures
-  # an output on its early one, so both must lie close to their means.
   set ranked {}
   foreach name [lsort [dict keys $arrivals]] {
+    if {[is_macro_pin $name]} {
+      continue
+    }
     set offset 0.0
     foreach corner $corners {
-      foreach time [dict get $arrivals $name $corner] mean [dict get $means $corner] {
-        set offset [expr {max($offset, abs($time - $mean))}]
-      }
+      lassign [dict get $arrivals $name $corner] early late
+      lassign [dict get $arrivals [dict get $flow_pins $corner] $corner] flow_early flow_late
+      set early_gap [expr {$early - $flow_early}]
+      set late_gap [expr {$late - $flow_late}]
+      set offset [expr {max($offset, abs($early_gap), abs($late_gap), abs($late_gap - $early_gap))}]
     }
     lappend ranked [list $name $offset]
   }
   lassign [lindex [lsort -real -index 1 $ranked] 0] pin offset
   dict set resolved $clock [dict create pin $pin offset $offset means $means words [pin_words $clock $pin]]
-  puts [format "handoff_sdc: %s %s reference %s, %d registers, off the mean by at most %.3f ps" \
+  puts [format "handoff_sdc: %s %s reference %s, %d register clock pins, off the flow's pins by at most %.3f ps" \
     $mode $clock $pin [dict size $arrivals] $offset]
   foreach corner $corners {
-    lassign [dict get $means $corner] early late
-    puts [format "handoff_sdc: %s %s mean arrival at %s early %.3f late %.3f ps" $mode $clock $corner $early $late]
+    puts [format "handoff_sdc: %s %s at %s mean arrival %.3f ps, flow's pin %s" \
+      $mode $clock $corner [dict get $means $corner] [dict get $flow_pins $corner]]
   }
 }
 
