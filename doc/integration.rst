@@ -372,3 +372,120 @@ hand in the sections on pins, routing over the block, power and these views.
 The macros have a typical Liberty view only, so every figure that rests on them
 is an estimate. This covers the macro paths in the block's Liberty, the hold
 margin into the macros, the block's power and its IR drop.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints that the flow reads source the sign-off helper from its
+install path and measure the reference of every port budget on the clock tree
+each time they are read, so they serve only inside the flow. ``make
+handoff-sdc``, which ``make views`` also runs, writes from the final
+checkpoint one file for each mode that stands alone:
+
+===========================  ===============================================
+file                         mode
+===========================  ===============================================
+``saramacca_lq_func.sdc``    functional, ``clk`` 1,176 ps, ``hclk`` 2,000 ps
+``saramacca_lq_shift.sdc``   scan shift, both clocks 10,000 ps
+===========================  ===============================================
+
+Each file holds the clocks, uncertainty, derates, case analysis, driving cell,
+load, port budgets and path exceptions of the flow's file for that mode, every
+exception with its reason as a comment. It differs in two points:
+
+- The clocks are propagated without a condition, because the block is routed.
+- Every budget counts from a named register clock pin (``-reference_pin``)
+  that the generator found on the final layout.
+
+The reference pins are leaf pins of the final netlist. The files are read with
+``final.v`` and ``final.spef`` of the same layout, and they must be written
+again after any change to the layout.
+
+At each corner the flow's constraints take as reference the register clock
+pin whose arrival, midway between early and late, lies nearest the mean of
+that clock's register clock pins. The flow's timer counts the clock pins of
+the register-file macros in that mean. A file must serve every corner, so we
+load SS, TT and FF in one session and take the register whose early and late
+arrivals, and the spread between them, lie nearest those of the flow's pin at
+each corner. The spread matters because a timer that gives no common-path
+credit on a reference pin launches an input on the late arrival of the
+reference and captures an output on its early one.
+
+On the final layout built from commit 178c3ea, both modes take these pins:
+
+======  ====================================================  ==========================  ===========
+clock   reference pin                                         mean arrival (ps),          largest
+                                                              SS / TT / FF                offset (ps)
+======  ====================================================  ==========================  ===========
+clk     ``u_entries.g_entry[58].stamp_q[1]$_DFFE_PP_/CLK``    225.89 / 170.18 / 139.43    0.85
+hclk    ``u_regs.u_core_reset_sync.stage[0]$_DFF_P_/CLK``     73.92 / 54.47 / 43.71       0.61
+======  ====================================================  ==========================  ===========
+
+The offset is the largest difference in early arrival, late arrival or spread
+between the pin and the flow's pin at any of the three corners.
+
+``make check-handoff-sdc`` times each mode at SS, TT and FF in fresh sessions
+of the router's timer on ``final.v`` and ``final.spef``, one mode and corner a
+session, once with the flow's file and once with the hand-off file. It fails
+unless all of these hold:
+
+- the hand-off file reads without a warning or an error, and ``check_setup``
+  finds nothing;
+- the worst setup and hold slack, over all paths and over the paths from
+  inputs and to outputs, agree with the flow's within 1 ps at every corner;
+- the hand-off file sources nothing and uses neither the helper nor a flow
+  variable.
+
+A missing or unparsed report line, or a session that stops, also fails it.
+The router's timer lists the 40 input ports that drive nothing
+(``ahb_hwdata[31:2]``, ``ahb_htrans[0]``, ``wb0_paddr[2:0]`` to
+``wb2_paddr[2:0]``) as unconstrained endpoints. No path starts at them, so the
+check counts them apart and reports their number.
+
+On the final layout of commit 178c3ea the check passed with these figures of
+the router's timer, which differ from the sign-off's own:
+
+=====  ======  ========================  ========================  ==============
+mode   corner  setup WNS (ps),           hold WNS (ps),            largest port
+               flow / hand-off           flow / hand-off           difference (ps)
+=====  ======  ========================  ========================  ==============
+func   SS      10.66 / 11.51             20.86 / 20.93             0.85
+func   TT      50.43 / 49.61             9.43 / 9.62               0.83
+func   FF      70.18 / 70.48             4.29 / 4.76               0.46
+shift  SS      861.68 / 861.68           20.86 / 20.93             0.85
+shift  TT      970.11 / 970.11           9.43 / 9.62               0.83
+shift  FF      1,025.85 / 1,025.85       4.29 / 4.76               0.46
+=====  ======  ========================  ========================  ==============
+
+``make check-handoff-sdc-selftest`` runs the check on five bad inputs, each of
+which must fail: a hand-off file whose budgets count from the ideal clock edge
+(kept with the test cases), the flow's functional file offered as a hand-off
+file, a report with an unmatched port pattern, a report cut short and a
+missing report. On the final layout all five failed. The file without a
+reference lost 193.6 ps of hold slack at SS.
+
+We also read the functional files with OpenSTA, by the same target with
+``HANDOFF_MODES=func``, a report folder of its own (``HANDOFF_CHECK_DIR``)
+and ``SDC_TIMING_RUN="openroad -threads 1 -no_init -no_splash -exit"``. It
+credits the common clock path of a reference pin, so a path from input to
+output no longer depends on the pin. Setup WNS came to 37.59 / 37.48 ps at SS,
+78.30 / 78.05 at TT and 93.15 / 93.15 at FF (flow / hand-off), hold WNS to
+20.85 / 20.93, 9.45 / 9.64 and 4.31 / 4.77, and every figure agreed within
+0.47 ps.
+
+Some points stay open:
+
+- The largest offset leaves 0.15 ps of the tolerance. The early and late
+  arrivals at the flow's own pin stray by up to 0.9 ps from their means, and a
+  different register is taken at each corner. On another layout no single pin
+  may stay within 1 ps, and the check will then fail.
+- OpenSTA passes no rising edge through the kit's ICG cells while
+  ``scan_en`` holds them open. In shift mode it leaves the registers behind
+  every clock gate untimed, 7,415 endpoints with the flow's file at SS. The
+  clk reference sits behind a gate too, so with the hand-off file the core
+  ports lose their budgets as well and 8,111 endpoints are left. The shift
+  file must be timed with a tool that handles these cells, as the router's
+  timer and sign-off do. On this layout the best register without a gate
+  lies 2.17 ps off the flow's pins, so it cannot serve as the reference.
+- Sign-off reads the flow's files, not these. Readers other than the router's
+  timer and OpenSTA were not tried.
