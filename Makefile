@@ -272,6 +272,47 @@ check-handoff-sdc-selftest: $(HANDOFF_CHECK_DIR)/source_func_SS.rpt $(HANDOFF_CH
 	  fi; \
 	done
 
+# TIMING BY PATH CLASS
+# The worst path of each class in functional mode, from the final netlist
+# and the parasitics of a sign-off run with --only slack into
+# SIGNOFF_SLACK_DIR, in one timer session a corner:
+# make -j 2 timing-classes CLASS_RUN=name. With other parasitics, set
+# CLASS_SPEF_SS and CLASS_SPEF_FF and leave CLASS_SIGNOFF_REPORT empty,
+# since the sign-off's slacks then belong to other parasitics.
+TIMER ?= sta
+CLASS_CORNERS = SS FF
+CLASS_THREADS ?= 2
+CLASS_DIR = $(PNR_REPORT_DIR)/classes
+CLASS_NETLIST ?= $(PNR_DIR)/final.v
+SIGNOFF_SLACK_DIR ?= build/signoff/slack
+CLASS_SPEF_SS ?= $(SIGNOFF_SLACK_DIR)/parasitics/SS.spef
+CLASS_SPEF_FF ?= $(SIGNOFF_SLACK_DIR)/parasitics/FF.spef
+CLASS_SIGNOFF_REPORT ?= $(SIGNOFF_SLACK_DIR)/report.json
+CLASS_RUN ?=
+CLASS_ENV = MACRO_LIBS="$(MACRO_LIBS)" PHYSICAL_CELLS="$(TAP_MASTER) $(FILL_CELLS)" TOP=$(TOP) MODE=func SDC_FILE=$(SDC_FUNC)
+
+define class_session
+$(CLASS_DIR)/func_$(1).json: $(CLASS_NETLIST) $(CLASS_SPEF_$(1)) $(SDC_FUNC) scripts/timing_classes.tcl | class-run
+	@mkdir -p $(CLASS_DIR) $(PNR_LOG_DIR)
+	@rm -f $$@
+	$(CLASS_ENV) LIB_FILES="$(LIB_FILES_$(1))" NETLIST_FILE=$(CLASS_NETLIST) SPEF_FILE=$(CLASS_SPEF_$(1)) CORNER=$(1) \
+	  REPORT=$$@ $(TIMER) -no_init -no_splash -exit -threads $(CLASS_THREADS) scripts/timing_classes.tcl \
+	  > $(PNR_LOG_DIR)/classes_func_$(1).log 2>&1 \
+	  || { grep "^timing_classes:" $(PNR_LOG_DIR)/classes_func_$(1).log; tail -n 3 $(PNR_LOG_DIR)/classes_func_$(1).log; \
+	       rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(CLASS_CORNERS),$(eval $(call class_session,$(corner))))
+
+.PHONY: timing-classes class-run
+class-run:
+	@test -n "$(CLASS_RUN)" || { echo "timing-classes: name the run of the layout in CLASS_RUN"; exit 1; }
+
+timing-classes: $(foreach corner,$(CLASS_CORNERS),$(CLASS_DIR)/func_$(corner).json)
+	$(PYTHON) scripts/timing_classes.py --run "$(CLASS_RUN)" \
+	  $(if $(CLASS_SIGNOFF_REPORT),--signoff $(CLASS_SIGNOFF_REPORT)) $^ > $(CLASS_DIR)/timing_classes.rst \
+	  || { rm -f $(CLASS_DIR)/timing_classes.rst; exit 1; }
+	@cat $(CLASS_DIR)/timing_classes.rst
+
 # SIGN-OFF
 # The whole sign-off run takes 20 to 30 minutes and up to 36 GB, so it gets
 # four jobs and a folder of its own; the own checks follow it.
