@@ -171,7 +171,7 @@ LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: checks-selftest check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest
 checks: check-clock check-utilization check-vt-mix check-rules check-handoff-sdc
 checks-selftest: check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest \
-  check-views-selftest check-handoff-sdc-selftest
+  check-views-selftest check-handoff-sdc-selftest timing-classes-selftest
 
 $(PNR_REPORT_DIR)/clock_%.rpt: $(PNR_DIR)/final.stamp scripts/clock_report.tcl
 	@rm -f $@
@@ -303,7 +303,7 @@ $(CLASS_DIR)/func_$(1).json: $(CLASS_NETLIST) $(CLASS_SPEF_$(1)) $(SDC_FUNC) scr
 endef
 $(foreach corner,$(CLASS_CORNERS),$(eval $(call class_session,$(corner))))
 
-.PHONY: timing-classes class-run
+.PHONY: timing-classes timing-classes-selftest class-run
 class-run:
 	@test -n "$(CLASS_RUN)" || { echo "timing-classes: name the run of the layout in CLASS_RUN"; exit 1; }
 
@@ -312,6 +312,23 @@ timing-classes: $(foreach corner,$(CLASS_CORNERS),$(CLASS_DIR)/func_$(corner).js
 	  $(if $(CLASS_SIGNOFF_REPORT),--signoff $(CLASS_SIGNOFF_REPORT)) $^ > $(CLASS_DIR)/timing_classes.rst \
 	  || { rm -f $(CLASS_DIR)/timing_classes.rst; exit 1; }
 	@cat $(CLASS_DIR)/timing_classes.rst
+
+timing-classes-selftest:
+	@mkdir -p $(CLASS_DIR)
+	@if $(CLASS_ENV) LIB_FILES="$(LIB_FILES_SS)" NETLIST_FILE=$(CLASS_NETLIST) SPEF_FILE=tests/cases/missing.spef \
+	    CORNER=SS REPORT=$(CLASS_DIR)/selftest.json \
+	    $(TIMER) -no_init -no_splash -exit scripts/timing_classes.tcl; then \
+	  echo "selftest: the timer session passed without parasitics"; exit 1; \
+	else \
+	  echo "selftest: the timer session failed without parasitics as expected"; \
+	fi
+	@for case in tests/cases/timing_classes_empty.json tests/cases/timing_classes_unparsed.json tests/cases/missing.json; do \
+	  if $(PYTHON) scripts/timing_classes.py --run selftest $$case > /dev/null; then \
+	    echo "selftest: $$case passed the class tables but must fail"; exit 1; \
+	  else \
+	    echo "selftest: $$case failed the class tables as expected"; \
+	  fi; \
+	done
 
 # SIGN-OFF
 # The whole sign-off run takes 20 to 30 minutes and up to 36 GB, so it gets
