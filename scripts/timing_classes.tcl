@@ -201,6 +201,8 @@ set ahb_inputs [ports input ahb_*]
 set request_outputs [ports output {alloc_* stc_* wb* lp2_req_* dc_rx_*}]
 set rob_outputs [ports output rob_*]
 set ahb_outputs [ports output ahb_*]
+set scan_inputs [ports input scan_in*]
+set scan_outputs [ports output scan_out*]
 add_class ports "load pipes, allocation, store commit, invalidation in" {setup hold} \
   [list -from $pipe_inputs] inside [outside_delay input $pipe_inputs]
 add_class ports "ROB commit and squash in" {setup hold} [list -from $rob_inputs] inside [outside_delay input $rob_inputs]
@@ -211,6 +213,8 @@ add_class ports "verdict, re-execution and flush out" {setup hold} \
   [list -to $rob_outputs] inside [outside_delay output $rob_outputs]
 add_class ports "AHB-Lite in" {setup hold} [list -from $ahb_inputs] inside [outside_delay input $ahb_inputs]
 add_class ports "AHB-Lite out" {setup hold} [list -to $ahb_outputs] inside [outside_delay output $ahb_outputs]
+add_class ports "scan in" {setup hold} [list -from $scan_inputs] inside [outside_delay input $scan_inputs]
+add_class ports "scan out" {setup hold} [list -to $scan_outputs] inside [outside_delay output $scan_outputs]
 add_class ports "input to output (arbiter)" {setup hold} \
   [list -from [concat $pipe_inputs $rob_inputs $return_inputs] -to [concat $request_outputs $rob_outputs $ahb_outputs]]
 
