@@ -322,7 +322,8 @@ timing-classes-selftest:
 	else \
 	  echo "selftest: the timer session failed without parasitics as expected"; \
 	fi
-	@for case in tests/cases/timing_classes_empty.json tests/cases/timing_classes_unparsed.json tests/cases/missing.json; do \
+	@for case in tests/cases/timing_classes_empty.json tests/cases/timing_classes_uncovered.json \
+	    tests/cases/timing_classes_unparsed.json tests/cases/missing.json; do \
 	  if $(PYTHON) scripts/timing_classes.py --run selftest $$case > /dev/null; then \
 	    echo "selftest: $$case passed the class tables but must fail"; exit 1; \
 	  else \

@@ -149,6 +149,15 @@ def main():
             if (mode, corner) not in keyed:
                 print(f"timing_classes: no report for {mode} {corner}", file=sys.stderr)
                 return 1
+    # Every session's worst path must lie in some class.
+    for session in sessions:
+        for check in ("setup", "hold"):
+            slacks = [entry["path"]["slack"] for entry in session["classes"] if entry["check"] == check]
+            worst = session[f"worst_{check}"]
+            if not slacks or min(slacks) > worst + 0.005:
+                print(f"timing_classes: the worst {check} path of {session['mode']} {session['corner']} "
+                      f"({worst:+.3f} ps) lies in no class", file=sys.stderr)
+                return 1
     for mode in modes:
         names = [sorted((entry["group"], entry["name"], entry["check"]) for entry in keyed[(mode, corner)]["classes"])
                  for corner in corners]
