@@ -398,6 +398,13 @@ the invalidation-filter slot of their line. A store's stamp is formed after
 ``ssn_now`` has taken the store's own SSN, so it is always newer than that
 SSN.
 
+A store's stamp waits in the write queue of its SSBF bank (h[0] of the hash
+below) from the second cycle after its transfer until the bank writes it, as
+described under Filter clear. ``stc_ready`` falls only for stamps in these
+queues: after the clear that follows a core reset, it is high in cycle t + 1
+whenever no stamp is queued in either bank in cycle t and no store was taken
+in cycle t - 1.
+
 Filter hashes
 -------------
 
@@ -410,6 +417,50 @@ With a = paddr[43:3] (41 bits) and b = paddr[43:6] (38 bits):
 
 A flagged load with stamp S and address p is *hit* when the SSBF stamp at
 h(p) or the invalidation stamp at g(p) is newer than S.
+
+Filter clear
+------------
+
+A clear rewrites every word of both filters in a walk from word 0 up: the
+128 words of each SSBF bank and the 64 words of the invalidation filter (both
+copies at once). A clear starts:
+
+- in the first core cycle after a core reset, which ends at the third rising
+  ``clk`` edge after ``rst_n`` rises,
+- in cycle t + 1 when a store commit taken in cycle t moves ``ssn_now``
+  across a multiple of 2\ :sup:`13`, and in cycle t + 2 when an allocation
+  taken in cycle t does,
+- in the cycle after the core side takes a CTRL write with CLEAR set (see
+  Registers).
+
+A start while a clear runs begins both walks again from word 0.
+
+Each SSBF bank writes one word per cycle, either the oldest stamp in its
+write queue or the clear's next word. The clear takes the write when the
+queue is empty, and otherwise only in the eighth cycle after its previous
+word or its start, so store stamps get at least seven cycles in eight. The
+invalidation filter writes an invalidation's stamp in the cycle after the
+invalidation is taken, and the clear gets every other cycle. The clear after
+a core reset ignores invalidations.
+
+STATUS bit 0 (clear busy) is 1 from the cycle after a start up to the cycle
+in which the last of the three walks writes its last word, and 0 from the
+next cycle on.
+
+The bounds follow from these rules:
+
+- An SSBF walk takes 128 cycles when no stamp is queued and at most eight
+  cycles per word, whatever the store commits. A clear that starts in cycle s
+  writes its last SSBF word no later than cycle s + 1,024, and exactly then
+  when the bank's queue holds a stamp in every cycle of the walk.
+- The invalidation-filter walk takes 64 cycles plus one for each invalidation
+  taken during it. Invalidations in every cycle hold it for as long as they
+  last.
+- The clear after a core reset takes exactly 128 cycles, because no store can
+  be queued while the readies are low and invalidations are ignored.
+- A crossing of a multiple of 2\ :sup:`13` during a clear restarts it. A
+  clear therefore ends no later than 1,024 cycles after its last start, when
+  no invalidation is taken in the last 64 cycles of that time.
 
 Checks against concurrent events
 --------------------------------
@@ -576,8 +627,18 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Outside the last data cycle of a read that ends with OKAY, ``ahb_hrdata``
 keeps its value: the data of the last such read, or zero after a fabric reset.
-A clear started by CTRL.CLEAR ends within 1,024 cycles when no invalidation is
-presented during it, whatever the store commits.
+
+The core side takes each core-register access in one core cycle. That cycle
+begins no earlier than the fourth rising ``clk`` edge after the ``hclk`` edge
+that follows the address phase, and it ends before the ``hclk`` edge that
+lies four edges before the edge that ends the transfer. A read returns the
+register's value in that cycle. A CTRL write takes effect at its end, so
+CTRL.CLEAR starts a clear in the next cycle (see Filter clear). The bounds
+follow from the crossing: the request toggle passes three ``clk`` flops and
+one register before the access, and the answer passes three ``hclk`` flops
+and the slave's ready register before the transfer ends. A synchronizer that
+resolves late only moves the access later and the end of the transfer later
+still.
 
 Counters count modulo 2^32. A write to a counter sets it to zero, whatever the
 data. An event in the cycle of that write is lost. Writes to ID, STATUS and SSN

@@ -102,6 +102,19 @@ instances                macro                 contents                         
 The hashes are defined in the interface document. A stamp write sets one
 16-bit slot through the write mask, so a filter never needs a read-modify-write.
 
+A macro is read only in a cycle whose read data the design uses in the next
+cycle, when the data arrives, so that the read port of an idle macro is not
+clocked and its read data holds. The reads are:
+
+- an address bank in C1 for a flagged load that is picked, whose address is
+  hashed in C2, in C2 for a load held at its deadline without an address
+  port, whose address joins the hold in C3, and for the fill of a held load's
+  address, which enters its re-execution slot in the next cycle,
+- an SSBF bank and an invalidation-filter copy in C2 for a load that is
+  checked, whose stamps are compared in C3,
+- a value bank in R1 for the cache response of a load that is still live,
+  whose value is compared in R2.
+
 The kit's Liberty for these macros has a typical view only. Every timing or
 power figure that rests on them (read time, setup and hold, the 2 mW per macro,
 static IR drop) is therefore an estimate, and the documents and run records
