@@ -66,6 +66,185 @@ def select_doubleword(block, paddr):
     return (block >> 64) & ((1 << 64) - 1) if (paddr >> 3) & 1 else block & ((1 << 64) - 1)
 
 
+# BACKGROUND CLEAR, CYCLE BY CYCLE
+
+SSBF_WORDS = 128
+INVF_WORDS = 64
+FORCED_STEP = 8
+
+
+def region(ssn):
+    return ssn // CLEAR_STEP
+
+
+class ClearWalk:
+    # Each SSBF bank writes one word a cycle, a queued store stamp or the
+    # clear's next word. The clear takes the write when no stamp is queued and
+    # in any case in the eighth cycle after its last word or its start. The
+    # invalidation filter gives the clear every cycle that follows one with no
+    # invalidation, except that the clear after reset ignores invalidations.
+    def __init__(self):
+        self.ssbf_active = [True, True]
+        self.ssbf_word = [0, 0]
+        self.ssbf_idle = [0, 0]
+        self.queued = [0, 0]
+        self.invf_active = True
+        self.invf_word = 0
+        self.init_done = False
+        self.start_cycle = None
+        self.seen = {}
+        self.last_busy = None
+
+    def busy(self):
+        return self.ssbf_active[0] or self.ssbf_active[1] or self.invf_active
+
+    def state(self):
+        return (tuple(self.ssbf_active), tuple(self.ssbf_word), tuple(self.ssbf_idle), tuple(self.queued),
+                self.invf_active, self.invf_word, self.init_done, self.start_cycle)
+
+    def copy(self):
+        other = ClearWalk()
+        other.ssbf_active = list(self.ssbf_active)
+        other.ssbf_word = list(self.ssbf_word)
+        other.ssbf_idle = list(self.ssbf_idle)
+        other.queued = list(self.queued)
+        other.invf_active = self.invf_active
+        other.invf_word = self.invf_word
+        other.init_done = self.init_done
+        other.start_cycle = self.start_cycle
+        other.seen = {cycle: set(values) for cycle, values in self.seen.items()}
+        other.last_busy = self.last_busy
+        return other
+
+    # Stamps arrive from store lanes taken in the cycle before, and an
+    # invalidation taken then owns the filter's write port in this cycle
+    def step(self, cycle, start, arriving, invalidation):
+        busy = self.busy()
+        self.seen.setdefault(cycle, set()).add(busy)
+        self.seen.pop(cycle - 64, None)
+        if busy:
+            self.last_busy = cycle
+        for bank in range(2):
+            grant = self.ssbf_active[bank] and (self.queued[bank] == 0 or self.ssbf_idle[bank] == FORCED_STEP - 1)
+            if self.queued[bank] and not grant:
+                self.queued[bank] -= 1
+            self.queued[bank] += arriving[bank]
+            if start:
+                self.ssbf_active[bank] = True
+                self.ssbf_word[bank] = 0
+                self.ssbf_idle[bank] = 0
+            elif grant:
+                self.ssbf_active[bank] = self.ssbf_word[bank] != SSBF_WORDS - 1
+                self.ssbf_word[bank] = (self.ssbf_word[bank] + 1) % SSBF_WORDS
+                self.ssbf_idle[bank] = 0
+            elif self.ssbf_active[bank] and self.ssbf_idle[bank] != FORCED_STEP - 1:
+                self.ssbf_idle[bank] += 1
+        if start:
+            self.invf_active = True
+            self.invf_word = 0
+        elif self.invf_active and (not invalidation or not self.init_done):
+            self.invf_active = self.invf_word != INVF_WORDS - 1
+            self.invf_word = (self.invf_word + 1) % INVF_WORDS
+        if not busy:
+            self.init_done = True
+
+
+class ClearTimer:
+    # Follows the clear from the transfers at the ports. A CTRL.CLEAR write
+    # starts the clear in one cycle within bounds, so a walk is kept for each
+    # cycle that the write allows.
+    def __init__(self, release_cycle):
+        self.walks = [ClearWalk()]
+        self.cycle = release_cycle
+        self.ssn = 0
+        self.ssn_before = 0
+        self.alloc_pending = None
+        self.captured = [0, 0]
+        self.inv_captured = False
+        self.write_first = None
+        self.starts = 0
+        self.taken()
+
+    def taken(self):
+        self.stores = [0, 0]
+        self.store_ssn = None
+        self.alloc = None
+        self.invalidation = False
+
+    def store(self, paddr_dw, ssn):
+        self.stores[ssbf_slot(paddr_dw << 3) & 1] += 1
+        self.store_ssn = ssn if self.store_ssn is None else max(self.store_ssn, ssn)
+
+    def allocate(self, ssn):
+        self.alloc = ssn if self.alloc is None else max(self.alloc, ssn)
+
+    def invalidate(self):
+        self.invalidation = True
+
+    # Ends the current cycle
+    def step(self):
+        crossing = region(self.ssn) != region(self.ssn_before)
+        self.starts += crossing
+        walks = []
+        for walk in self.walks:
+            if self.write_first is not None and self.cycle >= self.write_first and walk.start_cycle is None:
+                started = walk.copy()
+                started.start_cycle = self.cycle
+                started.step(self.cycle, True, self.captured, self.inv_captured)
+                walks.append(started)
+            walk.step(self.cycle, crossing, self.captured, self.inv_captured)
+            walks.append(walk)
+        self.walks = walks
+        self.merge()
+        newest = [self.ssn] + [ssn for ssn in (self.alloc_pending, self.store_ssn) if ssn is not None]
+        self.ssn_before, self.ssn = self.ssn, max(newest)
+        self.alloc_pending = self.alloc
+        self.captured = self.stores
+        self.inv_captured = self.invalidation
+        self.taken()
+        self.cycle += 1
+
+    def merge(self):
+        kept = {}
+        for walk in self.walks:
+            key = walk.state()
+            if key in kept:
+                for cycle, values in walk.seen.items():
+                    kept[key].seen.setdefault(cycle, set()).update(values)
+            else:
+                kept[key] = walk
+        self.walks = list(kept.values())
+
+    def open_write(self, first):
+        self.write_first = first
+
+    # A write ends with OKAY (0) or ERROR (1), or is cut by a fabric reset (2)
+    # and may or may not be carried out
+    def close_write(self, last, error):
+        if self.write_first is None:
+            return True
+        if error == 2:
+            pass
+        elif error:
+            self.walks = [walk for walk in self.walks if walk.start_cycle is None]
+        else:
+            self.walks = [walk for walk in self.walks
+                          if walk.start_cycle is not None and walk.start_cycle <= last]
+        for walk in self.walks:
+            walk.start_cycle = None
+        self.write_first = None
+        self.merge()
+        return bool(self.walks)
+
+    # Values that STATUS may show for a read that samples one of these cycles
+    def status_values(self, first, last):
+        values = set()
+        for walk in self.walks:
+            for cycle in range(first, last + 1):
+                values |= walk.seen.get(cycle, set())
+        return values
+
+
 # LOAD QUEUE AT ITS PORTS
 
 class Entry:
@@ -333,6 +512,10 @@ def self_test():
         allowed = queue.commit(1)[0][1]
         expect(RETIRE not in allowed, f"load after {stores} stores is hit by its older store")
 
+    # Clear timing: the walk after reset, a start with no traffic, one SSBF
+    # bank kept busy to the end, a restart, and invalidations in every cycle
+    failures.extend(clear_timing_checks())
+
     # Safety of the stamp rule over random traffic
     failures.extend(random_safety(generator, 3000))
 
@@ -340,6 +523,70 @@ def self_test():
         print(f"self-test failed: {failure}")
     print(f"{len(failures) == 0 and 'self-test passed' or 'self-test failed'}")
     return 0 if not failures else 1
+
+
+def run_clear(timer, cycles, stores=(0, 0), invalidation=False, ssn_step=0):
+    for _ in range(cycles):
+        for bank in range(2):
+            for _ in range(stores[bank]):
+                timer.store(bank << 3, timer.ssn + ssn_step)
+        if invalidation:
+            timer.invalidate()
+        timer.step()
+
+
+def clear_timing_checks():
+    failures = []
+
+    def expect(condition, text):
+        if not condition:
+            failures.append(text)
+
+    timer = ClearTimer(0)
+    run_clear(timer, 200)
+    expect(timer.walks[0].last_busy == SSBF_WORDS - 1, "the clear after reset writes one word a cycle")
+
+    # A crossing by an allocation in cycle t starts the clear in cycle t + 2
+    timer = ClearTimer(0)
+    run_clear(timer, 200)
+    timer.allocate(CLEAR_STEP)
+    start = timer.cycle + 2
+    run_clear(timer, 300)
+    expect(timer.walks[0].last_busy == start + SSBF_WORDS, "a clear with no traffic ends 128 cycles after its start")
+    expect(timer.starts == 1, "one crossing starts one clear")
+
+    # One store commit a cycle into bank 0 keeps its queue busy
+    timer = ClearTimer(0)
+    run_clear(timer, 200)
+    timer.store(0, CLEAR_STEP)
+    start = timer.cycle + 1
+    run_clear(timer, 1100, stores=(1, 0))
+    expect(timer.walks[0].last_busy == start + SSBF_WORDS * FORCED_STEP,
+           "a clear under store commits in every cycle ends 1,024 cycles after its start")
+
+    # A restart in the middle of the walk counts from the restart
+    timer = ClearTimer(0)
+    run_clear(timer, 200)
+    timer.store(0, CLEAR_STEP)
+    run_clear(timer, 301, stores=(1, 0))
+    timer.store(0, 2 * CLEAR_STEP)
+    restart = timer.cycle + 1
+    run_clear(timer, 1100, stores=(1, 0))
+    expect(timer.walks[0].last_busy == restart + SSBF_WORDS * FORCED_STEP, "a restart walks every word again")
+
+    # Invalidations in every cycle hold the invalidation filter's walk, but
+    # not that of the clear after reset
+    timer = ClearTimer(0)
+    run_clear(timer, 200, invalidation=True)
+    expect(timer.walks[0].last_busy == SSBF_WORDS - 1, "the clear after reset ignores invalidations")
+    timer.store(0, CLEAR_STEP)
+    start = timer.cycle + 1
+    run_clear(timer, 2000, invalidation=True)
+    expect(timer.walks[0].busy(), "invalidations in every cycle hold the clear")
+    stop = timer.cycle
+    run_clear(timer, 100)
+    expect(timer.walks[0].last_busy == stop + INVF_WORDS, "the clear ends 64 cycles after the invalidations stop")
+    return failures
 
 
 def random_safety(generator, steps):
@@ -391,6 +638,7 @@ class Replay:
 
     def __init__(self):
         self.failures = []
+        self.status_reads = 0
         self.reset()
 
     def reset(self):
@@ -405,6 +653,7 @@ class Replay:
         self.must_hold = {}
         self.bypass = 0
         self.order = []
+        self.timer = None                  # the clear model, from the release of a core reset
 
     def fail(self, text):
         self.failures.append(f"cycle {self.cycle}: {text}")
@@ -418,6 +667,8 @@ class Replay:
         while self.cycle < cycle:
             self.cycle += 1
             self.history = [self.ssn_now] + self.history[:3]
+        while self.timer is not None and self.timer.cycle < cycle:
+            self.timer.step()
 
     def retire(self):
         # The ROB retires in order
@@ -438,6 +689,24 @@ class Replay:
         if kind == "reset":
             self.reset()
             self.cycle = cycle
+        elif kind == "release":
+            self.timer = ClearTimer(cycle)
+        elif kind in ("clear", "cleared", "status") and self.timer is None:
+            self.fail(f"{kind} before the release of a core reset")
+        elif kind == "clear":
+            self.timer.open_write(fields[0])
+        elif kind == "cleared":
+            if not self.timer.close_write(fields[0], fields[1]):
+                self.fail(f"CTRL.CLEAR write that can start no clear up to cycle {fields[0]}")
+        elif kind == "status":
+            first, last, value = fields
+            values = self.timer.status_values(first, last)
+            self.status_reads += 1
+            if not values:
+                self.fail(f"STATUS read of cycles {first} to {last}, which the clear model no longer holds")
+            elif bool(value) not in values:
+                self.fail(f"STATUS clear busy reads {value} for cycles {first} to {last}, the clear model gives "
+                          f"{int(True in values)}")
         elif kind == "bypass":
             self.bypass = fields[0]
         elif kind == "alloc":
@@ -448,6 +717,8 @@ class Replay:
             self.order.append(index)
             self.stamp[index] = stamp
             self.ssn_now = max(self.ssn_now, stamp)
+            if self.timer is not None:
+                self.timer.allocate(stamp)
         elif kind == "writeback":
             index, paddr, mask, data, flagged = fields
             self.queue.writeback(index, paddr, mask, data, flagged)
@@ -457,7 +728,11 @@ class Replay:
             self.ssn_now = max(self.ssn_now, self.committed)
             slot = ssbf_slot(paddr_dw << 3)
             self.ssbf[slot] = max(self.ssbf[slot], max(self.history[3], self.committed) + 1)
+            if self.timer is not None:
+                self.timer.store(paddr_dw, self.committed)
         elif kind == "inv":
+            if self.timer is not None:
+                self.timer.invalidate()
             slot = invf_slot(fields[0] << 6)
             self.invf[slot] = max(self.invf[slot], self.event_stamp())
         elif kind == "request":
@@ -520,7 +795,7 @@ def replay(stream):
     if lines == 0:
         print("replay failed: no trace lines")
         return 1
-    print(f"replay of {lines} transactions: {len(checker.failures)} failures")
+    print(f"replay of {lines} transactions with {checker.status_reads} STATUS reads: {len(checker.failures)} failures")
     return 0 if not checker.failures else 1
 
 
