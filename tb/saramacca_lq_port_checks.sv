@@ -72,3 +72,31 @@ module saramacca_lq_port_checks (
     else $error("ERROR response without its first cycle");
 
 endmodule
+
+// Bound to every macro model, so that it also runs on the flat netlists.
+// A read is allowed only in a cycle whose read data the block can use in the
+// next cycle, as the bench works it out from the ports.
+module lq_macro_read_check (
+  input logic clock,
+  input logic read_enable
+);
+
+  string names [8] = '{"u_value0", "u_value1", "u_addr0", "u_addr1", "u_ssbf0", "u_ssbf1", "u_invf0", "u_invf1"};
+  int    macro = -1;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    foreach (names[i])
+      for (int k = 0; k + names[i].len() <= path.len(); k++)
+        if (path.substr(k, k + names[i].len() - 1) == names[i])
+          macro = i;
+    if (macro < 0)
+      $error("no read rule for the macro at %s", path);
+  end
+
+  read_only_for_use: assert property (@(negedge clock) disable iff (!saramacca_lq_tb.core_up || macro < 0)
+    read_enable |-> saramacca_lq_tb.macro_read_allowed[macro])
+    else $error("%s read in cycle %0d, whose data the block has no use for", names[macro], saramacca_lq_tb.cycle);
+
+endmodule

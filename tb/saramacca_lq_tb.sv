@@ -221,6 +221,11 @@ module saramacca_lq_tb;
     .ahb_hresp          (ahb_hresp)
   );
 
+  // Read enables, checked at the macro models inside the wrappers, which the
+  // netlists keep by instance name
+  bind fakeregfile_64x64 lq_macro_read_check u_read_check (.clock(rclk), .read_enable(ren_in));
+  bind fakeregfile_128x64 lq_macro_read_check u_read_check (.clock(rclk), .read_enable(ren_in));
+
   // ERRORS AND WATCHDOG
 
   string test_name = "random";
@@ -241,8 +246,11 @@ module saramacca_lq_tb;
     end
   endfunction
 
+  real last_clk_edge = 0.0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    last_clk_edge = $realtime;
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, cycle_limit));
       $finish;
@@ -385,6 +393,13 @@ module saramacca_lq_tb;
   int last_writeback_entry = -1;
   bit clear_since_reset = 1'b0;       // a clear other than the one that reset started
 
+  // Macro reads that the ports allow in the next cycle, in the order value,
+  // address, SSBF and invalidation filter, two of each
+  logic [2:0] flagged_requested [2] = '{'0, '0};    // by entry index mod 2, bit k for k cycles ago
+  logic [2:0] ssbf_requested [2] = '{'0, '0};       // by SSBF bank
+  bit         responded [2] = '{1'b0, 1'b0};        // by entry index mod 2, this cycle
+  logic [7:0] macro_read_allowed = '0;
+
   longint ssn_now = 0;                // unwrapped
   longint ssn_committed = 0;
   longint ssn_now_history [4];
@@ -438,7 +453,6 @@ module saramacca_lq_tb;
   longint count_alloc, count_retire, count_check_low, count_check_high, count_held;
   longint count_reexec, count_mismatch, count_vflush, count_clear, count_writeback, count_urgent;
   longint count_clear_extra;
-  int     last_clear_cycle = -10000;
 
   // Driven this cycle, taken at the next edge
   load_op_t    alloc_driven [$];
@@ -556,13 +570,16 @@ module saramacca_lq_tb;
     count_vflush = 0;
     count_clear = 1;
     count_clear_extra = 0;
-    last_clear_cycle = cycle;
     count_writeback = 0;
     count_urgent = 0;
     bypass = 1'b0;
     clear_since_reset = 1'b0;
     last_writeback_entry = -1;
     last_progress_cycle = cycle;
+    flagged_requested = '{'0, '0};
+    ssbf_requested = '{'0, '0};
+    responded = '{1'b0, 1'b0};
+    reset_clear_model();
   endfunction
 
   // PROGRAM GENERATION
@@ -972,6 +989,11 @@ module saramacca_lq_tb;
     end
   endfunction
 
+  function automatic void check_store_ready();
+    if (stc_ready_due && !stc_ready)
+      fail("stc_ready low with no store stamp queued or arriving in the cycle before");
+  endfunction
+
   function automatic void check_reset_outputs();
     if (alloc_ready || stc_ready || rob_commit_ready || wb_ready[0] || wb_ready[1] || wb_ready[2])
       fail($sformatf("ready in reset or before the first clear ends: alloc %b stc %b commit %b wb %b%b%b",
@@ -1003,6 +1025,10 @@ module saramacca_lq_tb;
       e_must_hold[entry] = e_flagged[entry] && must_hold(entry);
       e_must_retire[entry] = must_retire(entry, lanes);
       e_snapshot[entry] = memory_read(e_paddr[entry][43:3]);
+      if (e_flagged[entry]) begin
+        flagged_requested[entry % 2][0] = 1'b1;
+        ssbf_requested[ssbf_slot(e_paddr[entry])[0]][0] = 1'b1;
+      end
       verdict_queue.push_back('{entry, e_uid[entry]});
       trace_line($sformatf("request %h", entry));
       check_index = (check_index + 1) % LQ_DEPTH;
@@ -1135,6 +1161,8 @@ module saramacca_lq_tb;
       e_inv_cycle[entry] = -1;
       if (op.stamp > ssn_now)
         ssn_now = op.stamp;
+      if (op.stamp > alloc_stamp_taken)
+        alloc_stamp_taken = op.stamp;
       trace_line($sformatf("alloc %h %h", entry, op.stamp[15:0]));
       count_alloc++;
       void'(dispatch_queue.pop_front());
@@ -1143,18 +1171,263 @@ module saramacca_lq_tb;
     live_count += alloc_driven.size();
   endfunction
 
-  // ssn_now takes the allocations and store commits of the cycle together
-  function automatic void note_clear_start(longint previous_ssn);
-    if ((previous_ssn >> 13) == (ssn_now >> 13))
-      return;
-    clear_since_reset = 1'b1;
-    // A crossing while an earlier clear may still run can be merged with it
-    if (cycle - last_clear_cycle < 1500)
-      count_clear_extra++;
-    else
-      count_clear++;
-    last_clear_cycle = cycle;
+  // FILTER CLEAR MODEL
+
+  // One possible state of the clear walk, stepped once per core cycle
+  class clear_walk;
+    bit          ssbf_active [2];
+    int          ssbf_word [2];
+    int          ssbf_idle [2];             // cycles since the bank's last clear word
+    int          queued [2];                // store stamps waiting for the bank's write port
+    bit          invf_active;
+    int          invf_word;
+    bit          init_done;
+    int          start_cycle;               // start taken from the open CLEAR write
+    logic [63:0] busy_seen;                 // bit k: busy k cycles before the last cycle stepped
+    logic [63:0] idle_seen;
+
+    function new();
+      reset();
+      busy_seen = '1;
+      idle_seen = '0;
+    endfunction
+
+    function void reset();
+      for (int bank = 0; bank < 2; bank++) begin
+        ssbf_active[bank] = 1'b1;
+        ssbf_word[bank] = 0;
+        ssbf_idle[bank] = 0;
+        queued[bank] = 0;
+      end
+      invf_active = 1'b1;
+      invf_word = 0;
+      init_done = 1'b0;
+      start_cycle = -1;
+    endfunction
+
+    function bit busy();
+      return ssbf_active[0] || ssbf_active[1] || invf_active;
+    endfunction
+
+    function void record(bit busy_now);
+      busy_seen = {busy_seen[62:0], busy_now};
+      idle_seen = {idle_seen[62:0], !busy_now};
+    endfunction
+
+    function clear_walk copy();
+      clear_walk other;
+      other = new();
+      other.ssbf_active = ssbf_active;
+      other.ssbf_word = ssbf_word;
+      other.ssbf_idle = ssbf_idle;
+      other.queued = queued;
+      other.invf_active = invf_active;
+      other.invf_word = invf_word;
+      other.init_done = init_done;
+      other.start_cycle = start_cycle;
+      other.busy_seen = busy_seen;
+      other.idle_seen = idle_seen;
+      return other;
+    endfunction
+
+    function bit same(clear_walk other);
+      if (invf_active != other.invf_active || invf_word != other.invf_word || init_done != other.init_done
+          || start_cycle != other.start_cycle)
+        return 1'b0;
+      for (int bank = 0; bank < 2; bank++)
+        if (ssbf_active[bank] != other.ssbf_active[bank] || ssbf_word[bank] != other.ssbf_word[bank]
+            || ssbf_idle[bank] != other.ssbf_idle[bank] || queued[bank] != other.queued[bank])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Stamps arriving in each bank queue come from store lanes taken in the
+    // cycle before, and an invalidation taken then owns the filter's port now
+    function void step(bit start, int arriving_bank0, int arriving_bank1, bit invalidation);
+      bit busy_now;
+      busy_now = busy();
+      record(busy_now);
+      for (int bank = 0; bank < 2; bank++) begin
+        bit grant;
+        grant = ssbf_active[bank] && (queued[bank] == 0 || ssbf_idle[bank] == 7);
+        if (queued[bank] != 0 && !grant)
+          queued[bank]--;
+        queued[bank] += bank == 0 ? arriving_bank0 : arriving_bank1;
+        if (start) begin
+          ssbf_active[bank] = 1'b1;
+          ssbf_word[bank] = 0;
+          ssbf_idle[bank] = 0;
+        end else if (grant) begin
+          ssbf_active[bank] = ssbf_word[bank] != 127;
+          ssbf_word[bank] = (ssbf_word[bank] + 1) % 128;
+          ssbf_idle[bank] = 0;
+        end else if (ssbf_active[bank] && ssbf_idle[bank] != 7) begin
+          ssbf_idle[bank]++;
+        end
+      end
+      if (start) begin
+        invf_active = 1'b1;
+        invf_word = 0;
+      end else if (invf_active && (!invalidation || !init_done)) begin
+        invf_active = invf_word != 63;
+        invf_word = (invf_word + 1) % 64;
+      end
+      if (!busy_now)
+        init_done = 1'b1;
+    endfunction
+  endclass
+
+  // A CTRL.CLEAR write leaves its start cycle open by a cycle or two, so one
+  // walk is kept for each start cycle that the write allows
+  clear_walk clear_walks [$];
+  longint    ssn_register = 0;             // ssn_now as the block holds it in this cycle
+  longint    ssn_register_before = 0;
+  longint    alloc_stamp_pending = -1;     // youngest stamp allocated in the cycle before
+  longint    alloc_stamp_taken = -1;
+  longint    store_ssn_taken = -1;
+  int        store_lanes_taken [2] = '{0, 0};
+  int        store_lanes_captured [2] = '{0, 0};
+  bit        inv_captured = 1'b0;
+  int        clear_write_first = -1;       // first cycle in which the open CLEAR write may start a clear
+  bit        stc_ready_due = 1'b0;         // no stamp queued and none arriving, so stc_ready must rise
+
+  function automatic void reset_clear_model();
+    if (clear_walks.size() != 1) begin
+      clear_walk walk;
+      walk = new();
+      clear_walks.delete();
+      clear_walks.push_back(walk);
+    end
+    clear_walks[0].reset();
+    clear_walks[0].record(1'b1);
+    ssn_register = 0;
+    ssn_register_before = 0;
+    alloc_stamp_pending = -1;
+    alloc_stamp_taken = -1;
+    store_ssn_taken = -1;
+    store_lanes_taken = '{0, 0};
+    store_lanes_captured = '{0, 0};
+    inv_captured = 1'b0;
+    clear_write_first = -1;
+    stc_ready_due = 1'b0;
   endfunction
+
+  // ssn_now takes a store commit at the end of its cycle and an allocation at
+  // the end of the next, and a clear starts in the cycle after it crosses a
+  // multiple of 2^13
+  function automatic void step_clear_model();
+    bit crossing;
+    int walks;
+    longint next;
+    crossing = (ssn_register >> 13) != (ssn_register_before >> 13);
+    if (crossing) begin
+      clear_since_reset = 1'b1;
+      if (clear_write_first >= 0)
+        count_clear_extra++;
+      else
+        count_clear++;
+    end
+
+    stc_ready_due = clear_walks[0].init_done && clear_walks[0].queued[0] == 0 && clear_walks[0].queued[1] == 0
+                    && store_lanes_captured[0] == 0 && store_lanes_captured[1] == 0;
+
+    walks = clear_walks.size();
+    for (int i = 0; i < walks; i++) begin
+      if (clear_write_first >= 0 && cycle >= clear_write_first && clear_walks[i].start_cycle < 0) begin
+        clear_walk started;
+        started = clear_walks[i].copy();
+        started.start_cycle = cycle;
+        started.step(1'b1, store_lanes_captured[0], store_lanes_captured[1], inv_captured);
+        clear_walks.push_back(started);
+      end
+      clear_walks[i].step(crossing, store_lanes_captured[0], store_lanes_captured[1], inv_captured);
+    end
+    merge_clear_walks();
+
+    next = ssn_register;
+    if (alloc_stamp_pending > next)
+      next = alloc_stamp_pending;
+    if (store_ssn_taken > next)
+      next = store_ssn_taken;
+    ssn_register_before = ssn_register;
+    ssn_register = next;
+    alloc_stamp_pending = alloc_stamp_taken;
+    alloc_stamp_taken = -1;
+    store_ssn_taken = -1;
+    store_lanes_captured = store_lanes_taken;
+    store_lanes_taken = '{0, 0};
+    inv_captured = inv_valid;
+  endfunction
+
+  function automatic void merge_clear_walks();
+    for (int i = clear_walks.size() - 1; i > 0; i--)
+      for (int j = 0; j < i; j++)
+        if (clear_walks[j].same(clear_walks[i])) begin
+          clear_walks[j].busy_seen |= clear_walks[i].busy_seen;
+          clear_walks[j].idle_seen |= clear_walks[i].idle_seen;
+          clear_walks.delete(i);
+          break;
+        end
+  endfunction
+
+  // The write has ended: keep the walks that started within its bounds
+  function automatic void close_clear_write(int last, bit error);
+    if (clear_write_first < 0)
+      return;
+    for (int i = clear_walks.size() - 1; i >= 0; i--)
+      if (error ? clear_walks[i].start_cycle >= 0
+                : clear_walks[i].start_cycle < 0 || clear_walks[i].start_cycle > last)
+        clear_walks.delete(i);
+    if (clear_walks.size() == 0) begin
+      fail($sformatf("CTRL.CLEAR write can start no clear in cycles %0d to %0d", clear_write_first, last));
+      reset_clear_model();
+    end
+    foreach (clear_walks[i])
+      clear_walks[i].start_cycle = -1;
+    merge_clear_walks();
+    trace_line($sformatf("cleared %h %h", last, error));
+    clear_write_first = -1;
+  endfunction
+
+  // STATUS reflects one cycle of the read's window
+  function automatic void check_clear_busy(int first, int last, bit value);
+    bit may_busy, may_idle;
+    if (last < first || cycle - 1 - first > 63 || last > cycle - 1) begin
+      fail($sformatf("STATUS read window %0d to %0d at cycle %0d", first, last, cycle));
+      return;
+    end
+    may_busy = 1'b0;
+    may_idle = 1'b0;
+    foreach (clear_walks[i])
+      for (int c = first; c <= last; c++) begin
+        may_busy |= clear_walks[i].busy_seen[cycle - 1 - c];
+        may_idle |= clear_walks[i].idle_seen[cycle - 1 - c];
+      end
+    trace_line($sformatf("status %h %h %h", first, last, value));
+    if (value ? !may_busy : !may_idle)
+      fail($sformatf("STATUS clear busy reads %0d for cycles %0d to %0d, the clear walk gives %s",
+                     value, first, last, may_busy ? "busy" : "idle"));
+  endfunction
+
+  // Last busy cycle of the clear if no store commit or invalidation is taken
+  // from now on, or -1 while the start of a CLEAR write is open
+  function automatic int clear_end_forecast();
+    clear_walk walk;
+    int at;
+    if (clear_walks.size() != 1 || clear_write_first >= 0)
+      return -1;
+    walk = clear_walks[0].copy();
+    at = cycle;
+    while (walk.busy() && at < cycle + 2000) begin
+      if (at == cycle)
+        walk.step(1'b0, store_lanes_captured[0], store_lanes_captured[1], inv_captured);
+      else
+        walk.step(1'b0, 0, 0, 1'b0);
+      at++;
+    end
+    return at - 1;
+  endfunction
+
 
   // The store's stamp is formed after ssn_now has taken its own SSN
   function automatic void apply_store(store_op_t op);
@@ -1183,6 +1456,9 @@ module saramacca_lq_tb;
       apply_store(store_driven[k]);
       if (store_driven[k].ssn > ssn_now)
         ssn_now = store_driven[k].ssn;
+      if (store_driven[k].ssn > store_ssn_taken)
+        store_ssn_taken = store_driven[k].ssn;
+      store_lanes_taken[ssbf_slot(store_driven[k].paddr)[0]]++;
       void'(store_queue.pop_front());
     end
   endfunction
@@ -1216,6 +1492,7 @@ module saramacca_lq_tb;
     if (!tag_busy[tag] || !tag_answered[tag])
       fail($sformatf("bench answered tag %0d, which has no request", tag));
     tag_busy[tag] = 1'b0;
+    responded[tag_entry[tag] % 2] = 1'b1;
     if (tag_counted[tag])
       slot_freed();
     if (is_removed(tag_uid[tag]))
@@ -1224,6 +1501,25 @@ module saramacca_lq_tb;
     doubleword = e_paddr[entry][3] ? dc_resp_data[127:64] : dc_resp_data[63:0];
     result_queue.push_back('{entry, tag_uid[tag], cycle, masked_equal(doubleword, e_wb_data[entry], e_mask[entry]),
                              doubleword});
+  endfunction
+
+  // A value bank is read in the cycle after a cache response, an address bank
+  // from one to three cycles after a flagged load's request or for a held load
+  // not yet sent, and a filter bank two or three cycles after the request
+  function automatic void allow_macro_reads();
+    bit waiting [2];
+    waiting = '{1'b0, 1'b0};
+    foreach (held_queue[i])
+      waiting[held_queue[i].entry % 2] = 1'b1;
+    for (int half = 0; half < 2; half++) begin
+      macro_read_allowed[half] = responded[half];
+      macro_read_allowed[2 + half] = flagged_requested[half] != 0 || waiting[half];
+      macro_read_allowed[4 + half] = ssbf_requested[half][2:1] != 0;
+      macro_read_allowed[6 + half] = flagged_requested[half][2:1] != 0;
+      flagged_requested[half] = {flagged_requested[half][1:0], 1'b0};
+      ssbf_requested[half] = {ssbf_requested[half][1:0], 1'b0};
+      responded[half] = 1'b0;
+    end
   endfunction
 
   // ROB: RETIREMENT AND SQUASH
@@ -1614,7 +1910,6 @@ module saramacca_lq_tb;
       wb_valid[0] <= 1'b1;
     end else begin
       int squash_uid;
-      longint previous_ssn;
       if (core_high_edges == 0)
         release_cycle = cycle;
       core_high_edges++;
@@ -1637,6 +1932,8 @@ module saramacca_lq_tb;
         alloc_driven.delete();
         pipe_entry = '{-1, -1, -1};
       end
+      if (core_high_edges == 3)
+        trace_line("release");
 
       // Outputs of this cycle
       check_verdicts();
@@ -1644,6 +1941,7 @@ module saramacca_lq_tb;
       check_cache_request();
       check_commit_ready();
       check_allocation_outputs();
+      check_store_ready();
 
       // Transfers of this cycle
       squash_uid = rob_squash_valid && squash_driven_entry >= 0 ? e_uid[squash_driven_entry] : -1;
@@ -1652,13 +1950,18 @@ module saramacca_lq_tb;
       take_writebacks(squash_uid);
       if (squash_uid >= 0)
         take_squash(squash_driven_entry);
-      previous_ssn = ssn_now;
       take_allocation();
       take_stores();
-      note_clear_start(previous_ssn);
       take_invalidation();
       take_response();
       retire_in_order();
+
+      // The synchronized reset reaches the flops two edges after rst_n rises
+      if (core_high_edges <= 2)
+        reset_clear_model();
+      else
+        step_clear_model();
+      allow_macro_reads();
 
       if (measuring && rob_commit_valid == 3'b111)
         stat_commit_full_cycles++;
@@ -1666,6 +1969,8 @@ module saramacca_lq_tb;
         stat_commit_blocked++;
       if (measuring && dc_rx_valid)
         stat_reads++;
+      if (live_count == 0)
+        last_progress_cycle = cycle;
       if (live_count > 0 && cycle - last_progress_cycle > 3000) begin
         fail($sformatf("no verdict, result or retirement for 3000 cycles with %0d loads in flight", live_count));
         report_state();
@@ -1697,7 +2002,34 @@ module saramacca_lq_tb;
   int          ahb_waits;
   logic [31:0] hrdata_held = '0;             // data of the last read that ended with OKAY
 
+  // The core side takes a register access in one core cycle, which begins at
+  // or after the fourth clk edge past the hclk edge that follows the address
+  // phase, and ends before the hclk edge four before the end of the transfer
+  int          ahb_edge = 0;
+  int          ahb_edge_cycle [16];          // core cycle at each of the last hclk edges
+  int          ahb_address_edge = 0;
+  real         last_hclk_edge = 0.0;
+
+  // Core cycle that a read posted now will return, with the block's own
+  // crossing, which takes exactly the first bound above
+  function automatic int read_sample_forecast();
+    real issue_edge;
+    issue_edge = last_hclk_edge + 3.0 * hclk_period;
+    return cycle + int'($floor((issue_edge - last_clk_edge) / clk_period)) + 4;
+  endfunction
+
+  function automatic int access_first_cycle();
+    return ahb_edge_cycle[(ahb_address_edge + 1) % 16] + 4;
+  endfunction
+
+  function automatic int access_last_cycle();
+    return ahb_edge_cycle[(ahb_edge - 4) % 16] - 1;
+  endfunction
+
   always @(posedge hclk) begin
+    last_hclk_edge = $realtime;
+    ahb_edge++;
+    ahb_edge_cycle[ahb_edge % 16] = cycle;
     if (!hresetn) begin
       // The slave takes the reset at the first low edge; one report per reset
       if (fabric_low_edges >= 1 && !ahb_hreadyout && !hreadyout_reported) begin
@@ -1706,6 +2038,13 @@ module saramacca_lq_tb;
       end
       fabric_low_edges++;
       hrdata_held = '0;
+      // A CLEAR write cut by the reset may or may not be carried out
+      if (clear_write_first >= 0) begin
+        foreach (clear_walks[i])
+          clear_walks[i].start_cycle = -1;
+        clear_write_first = -1;
+        trace_line("cleared 0 2");
+      end
       if (ahb_state != 0 || ahb_command_pending) begin
         ahb_result_error = 1'b1;
         ahb_command_pending = 1'b0;
@@ -1727,6 +2066,7 @@ module saramacca_lq_tb;
                        ahb_hrdata, hrdata_held));
       case (ahb_state)
         1: if (ahb_hready) begin
+          ahb_address_edge = ahb_edge;
           ahb_hsel <= 1'b0;
           ahb_htrans <= HTRANS_IDLE;
           ahb_hwrite <= 1'b0;
@@ -1735,7 +2075,17 @@ module saramacca_lq_tb;
           ahb_state = 2;
         end
         2: begin
+          if (ahb_edge == ahb_address_edge + 1 && ahb_command_write && ahb_command_address == REG_CTRL
+              && ahb_command_data[1] && core_up) begin
+            clear_write_first = access_first_cycle() + 1;
+            trace_line($sformatf("clear %h", clear_write_first));
+          end
           if (ahb_hready) begin
+            if (ahb_command_write && ahb_command_address == REG_CTRL)
+              close_clear_write(access_last_cycle() + 1, ahb_hresp);
+            else if (!ahb_command_write && ahb_command_address == REG_STATUS && !ahb_hresp
+                     && ahb_command_trans == HTRANS_NONSEQ && ahb_command_size == 3'b010)
+              check_clear_busy(access_first_cycle(), access_last_cycle(), ahb_hrdata[0]);
             ahb_result_data = ahb_hrdata;
             ahb_result_error = ahb_hresp;
             ahb_command_done = 1'b1;
@@ -1841,11 +2191,11 @@ module saramacca_lq_tb;
     return busy + held_queue.size();
   endfunction
 
-  // A clear may still run for up to 1,024 cycles after a crossing, so its busy bit is then not read
+  // The busy bit of every STATUS read is judged against the clear walk
   task automatic check_registers(input string what);
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, what);
     expect_read(REG_CTRL, {31'd0, bypass}, 32'h0000_0003, what);
-    expect_read(REG_STATUS, expected_status(), (cycle - last_clear_cycle < 1500) ? 32'h001F_FF00 : 32'h001F_FF01, what);
+    expect_read(REG_STATUS, expected_status(), 32'h001F_FF00, what);
     expect_read(REG_SSN, {ssn_committed[15:0], ssn_now[15:0]}, 32'hFFFF_FFFF, what);
     expect_read(REG_CNT_ALLOC, 32'(count_alloc), 32'hFFFF_FFFF, {what, " CNT_ALLOC"});
     expect_read(REG_CNT_RETIRE, 32'(count_retire), 32'hFFFF_FFFF, {what, " CNT_RETIRE"});

@@ -1129,7 +1129,6 @@
       // the loads' lines with changed data
       expect_write_ok(REG_CTRL, 32'h2, "CTRL.CLEAR");
       count_clear++;
-      last_clear_cycle = cycle;
       ahb_read(REG_STATUS, data, error);
       if (error || !data[0])
         fail($sformatf("STATUS %h does not show the clear just started", data));
@@ -1161,7 +1160,60 @@
     wait_cycles(5000);
     drain("crossing clears");
     poll_clear_done();
+
+    clear_end_rounds(1, 1'b0, 6);
+    clear_end_rounds(0, 1'b1, 6);
     check_registers("end of filters test");
+  endtask
+
+  // Store commits to one SSBF bank keep its queue busy from before a clear
+  // starts until after it ends, so that the bank's walk takes a forced word
+  // every eight cycles and ends 1,024 cycles after its last start. With a
+  // restart, the ssn_now crossing that restarts the walk falls at another
+  // point of that eight-cycle step each round. A STATUS read per round is
+  // aimed at the last busy cycle or the one before, because the read's
+  // sample can only be placed to within a cycle.
+  task automatic clear_end_rounds(input int bank, input bit restart, input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int last_busy, target;
+      longint newest;
+      logic [31:0] data;
+      bit error;
+      default_knobs();
+      generate_program = 1'b0;
+      drain("before a clear end round");
+      poll_clear_done();
+
+      address_list.delete();
+      for (int k = 0; k < 64; k++)
+        address_list.push_back(address_in_ssbf_slot({9'(k * 5 + 1), 1'(bank)}));
+      address_list_next = 0;
+      address_mode = 3;
+      store_percent = 100;
+      newest = ssn_now > ssn_dispatch ? ssn_now : ssn_dispatch;
+      ssn_dispatch = (((newest >> 13) + 1) << 13) - 9;
+      generate_program = 1'b1;
+      if (restart) begin
+        wait_cycles(100 + 9 * round);
+        ssn_dispatch += 8192;
+      end
+
+      last_busy = -1;
+      while (last_busy < 0) begin
+        wait_cycles(1);
+        if (clear_walks.size() == 1 && clear_walks[0].ssbf_word[bank] >= 124)
+          last_busy = cycle + 7 - clear_walks[0].ssbf_idle[bank] + 8 * (127 - clear_walks[0].ssbf_word[bank]);
+      end
+      target = last_busy - (restart ? 1 : round % 2);
+      while (read_sample_forecast() < target)
+        wait_cycles(1);
+      if ($test$plusargs("debug"))
+        $display("BENCH clear end round %0d: last busy %0d, read aimed at %0d", round, last_busy,
+                 read_sample_forecast());
+      ahb_read(REG_STATUS, data, error);
+    end
+    drain("after the clear end rounds");
+    poll_clear_done();
   endtask
 
   task automatic poll_clear_done();
@@ -1736,7 +1788,6 @@
       wait_cycles(60);
       expect_write_ok(REG_CTRL, 32'h2, "CTRL.CLEAR under stores");
       count_clear++;
-      last_clear_cycle = cycle;
       clear_since_reset = 1'b1;
       start = cycle;
       do begin
