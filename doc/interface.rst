@@ -440,8 +440,8 @@ write queue or the clear's next word. The clear takes the write when the
 queue is empty, and otherwise only in the eighth cycle after its previous
 word or its start, so store stamps get at least seven cycles in eight. The
 invalidation filter writes an invalidation's stamp in the cycle after the
-invalidation is taken, and the clear gets every other cycle. The clear after
-a core reset ignores invalidations.
+invalidation is taken, and the clear gets each of the remaining cycles. The
+clear after a core reset ignores invalidations.
 
 STATUS bit 0 (clear busy) is 1 from the cycle after a start up to the cycle
 in which the last of the three walks writes its last word, and 0 from the
@@ -459,8 +459,9 @@ The bounds follow from these rules:
 - The clear after a core reset takes exactly 128 cycles, because no store can
   be queued while the readies are low and invalidations are ignored.
 - A crossing of a multiple of 2\ :sup:`13` during a clear restarts it. A
-  clear therefore ends no later than 1,024 cycles after its last start, when
-  no invalidation is taken in the last 64 cycles of that time.
+  clear whose last start is in cycle s therefore writes its last word no
+  later than cycle s + 1,024, as long as at least 64 of the cycles s to
+  s + 1,023 take no invalidation.
 
 Checks against concurrent events
 --------------------------------
