@@ -8,7 +8,8 @@ commits, retires in order and squashes, three load pipes, two store-commit
 lanes, an invalidation source, a data cache with its memory, and an AHB-Lite
 master on ``hclk``. A scoreboard follows every transfer and checks every
 output in every cycle in which the specification defines it. The design under
-test is instantiated once, as ``dut``, and the bench never looks inside it.
+test is instantiated once, as ``dut``. The bench never looks inside it, except
+for a read checker that it binds to the macro models.
 
 Reference model
 ---------------
@@ -28,6 +29,17 @@ through the stamp rule to show that every stale flagged load is held. We saw
 it fail on a broken hash, on a broken compare, and on a copy in which store
 commits leave ``ssn_now`` alone (the SSN register after every run, and the
 load after 32,767 stores).
+
+The model also follows the filter clear cycle by cycle, as the interface
+specification gives it under Filter clear: a write queue per SSBF bank fed by
+the store commits, the clear's forced word in every eighth cycle while stamps
+are queued, the invalidation filter's idle cycles, restarts, and the clear
+after reset. A CTRL.CLEAR write can start the clear in one of a cycle or two,
+so the model keeps one walk for each start that the write allows and merges
+walks that meet. ``--self-test`` checks the walk's lengths: 128 cycles after
+reset and with no traffic, 1,024 cycles from a start and from a restart with a
+store commit to one bank in every cycle, and 64 cycles from the end of an
+invalidation in every cycle.
 
 ``--generate`` writes the data files in ``tests/cases/`` that the bench reads
 with ``$readmemh``:
@@ -57,21 +69,24 @@ fail on an edited vector file.
 
 With ``+trace`` the bench prints every transaction it records (allocation,
 write-back, store commit, invalidation, commit request, verdict, re-execution
-result with the returned doubleword, squash, reset, bypass), and
-``reference.py --replay`` runs them through the model's own pointers, stamps
-and compare. It fails on a verdict or result that the model does not allow,
-on a request that is not at the model's check pointer, and on a trace with
-no transactions. We saw it fail on a trace in which one held verdict was
-edited to retire.
+result with the returned doubleword, squash, reset and its release, bypass,
+CTRL.CLEAR writes, and STATUS reads with the cycles they can sample), and
+``reference.py --replay`` runs them through the model's own pointers, stamps,
+compare and clear walk. It fails on a verdict or result that the model does
+not allow, on a request that is not at the model's check pointer, on a STATUS
+busy bit that no walk gives in the read's cycles, and on a trace with no
+transactions. We saw it fail on a trace in which one held verdict was edited
+to retire, and on one in which the busy bit of one STATUS read was edited
+from 1 to 0.
 
 Testbench
 ---------
 
 The bench is built from ``tb/lq_tb_pkg.sv`` (constants, hashes, the random
-generator), ``tb/saramacca_lq_port_checks.sv`` (assertions on the ports),
-``tb/saramacca_lq_tb.sv`` (models, drivers, scoreboard) and
-``tb/saramacca_lq_tests.svh`` (the runs). It keeps its own random generator,
-so a seed gives the same stimulus in every simulator.
+generator), ``tb/saramacca_lq_port_checks.sv`` (assertions on the ports and
+the macro read checker), ``tb/saramacca_lq_tb.sv`` (models, drivers,
+scoreboard) and ``tb/saramacca_lq_tests.svh`` (the runs). It keeps its own
+random generator, so a seed gives the same stimulus in every simulator.
 
 The core side is one clocked process. The test sequences only change its
 settings and inject directed loads, stores and invalidations, and they act
@@ -172,16 +187,42 @@ The scoreboard and the port assertions check the following in every run.
        ``ahb_hrdata`` in every ``hclk`` cycle equal to the data of the last
        read that ended with OKAY (zero after a fabric reset), except in the
        last data cycle of such a read
+   * - ``STATUS`` clear busy
+     - in every STATUS read, equal to the clear walk in the core cycle that
+       the read takes. The bench bounds that cycle by the access rule of the
+       interface specification's Registers section, from the ``hclk`` edges
+       of the transfer, and steps its own copy of the walk from the
+       transfers at the ports. A CTRL.CLEAR write leaves its start open
+       within the same bounds, and the bench keeps one walk for each start
+       until the write ends
+   * - ``stc_ready``
+     - high in every cycle that follows one with no stamp queued in either
+       SSBF bank (by the walk's queue count) and no store taken in the cycle
+       before that
+   * - macro read enables
+     - an assertion bound to each macro model allows a read only where the
+       ports leave a use for its data in the next cycle: a value bank in the
+       cycle after a cache response for a load of its entry parity, an
+       address bank one to three cycles after a request with a flagged load
+       of its parity or while a held load of its parity waits for its cache
+       read, and an SSBF bank or invalidation-filter copy two or three cycles
+       after a request with a flagged load of its bank or parity
    * - registers
      - after each drain, exact values of ``CTRL``, ``STATUS``, ``SSN`` (with
        ``ssn_now`` following the store commits) and
        every counter except ``CNT_CHECK`` and ``CNT_WBWAIT``, which are
-       bounded; counters read in traffic never decrease and never pass the
-       bench's own count
+       bounded; ``CNT_CLEAR`` counts the starts of the bench's walk; counters
+       read in traffic never decrease and never pass the bench's own count
+
+The read checker is bound to the macro models and not to the wrappers,
+because the sign-off's mutant runs and the netlists flatten the wrappers and
+keep only the macro instances, under the wrappers' instance names
+(``u_addr0.u_macro``). The checker finds its macro by that name and fails on
+a name it does not know.
 
 A watchdog ends a run that passes its cycle limit, reports any 3,000 cycles
-without a verdict, result or retirement, and bounds every drain and every AHB
-transfer.
+with a load in flight and without a verdict, result or retirement, and bounds
+every drain and every AHB transfer.
 
 Runs
 ----
@@ -217,7 +258,11 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        flagged load with stamp 2\ :sup:`13` k - 2, truly hit in that filter,
        whose check reads its word in the cycle that the clear started by
        the crossing writes it (request swept over 16 cycles, one round each),
-       which must be held
+       which must be held; six clears started by a store commit that crosses
+       a multiple of 2\ :sup:`13` while store commits to SSBF bank 1 keep
+       its queue busy to the end, and six in bank 0 restarted by a second
+       crossing 100 to 145 cycles after the first, each with one STATUS read
+       aimed at the last busy cycle or the one before
      - R1, R9
    * - ``+test=stamps``
      - commit requests before the older stores, whose re-execution must wait
@@ -383,7 +428,14 @@ What is not checked
 - Events that land in the request cycle or later. The specification lets the
   check see them or not.
 - ``CNT_CHECK`` and ``CNT_WBWAIT``, which are held to bounds; ``CNT_CLEAR``
-  when two clears start within 1,500 cycles, which is held to a range.
+  when a crossing falls while a CTRL.CLEAR write is open, which is held to a
+  range.
+- Macro reads to the cycle. The read checker allows each read in a window of
+  up to three cycles after a request, or while a held load waits, so an
+  extra read inside such a window passes. It judges the read enable only,
+  not the read address.
+- ``stc_ready`` beyond its rule. A ready that stays high while stamps are
+  queued is not a fault, and one that falls with stamps queued passes.
 - The urgent rule to the cycle. Reads are allowed 21 cycles from the point
   where the bench sees them sendable, four more than the specification's 17,
   because the block's view of ``ssn_committed`` and of a new queue entry lags
@@ -439,44 +491,131 @@ held verdict then stays live in that slot. The squash-at-hold step of
 
   BENCH FAIL cycle 13595: cache read of block 0004020c0c with no held load waiting
 
-The mutants below change nothing at the ports, or change only what the
-interface specification leaves to the design, and stay listed as survivors.
+The sign-off's mutant check on commit ``178c3ea`` left five survivors (26 of
+30 over every module and 19 of 20 in control logic caught). We read each one
+in the mutated netlist that the check writes, and four of them are now
+caught.
+
+Mutant 17 holds the read enable of address bank 0 high (pin ``ren_in`` of
+``u_addr0.u_macro``). No port shows the extra reads, because the read data is
+used only in the cycle after a requested read. The read checker fails it in
+the first cycles after reset, while the clear that reset starts runs::
+
+  %Error: saramacca_lq_port_checks.sv:100: Assertion failed in saramacca_lq_tb.dut.u_addr0.u_macro.u_read_check.read_only_for_use: u_addr0 read in cycle 14, whose data the block has no use for
+
+Mutants 11, 21 and 98 change the idle count of the SSBF clear, which places
+the clear's forced word among the store stamps of its bank. The netlist gives
+the three assignments to that count as separate write ports, and the mutants
+sit on them, not on the reset value as the earlier reading had it. Mutant 11 keeps
+bank 1's count when the clear takes a word, 21 loads 1 in place of 0 into
+bank 1's count at a start, and 98 keeps bank 0's count at a start.
+
+- Mutant 11 lets the clear take bank 1's write in every cycle once it has
+  forced one word. The bank's stamps then stay queued and ``stc_ready`` stays
+  low for the rest of the walk, although by the interface rule the queue has
+  drained. The ``stc_ready`` rule fails it in the clear under stores of
+  ``+test=corners``::
+
+    BENCH FAIL cycle 21804: stc_ready low with no store stamp queued or arriving in the cycle before
+
+- Mutant 21 moves bank 1's forced words one cycle earlier after every start
+  while the bank holds stamps. Only a walk whose queue stays busy to its end
+  shows this, as an end at s + 1,023 in place of s + 1,024. A walk whose queue
+  empties writes a word in every cycle without a queued stamp, and its end,
+  128 cycles plus one per stamp written during the walk, is the same either
+  way. The clear end rounds of ``+test=filters`` failed it in four of six
+  rounds, each with the read aimed at the last busy cycle::
+
+    BENCH FAIL cycle 13617: STATUS clear busy reads 0 for cycles 13609 to 13609, the clear walk gives busy
+
+- Mutant 98 lets a restart keep bank 0's count, so the first forced word
+  after the restart comes up to seven cycles early and a busy walk ends as
+  much earlier. The restarted rounds, whose restarts found the count at 0, 2,
+  3, 4, 5 and 6, failed it in the five rounds with a nonzero count::
+
+    BENCH FAIL cycle 21802: STATUS clear busy reads 0 for cycles 21794 to 21794, the clear walk gives busy
+
+We also saw each new check fail on a scratch copy of the RTL, outside the
+repository, with the same change by hand: the read checker with address
+bank 0's read enable tied high, the ``stc_ready`` rule with bank 1's count
+kept at a word, and the STATUS check with bank 1's count loaded with 1 at a
+start and with bank 0's count kept at a start. They passed on the design.
+
+Mutant 26 stays a survivor. It marks a re-execution slot as dropped when the
+slot is released. No port sequence can show it:
+
+- Every read of the dropped bit is qualified by the slot being busy (fill and
+  squash tests), queued (the purge) or at the head of the send order (the
+  skip), and a free slot is none of these. A slot leaves the send order when
+  it is sent, skipped or purged, and it is released only after that, by its
+  response, the skip, the purge or the drop of its unsent request.
+- A response for the slot's tag treats the load as dropped whenever no
+  request is sent, which is the case for a free slot. The cache answers only
+  requests, so no such response comes.
+- The insert that makes the slot busy again writes the dropped bit from the
+  squash test of its own hold, and a core reset clears it.
+
+The sequences that come nearest to it all passed on the mutant in the
+sign-off's check: a slot released by its response and filled again in the
+next cycle (the new held loads of ``+test=reexec`` in slots whose responses
+are still out), a lone held load squashed one to five cycles after its
+request in every slot, so that the squash lands before, in and after the
+cycle that fills the slot (``+test=reexec``), the purge of a send order whose
+loads were all removed (``+test=corners`` and ``+test=reexec``), squashes in
+random traffic (``+test=random``), and core resets with requests
+outstanding (``+test=resets``).
+
+The check now catches 29 of 30 mutants over every module (96.7%, limit 85%)
+and 20 of 20 in control logic (100%, limit 70%), from the run of ``signoff
+run --only mutants`` on commit ``1928a89``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 50
+   :widths: 10 45 25 20
 
    * - mutant
      - change
-     - why the ports do not show it
-   * - 11
-     - reset value of the SSBF clear's idle count stuck at 0
-     - the reset value is already zero, so the logic is unchanged
-   * - 21
-     - bit 0 of that reset value inverted
-     - the count only raises a forced write at 7, and the clear after reset
-       is granted a write in its first cycle, because no store can be queued
-       while the readies are low; the grant clears the count
-   * - 98
-     - the reset signal stuck at 0 in the enable of the branch that clears
-       bank 0's idle count when a clear starts (the reset branch itself is
-       not changed)
-     - the count is nonzero only while a clear runs, so the mutant only lets
-       a clear that restarts in the middle of its walk take its first forced
-       slot up to seven cycles early; that moves when ``stc_ready`` falls
-       and can only shorten the clear, and the interface leaves both open.
-       A scratch bench with one store commit a cycle into one SSBF bank and
-       a second CTRL.CLEAR during the clear, at eight phases, saw the clear
-       end within 1,038 cycles of the second write on the design and on the
-       mutant alike, and both runs passed
+     - before (``178c3ea``)
+     - now (``1928a89``)
    * - 17
-     - read enable of address bank 0 stuck at 1
-     - the extra reads are never selected: the read data is used only in the
-       cycle after a requested read, and it is then the same
+     - read enable of address bank 0 held high
+     - survived
+     - caught, ``+test=full``
+   * - 11
+     - bank 1's idle count kept when the clear takes a word
+     - survived
+     - caught, ``+test=corners``
+   * - 21
+     - bank 1's idle count loaded with 1 at a start
+     - survived
+     - caught, ``+test=filters``
+   * - 98
+     - bank 0's idle count kept at a start
+     - survived
+     - caught, ``+test=filters``
    * - 26
      - a released re-execution slot marked as dropped
-     - a free slot's dropped bit is read nowhere (every use is qualified by
-       busy, queued or a sent request) and the next insert overwrites it
+     - survived
+     - survived, no port sequence shows it
+
+Findings
+--------
+
+- The interface specification promised that a clear started by CTRL.CLEAR
+  ends within 1,024 cycles when no invalidation is presented, whatever the
+  store commits. The design does not meet the last part. A store commit or
+  an allocation that moves ``ssn_now`` across a multiple of 2\ :sup:`13`
+  during the clear restarts it, and the clear then ends up to 1,024 cycles
+  after that crossing. Counted from its own start, every clear meets the
+  bound, and exactly reaches it when a bank's queue stays busy. The
+  interface now gives the rule from the last start. A time taken from the
+  CTRL write's address phase to the end of a STATUS read adds the two
+  crossings, about 7 cycles before the write starts the clear and about 8
+  after the cycle that the read samples, which is why such readings exceed
+  1,024 cycles.
+- ``stc_ready`` had no rule beyond its meaning, so a clear that held the
+  store port off for a whole walk passed the bench. The interface now says
+  that it falls only for queued stamps.
 
 Results
 -------
@@ -486,11 +625,19 @@ load and a younger load 2\ :sup:`15` - 2 ahead of ``ssn_now`` in one
 allocation group, and the RTL then kept ``ssn_now`` and retired the load after
 a hit. The specification now bounds the advance of one allocation cycle below
 2\ :sup:`15`, which the core's dispatch width guarantees, and that run was
-removed. The replay of ``+test=random +seed=1`` (113,110 transactions) and
-``+test=filters`` (20,311) through the reference model found no fault. Run
-times are Verilator's from ``make bench``, 9.9 s in all, taken while a
-second bench was being compiled on the same machine. The other simulator was
-not run on the new bench.
+removed. The replay of ``+test=random +seed=1`` (113,437 transactions, 375
+STATUS reads) and ``+test=filters`` (33,748 transactions, 136 STATUS reads)
+through the reference model found no fault. Run times are Verilator's from
+``make bench`` on commit ``1928a89``, 15.8 s in all, on a machine that other
+jobs kept at a load near 16, so the times vary between runs. The clear end
+rounds add about 11,000 cycles to ``+test=filters`` (39 us of simulated time
+against 26 us before). ``signoff run --only bench,coverage`` on the same
+bench passed every run (15 of 15 items), with 98.2% of lines (982 of 1,000)
+and 96.6% of branches (309 of 320) covered. The sign-off's gate-level runs
+were not made for this bench, so the read checker has not yet run on a
+netlist. Its lookup by instance name was tried on a small example with the
+escaped names of the flat netlists. The other simulator was not run on the
+new bench.
 
 .. list-table::
    :header-rows: 1
@@ -500,37 +647,45 @@ not run on the new bench.
      - seconds
    * - ``+test=workload``
      - pass
-     - 1.12
+     - 1.25
    * - ``+test=random +seed=1``
      - pass
-     - 2.32
+     - 2.55
    * - ``+test=random +seed=2``
      - pass
-     - 2.30
+     - 2.36
    * - ``+test=filters``
      - pass
-     - 0.86
+     - 1.39
    * - ``+test=stamps``
      - pass
-     - 0.45
+     - 3.74
    * - ``+test=latency``
      - pass
-     - 0.26
+     - 0.38
    * - ``+test=full``
      - pass
-     - 0.26
+     - 0.28
    * - ``+test=reexec``
      - pass
-     - 0.98
+     - 0.97
    * - ``+test=resets``
      - pass
-     - 0.43
+     - 0.86
    * - ``+test=registers``
      - pass
-     - 0.25
+     - 0.47
    * - ``+test=corners``
      - pass
-     - 1.30
+     - 1.56
+
+A scratch copy of the bench compared its clear walk with the block's own
+busy flag in every cycle of all eleven runs and ``+test=collisions``, and the
+sampled cycle of every STATUS read with the read's window. They never
+differed, and every sample fell on the first cycle of its window, which was
+one cycle wide in 131 of the 136 reads of ``+test=filters``. In every round
+that kept a bank's queue busy, the walk ended exactly 1,024 cycles after its
+last start.
 
 The bench now follows the settled rules for five further cases, which the
 RTL in this tree predates. On that RTL every run fails on ``ahb_hreadyout``
@@ -552,7 +707,8 @@ cache read two cycles after the waiting head load was squashed
 invalidations lost in the clear after a core reset (``+test=resets``). The
 last one is now the specified behaviour, and the bench follows it.
 
-The workload run printed these figures against the specification's limits.
+The workload run of ``make bench`` on commit ``1928a89`` printed these figures
+against the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +720,13 @@ The workload run printed these figures against the specification's limits.
      - 2.004
      - at least 2.0
    * - ``commit_rate``
-     - 2.707
+     - 2.721
      - at least 2.0
    * - ``check_rate``
      - 2.015
      - at least 2.0
    * - ``reexec_rate``
-     - 0.999
+     - 1.000
      - at least 1.0
    * - ``writeback_peak``
      - 3
@@ -585,20 +741,19 @@ The workload run printed these figures against the specification's limits.
      - 3
      - at most 4
    * - ``writeback_rate_random``
-     - 2.007
+     - 2.037
      - none
    * - ``check_rate_random``
-     - 1.370
+     - 1.357
      - none
    * - ``cycles``
-     - 16,081
+     - 16,256
      - none
 
-``reexec_rate`` misses its limit by 0.001: the block gave 2,480 results in
-the 2,483 cycles between the first and the last result of the phase. One
-result per cycle is the most the single cache port allows, so the limit holds
-only with no idle cycle at all in the window. We report the figure as
-measured.
+``reexec_rate`` meets its limit with no margin: the block gave 2,483 results
+in the 2,483 cycles between the first and the last result of the phase. One
+result per cycle is the most the single cache port allows, so one idle cycle
+in that window would miss it.
 
 Scan shift and X check
 ----------------------
