@@ -39,7 +39,9 @@ so the model keeps one walk for each start that the write allows and merges
 walks that meet. ``--self-test`` checks the walk's lengths: 128 cycles after
 reset and with no traffic, 1,024 cycles from a start and from a restart with a
 store commit to one bank in every cycle, and 64 cycles from the end of an
-invalidation in every cycle.
+invalidation in every cycle. We saw it fail on a copy of the model that
+forces a clear word every seventh cycle (the 1,024-cycle cases) and on one
+in which invalidations never hold the clear.
 
 ``--generate`` writes the data files in ``tests/cases/`` that the bench reads
 with ``$readmemh``:

@@ -544,7 +544,7 @@ def clear_timing_checks():
 
     timer = ClearTimer(0)
     run_clear(timer, 200)
-    expect(timer.walks[0].last_busy == SSBF_WORDS - 1, "the clear after reset writes one word a cycle")
+    expect(timer.walks[0].last_busy == 127, "the clear after reset writes one word a cycle")
 
     # A crossing by an allocation in cycle t starts the clear in cycle t + 2
     timer = ClearTimer(0)
@@ -552,7 +552,7 @@ def clear_timing_checks():
     timer.allocate(CLEAR_STEP)
     start = timer.cycle + 2
     run_clear(timer, 300)
-    expect(timer.walks[0].last_busy == start + SSBF_WORDS, "a clear with no traffic ends 128 cycles after its start")
+    expect(timer.walks[0].last_busy == start + 128, "a clear with no traffic ends 128 cycles after its start")
     expect(timer.starts == 1, "one crossing starts one clear")
 
     # One store commit a cycle into bank 0 keeps its queue busy
@@ -561,7 +561,7 @@ def clear_timing_checks():
     timer.store(0, CLEAR_STEP)
     start = timer.cycle + 1
     run_clear(timer, 1100, stores=(1, 0))
-    expect(timer.walks[0].last_busy == start + SSBF_WORDS * FORCED_STEP,
+    expect(timer.walks[0].last_busy == start + 1024,
            "a clear under store commits in every cycle ends 1,024 cycles after its start")
 
     # A restart in the middle of the walk counts from the restart
@@ -572,20 +572,20 @@ def clear_timing_checks():
     timer.store(0, 2 * CLEAR_STEP)
     restart = timer.cycle + 1
     run_clear(timer, 1100, stores=(1, 0))
-    expect(timer.walks[0].last_busy == restart + SSBF_WORDS * FORCED_STEP, "a restart walks every word again")
+    expect(timer.walks[0].last_busy == restart + 1024, "a restart walks every word again")
 
     # Invalidations in every cycle hold the invalidation filter's walk, but
     # not that of the clear after reset
     timer = ClearTimer(0)
     run_clear(timer, 200, invalidation=True)
-    expect(timer.walks[0].last_busy == SSBF_WORDS - 1, "the clear after reset ignores invalidations")
+    expect(timer.walks[0].last_busy == 127, "the clear after reset ignores invalidations")
     timer.store(0, CLEAR_STEP)
     start = timer.cycle + 1
     run_clear(timer, 2000, invalidation=True)
     expect(timer.walks[0].busy(), "invalidations in every cycle hold the clear")
     stop = timer.cycle
     run_clear(timer, 100)
-    expect(timer.walks[0].last_busy == stop + INVF_WORDS, "the clear ends 64 cycles after the invalidations stop")
+    expect(timer.walks[0].last_busy == stop + 64, "the clear ends 64 cycles after the invalidations stop")
     return failures
 
 
