@@ -494,12 +494,37 @@ Clock tree
 
 The root of ``clk`` is near the west edge, where the pin enters. The trunk
 runs on M6 and M7 to the middle of the core, and the leaf levels fan out from
-there on the lower layers. The macros' clock pins are tapped about 50 ps ahead
-of the registers. The lead covers most of the macros' 50 ps hold without
-buffer chains. It takes 50 ps from the paths into the macros and gives it to
-the paths out of them. At the fast corner the lead shrinks to about 27 ps, so
-hold into the macros is checked there first. ``hclk`` has a small tree of its
-own for the slave at the west edge.
+there on the lower layers. ``hclk`` has a small tree of its own for the slave
+at the west edge.
+
+The macros' clock pins are tapped from the register tree ahead of the
+registers. A lead takes time from the paths into a macro (read address, write
+address, data, mask and enables) and gives it to the paths out of it, and it
+covers part of the macros' 50 ps hold without buffer chains. The macros' paths
+are not alike, so each macro gets a lead of its own. Once the tree is built,
+the clock-tree stage times each macro's worst path in and out at SS and moves
+its lead by half their difference, so that both keep the same margin. The lead
+stays within 0 to 80 ps, and never falls so far that the paths into the macro
+keep less than 25 ps of hold at FF before hold repair. Each candidate tree
+buffer is timed in place, and the one nearest the wanted lead is kept.
+
+==============  ===========================================  ==========================  =============
+macros          paths out                                    paths in                    lead SS / FF
+==============  ===========================================  ==========================  =============
+filters         stamp select and 16-bit compare in the       stamp writes and read       71 to 76 /
+                check cycle, through to the held word        addresses                   40 to 45 ps
+address         compare of the queued lane in the check      read enable and write-back  65 / 36 ps
+value           compare and flush of the returned data       write-back registers        7 to 11 /
+                                                                                         5 to 8 ps
+==============  ===========================================  ==========================  =============
+
+The leads are those of route-R, from the sign-off run's parasitics (run record
+"Sign-off of the routed block (route-R)"). The filters sit near the 80 ps
+bound, because their reads carry the check's compare and the paths into them
+have more than 200 ps to spare. The value macros' reads have about 400 ps to
+spare, so their lead goes nearly to zero and is then held by the hold of the
+write-back paths into them. The lead shrinks at the fast corner, so hold into
+the macros is checked there first.
 
 The targets are 80 ps skew and 350 ps insertion delay at the slow corner. Port
 registers are kept close to the mean clock arrival, from which the port
@@ -568,7 +593,7 @@ macro read                           218 x 1.10 (typical-only derate)           
 
 The clock derate is 5% late on launch and 5% early on capture over the part of
 the tree that the two do not share. A path that ends at a macro input loses the
-50 ps lead, and one that starts at a macro output gains it.
+macro's lead, and one that starts at a macro output gains it.
 
 =====  ==================================================================  =============
 cycle  path                                                                estimate (ps)
