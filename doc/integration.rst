@@ -3,7 +3,7 @@ Saramacca-LQ integration notes
 
 Saramacca-LQ is the load queue of one core, delivered as a hard block closed
 flat on ASAP7 at 850 MHz. It contains eight SRAM macros in a row along its
-north edge and about 48,000 placed cells. The outline is a 2:1 rectangle with
+north edge and about 44,000 placed cells. The outline is a 2:1 rectangle with
 the long edge south, and the run record of the first synthesis and placement
 gives its size. Every wide interface enters on the south edge, and clocks,
 resets, AHB-Lite and scan enter on the west edge. Signals use M1 to M7, with
