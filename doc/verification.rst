@@ -914,3 +914,100 @@ Not checked by these runs:
   to the sign-off's timing of the ``shift`` mode,
 - delays, since the cells run without specify blocks,
 - unknown outputs during reset, and with inputs other than idle.
+
+Equivalence
+-----------
+
+Three proofs tie the netlists to the RTL. ``make equivalence`` is our own
+target (its commands are in ``tools/synth.mk``), and the other two are checks
+of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - compares
+     - method
+   * - ``make equivalence``
+     - synthesized netlist with the RTL
+     - sequential, from reset, guided by the synthesis stages; registers need
+       not pair by name
+   * - sign-off ``equiv``
+     - final netlist with the synthesized netlist
+     - register by register from matching states; an undecided point fails
+   * - sign-off ``rtl``
+     - final netlist with the RTL
+     - register by register from matching states; a point that the proof
+       leaves undecided is compared over 64 random runs of 20,000 cycles
+
+Both sign-off checks compare with ``scan_en`` held low and leave out the 16
+``scan_out`` ports. We ran ``make equivalence`` on the synthesized netlist and
+``signoff run signoff/saramacca_lq.toml --only equiv,rtl -j 4`` on the final
+netlist of the current layout, both built from the RTL of commit ``cd4eb02``.
+The synthesized netlist is the one that the layout reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - result
+     - figures
+     - seconds
+   * - ``make equivalence``
+     - proved
+     - 8 macros compared at their pins
+     - 31
+   * - ``equiv``
+     - pass
+     - 140 of 140 outputs, 8,441 of 8,441 registers, 1,156 of 1,156 macro
+       inputs
+     - 77
+   * - ``rtl``
+     - pass, not a full proof
+     - 140 of 140 outputs, 8,436 of 8,444 registers, 1,156 of 1,156 macro
+       inputs; 8 of 26,628 compare points on random runs, which showed no
+       difference
+     - 707
+
+Undecided points
+~~~~~~~~~~~~~~~~
+
+The ``rtl`` check leaves the next states of bits 1 to 4 of two registers of
+the re-execution queue undecided and rests them on its random runs:
+
+- ``u_reexec.count_q[4:1]``, the number of busy slots,
+- ``u_reexec.available_q[4:1]``, the number of slots that the verdicts of the
+  next cycle may fill.
+
+Bit 0 of both registers is proved. ``count_q`` loads its own value plus the
+loads held in the cycle before, less the slots released by a response, a skip
+or a dropped request, less the slots emptied by a purge of the send order. The
+purge term counts the set bits of the 16-bit ``queued_q``, written in the RTL
+as a loop of one-bit additions. ``available_q`` loads 16 less that sum and
+less the loads held in the current cycle, which ``lq_check`` counts by
+comparing each held verdict with ``available_q`` itself. Synthesis builds
+these terms as one adder tree. The check reads the RTL as a chain of word
+adders and gives each point a fixed proof effort. The two forms share almost
+no inner node, and we take the carry bits to be where that effort runs out.
+Bit 0, a parity of the same terms, needs no carry and is proved.
+
+The points do not rest on an invariant that holds only from reset:
+
+- The check reports them undecided, not different.
+- A one-off run, not part of any target, cut every register of the
+  synthesized netlist and of the reference netlist that ``make equivalence``
+  writes into a free present state and a compared next state, and built one
+  combinational miter of the two. It proved all ten bits of ``count_q`` and
+  ``available_q`` equal for every present state and input. We saw it fail on
+  a copy of the netlist with the next states of ``available_q[1]`` and
+  ``available_q[2]`` swapped, where just those two bits stayed unproved.
+- The free-slot vector ``busy_q`` does not reach either register, so its
+  reachable states play no part.
+
+Because the design holds no such invariant, there is nothing to write into
+it. We also tried the flow. A scratch synthesis that keeps ``count_next``,
+``purge_count`` and ``hold_total`` as nets, so that the tree ends at each of
+them, gave 217 fewer cells and an estimated clock miss 12 ps larger, and the
+``rtl`` check on an unplaced copy of it left the same 8 points undecided, as
+it did on an unplaced copy of the netlist in use. The flow and the netlist
+stay as they are, and the 8 points stay on random runs.
