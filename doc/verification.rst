@@ -1004,10 +1004,35 @@ The points do not rest on an invariant that holds only from reset:
 - The free-slot vector ``busy_q`` does not reach either register, so its
   reachable states play no part.
 
-Because the design holds no such invariant, there is nothing to write into
-it. We also tried the flow. A scratch synthesis that keeps ``count_next``,
-``purge_count`` and ``hold_total`` as nets, so that the tree ends at each of
-them, gave 217 fewer cells and an estimated clock miss 12 ps larger, and the
-``rtl`` check on an unplaced copy of it left the same 8 points undecided, as
-it did on an unplaced copy of the netlist in use. The flow and the netlist
-stay as they are, and the 8 points stay on random runs.
+The miter treats clock-gated registers as loading in every cycle and takes
+unknown values of the reference as 0, so it says nothing about registers other than these
+two, which run on the ungated clock.
+
+The design is therefore not the cause, and two synthesis settings did not
+remove the points either. Each was a scratch synthesis, checked by the
+``rtl`` check on an unplaced copy of its netlist, where an unplaced copy of
+the netlist in use gave the same 8 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - standard cells
+     - estimated setup slack (ps)
+     - undecided points
+   * - as committed
+     - 37,373
+     - -32
+     - 8
+   * - ``count_next``, ``purge_count`` and ``hold_total`` kept as nets, so
+       that the adder tree ends at each of them
+     - 37,156
+     - -44
+     - the same 8
+   * - rewrites that are hard to prove left out
+     - 37,994
+     - +1
+     - the same 8
+
+The flow and the netlist stay as they are, and the 8 points stay on random
+runs.
