@@ -332,8 +332,9 @@ timing-classes-selftest:
 	done
 
 # SIGN-OFF
-# The whole sign-off run takes 20 to 30 minutes and up to 36 GB, so it gets
-# four jobs and a folder of its own; the own checks follow it.
+# The whole sign-off run takes 20 to 40 minutes and up to 36 GB, so it gets
+# four jobs and a folder of its own; the own checks and the class tables of
+# its parasitics follow it.
 SIGNOFF_FULL_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff/full
 
@@ -344,7 +345,10 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(PNR_LOG_DIR)/signoff.log; \
 	  $(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
-	  $(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; exit $$status
+	  $(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	  $(MAKE) -j 2 timing-classes SIGNOFF_SLACK_DIR=$(SIGNOFF_DIR) \
+	    CLASS_RUN="make signoff on commit $(shell git rev-parse --short HEAD 2>/dev/null)" > /dev/null || status=1; \
+	  exit $$status
 
 # CI FLOW
 # Synthesis through detailed placement, with the stage logs and the placed
