@@ -30,7 +30,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --output-split 30000 --output-split-cfuncs 3000 -MAKEFLAGS OPT_FAST=-O1 \
-	  --top-module saramacca_lq_tb -Itb -Mdir $(BENCH_DIR)/obj \
+	  --top-module saramacca_lq_tb -Itb -Mdir $(BENCH_DIR)/obj +define+LQ_MACRO_READ_CHECK \
 	  $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1
 
 bench-build: $(BENCH_BINARY)

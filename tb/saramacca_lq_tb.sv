@@ -222,9 +222,12 @@ module saramacca_lq_tb;
   );
 
   // Read enables, checked at the macro models inside the wrappers, which the
-  // netlists keep by instance name
+  // netlists keep by instance name. The sign-off's bench may reach no deeper
+  // than the ports, so only make bench defines LQ_MACRO_READ_CHECK.
+`ifdef LQ_MACRO_READ_CHECK
   bind fakeregfile_64x64 lq_macro_read_check u_read_check (.clock(rclk), .read_enable(ren_in));
   bind fakeregfile_128x64 lq_macro_read_check u_read_check (.clock(rclk), .read_enable(ren_in));
+`endif
 
   // ERRORS AND WATCHDOG
 
