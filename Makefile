@@ -337,12 +337,13 @@ timing-classes-selftest:
 # its parasitics follow it.
 SIGNOFF_FULL_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(PNR_LOG_DIR)/signoff.log; \
 	  $(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
 	  $(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
