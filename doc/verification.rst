@@ -569,7 +569,7 @@ outstanding (``+test=resets``).
 
 The check now catches 29 of 30 mutants over every module (96.7%, limit 85%)
 and 20 of 20 in control logic (100%, limit 70%), from the run of ``signoff
-run --only mutants`` on commit ``1928a89``.
+run --only mutants`` on commit ``dc185a5``.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +578,7 @@ run --only mutants`` on commit ``1928a89``.
    * - mutant
      - change
      - before (``178c3ea``)
-     - now (``1928a89``)
+     - now (``dc185a5``)
    * - 17
      - read enable of address bank 0 held high
      - survived
@@ -630,7 +630,7 @@ a hit. The specification now bounds the advance of one allocation cycle below
 removed. The replay of ``+test=random +seed=1`` (113,437 transactions, 375
 STATUS reads) and ``+test=filters`` (33,748 transactions, 136 STATUS reads)
 through the reference model found no fault. Run times are Verilator's from
-``make bench`` on commit ``1928a89``, 15.8 s in all, on a machine that other
+``make bench`` on commit ``dc185a5``, 15.8 s in all, on a machine that other
 jobs kept at a load near 16, so the times vary between runs. The clear end
 rounds add about 11,000 cycles to ``+test=filters`` (39 us of simulated time
 against 26 us before). ``signoff run --only bench,coverage`` on the same
@@ -709,7 +709,7 @@ cache read two cycles after the waiting head load was squashed
 invalidations lost in the clear after a core reset (``+test=resets``). The
 last one is now the specified behaviour, and the bench follows it.
 
-The workload run of ``make bench`` on commit ``1928a89`` printed these figures
+The workload run of ``make bench`` on commit ``dc185a5`` printed these figures
 against the specification's limits.
 
 .. list-table::

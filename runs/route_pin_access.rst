@@ -7,7 +7,7 @@ fakeregfile_128x64 banks. The route stage of commit 2e2ae8d ended with 630 of
 them. We read the markers against the wires of their nets and found that each
 one has metal of the router in its box, outside the macro pin. Route-N is the
 layout that make rebuilt from the route stage on (route, ECO, final views and
-GDS) with the scripts of commit a527ce8. The stages up to the clock tree kept
+GDS) with the scripts of commit 4bb3e76. The stages up to the clock tree kept
 their checkpoints.
 
 Cause
