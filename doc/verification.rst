@@ -8,8 +8,9 @@ commits, retires in order and squashes, three load pipes, two store-commit
 lanes, an invalidation source, a data cache with its memory, and an AHB-Lite
 master on ``hclk``. A scoreboard follows every transfer and checks every
 output in every cycle in which the specification defines it. The design under
-test is instantiated once, as ``dut``. The bench never looks inside it, except
-for a read checker that it binds to the macro models.
+test is instantiated once, as ``dut``. The bench never looks inside it. Only
+the project's own runs (``make bench``) add a read checker that is bound to
+the macro models.
 
 Reference model
 ---------------
@@ -221,6 +222,12 @@ because the sign-off's mutant runs and the netlists flatten the wrappers and
 keep only the macro instances, under the wrappers' instance names
 (``u_addr0.u_macro``). The checker finds its macro by that name and fails on
 a name it does not know.
+
+The binds stand under ``LQ_MACRO_READ_CHECK``, which ``make bench`` defines
+and the sign-off's bench does not. The sign-off fails a bench that reaches
+inside the design (its design check, item ``bench/inside``), as its whole run
+on commit ``f5cb020`` did on the two bind lines. The sign-off's bench, gate
+and mutant runs therefore do not run the read checker.
 
 A watchdog ends a run that passes its cycle limit, reports any 3,000 cycles
 with a load in flight and without a verdict, result or retirement, and bounds
@@ -501,7 +508,10 @@ caught.
 Mutant 17 holds the read enable of address bank 0 high (pin ``ren_in`` of
 ``u_addr0.u_macro``). No port shows the extra reads, because the read data is
 used only in the cycle after a requested read. The read checker fails it in
-the first cycles after reset, while the clear that reset starts runs::
+the first cycles after reset, while the clear that reset starts runs. This was
+seen in the sign-off's mutant run on commit ``dc185a5``, when the binds did
+not yet stand under the define, and the sign-off's own mutant runs now leave
+mutant 17 alive::
 
   %Error: saramacca_lq_port_checks.sv:100: Assertion failed in saramacca_lq_tb.dut.u_addr0.u_macro.u_read_check.read_only_for_use: u_addr0 read in cycle 14, whose data the block has no use for
 
@@ -567,9 +577,11 @@ loads were all removed (``+test=corners`` and ``+test=reexec``), squashes in
 random traffic (``+test=random``), and core resets with requests
 outstanding (``+test=resets``).
 
-The check now catches 29 of 30 mutants over every module (96.7%, limit 85%)
-and 20 of 20 in control logic (100%, limit 70%), from the run of ``signoff
-run --only mutants`` on commit ``dc185a5``.
+With the read checker bound, the check caught 29 of 30 mutants over every
+module (96.7%, limit 85%) and 20 of 20 in control logic (100%, limit 70%), in
+the run of ``signoff run --only mutants`` on commit ``dc185a5``. The
+sign-off's bench no longer binds the checker, so its mutant check catches 28
+of 30 and 20 of 20, with 17 and 26 alive.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +594,8 @@ run --only mutants`` on commit ``dc185a5``.
    * - 17
      - read enable of address bank 0 held high
      - survived
-     - caught, ``+test=full``
+     - caught by the read checker, ``+test=full``; survives the sign-off's
+       bench, which may not bind the checker
    * - 11
      - bank 1's idle count kept when the clear takes a word
      - survived
@@ -635,10 +648,9 @@ jobs kept at a load near 16, so the times vary between runs. The clear end
 rounds add about 11,000 cycles to ``+test=filters`` (39 us of simulated time
 against 26 us before). ``signoff run --only bench,coverage`` on the same
 bench passed every run (15 of 15 items), with 98.2% of lines (982 of 1,000)
-and 96.6% of branches (309 of 320) covered. The sign-off's gate-level runs
-were not made for this bench, so the read checker has not yet run on a
-netlist. Its lookup by instance name was tried on a small example with the
-escaped names of the flat netlists. The other simulator was not run on the
+and 96.6% of branches (309 of 320) covered. The sign-off's gate-level runs on
+commit ``84101c3``, with the checker still bound, passed (22 of 22 items), so
+the checker found its macros by name in the netlists too. The other simulator was not run on the
 new bench.
 
 .. list-table::
