@@ -7,7 +7,8 @@ clocks (hold before the clock tree is not judged); route rows are the
 sign-off's figures on extracted parasitics, with hold as the worst over SS and
 FF. Area is standard-cell area, macros apart. The RTL was frozen at commit
 e4c7b9f for route-J to route-N. The fixes of the second review changed it, and
-route-P and route-Q build the RTL of commit cd4eb02, with the same outline.
+route-P, route-Q and route-R build the RTL of commit cd4eb02, with the same
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,18 @@ route-P and route-Q build the RTL of commit cd4eb02, with the same outline.
      - 44,041
      - 6,896
      - :doc:`signoff_route_q`
+   * - route-R
+     - a9a87ab
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +29.5
+     - 0
+     - +864.8
+     - +1.9
+     - none
+     - 0, 0 router markers
+     - 44,033
+     - 6,897
+     - :doc:`signoff_route_r`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -117,6 +130,8 @@ Route-P, the first layout of the second review's RTL, ended with five clock
 trunk jogs. The ECO stage now moves the cells at such jogs and routes their
 nets again, which left none in route-Q (record :doc:`trunk_jogs`). The
 changes from route-M to route-Q are described in :doc:`review_fixes`.
+Route-R sets each macro's clock lead from the macro's own paths (record
+:doc:`signoff_route_r`).
 
 Bench and model runs that decided something:
 

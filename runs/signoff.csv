@@ -10,16 +10,16 @@ saramacca_lq,bench_verdict_latency,5
 saramacca_lq,bench_writeback_peak,3
 saramacca_lq,bench_writeback_rate,2.004
 saramacca_lq,bench_writeback_rate_random,2.037
-saramacca_lq,cell_area_um2,6896.12
+saramacca_lq,cell_area_um2,6897.48
 saramacca_lq,core_area_um2,14651.2
 saramacca_lq,die_area_um2,14929.9
 saramacca_lq,excepted_endpoints,282
 saramacca_lq,exceptions,16
-saramacca_lq,hold_slack_ns,0.004353
+saramacca_lq,hold_slack_ns,0.001915
 saramacca_lq,max_delays_ns,1.176
 saramacca_lq,period_ns,1.176
-saramacca_lq,power_mw,60.7959
-saramacca_lq,setup_slack_ns,0.038535
+saramacca_lq,power_mw,60.8101
+saramacca_lq,setup_slack_ns,0.029468
 saramacca_lq,synth_cells,37373
 saramacca_lq,timed_endpoints,35942
-saramacca_lq,wire_length_um,388247
+saramacca_lq,wire_length_um,390251
