@@ -14,6 +14,8 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
    verification
    model_checking
    design_review
+   closure
+   release_notes
 
 - The specification gives the design, its units, memories and pipelines, the
   floorplan, the clock and power structure, and the budgets.
@@ -25,3 +27,6 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
   the model checking notes give the two protocol models and what they found.
 - The design review lists the faults found in the first plan, their fixes and
   the runs that cover them.
+- The closure note gives each sign-off class with its target, how it was
+  closed, the measured figure and the run, and the release notes give what
+  each release delivers.

@@ -1,0 +1,184 @@
+Saramacca-LQ closure note
+=========================
+
+Saramacca-LQ 1.0 is the routed block of route-R, closed flat on ASAP7 at
+850 MHz in the outline fixed at RTL freeze (172.8 x 86.4 um). The whole
+sign-off passes on it with nothing pending. The figures below come from the
+release run, which rebuilt the block from a clean checkout of commit a9a87ab
+and ran the whole sign-off with ``--record`` (run record "Sign-off of the
+routed block (route-R)"), unless a row names another source.
+
+Every figure that rests on the register-file macros is an estimate. The kit
+gives those macros a typical Liberty view only, with no slow or fast corner,
+and states no power. Sign-off times them with a 10% derate in place of
+corners and counts 2 mW per macro, as the specification states. This touches
+the timing of every path into and out of a macro, the macro clock leads, the
+power, the static IR drop, and the macro arcs of the Liberty models that are
+handed off. These are marked (est.) below.
+
+Timing
+------
+
+Setup is checked at SS with 5% OCV and 35 ps uncertainty, hold at SS, TT and
+FF with 8 ps, in both modes. Closure came from the floorplan and the pipeline
+of the plan, timing repair at placement, after the tree and after routing, and
+the ECO stage, which repairs any miss left on the routed database. No ECO
+round was needed on route-R.
+
+====  ======  =============  ============  ================================================
+mode  corner  setup WNS (ps)  hold WNS (ps)  worst path
+====  ======  =============  ============  ================================================
+func  SS      +29.5          +18.8         setup: core register to ``u_commit.ready_q``
+func  TT      +78.5          +8.0
+func  FF      +93.3          +1.9          hold: ``scan_in[15]`` into the core reset
+                                           synchronizer's scan input
+shift SS      +864.8         +18.8
+shift TT      +971.8         +8.0
+shift FF      +1,029.8       +1.9
+====  ======  =============  ============  ================================================
+
+TNS is zero in every mode and corner. The worst register-to-register slack at
+SS is +29.5 ps in ``clk`` and +1,426.0 ps in ``hclk``. The run record gives the
+worst path of every class (core and fabric registers, each macro in and out,
+each port group, the crossing and reset bounds) at SS and FF, from the
+sign-off's parasitics. Paths through the macros are estimates, and the worst
+of them has +164.6 ps at SS (est.).
+
+Timing exceptions
+-----------------
+
+No exception lies inside one clock, so none needs a proof of its own.
+
+=====================================================  ======  ==========================================================
+exception                                              modes   reason, and what holds it
+=====================================================  ======  ==========================================================
+``set_max_delay 1176`` from ``clk`` to ``hclk``         both    answers of the register handshake cross as a toggle
+                                                               through three flops with held data. The sign-off's
+                                                               crossings check proves the structure, and the bench
+                                                               checks every register access
+``set_max_delay 1176`` from ``hclk`` to ``clk``         both    requests, and ``hresetn`` into its synchronizer, cross
+                                                               the same way (same checks)
+``set_false_path -hold`` between ``clk`` and ``hclk``  both    the clocks are asynchronous, so hold has no edge pair
+``set_max_delay 1176`` from ``rst_n``                   both    the core reset reaches only the asynchronous clear of
+                                                               its synchronizer and the first stage of the fabric-side
+                                                               synchronizer (crossings check, reset scheme)
+``set_false_path -hold`` from ``rst_n``                 both    a late edge is absorbed by the synchronizers' second
+                                                               stage
+``set_max_delay 1176`` from ``hresetn``                 shift   both resets are held high while the chains shift
+``set_false_path -hold`` from ``hresetn``               shift   as for ``rst_n``
+=====================================================  ======  ==========================================================
+
+Clock tree
+----------
+
+The targets are 80 ps skew and 350 ps insertion at SS. The tree builder is
+bounded to 40 ps of skew, the trunk runs on M6 and M7, and each macro's clock
+lead is set from its own read and write paths (specification, section Clock
+tree). Sign-off measured 24.3 ps of skew and 234.0 ps of mean insertion at SS.
+``make check-clock`` measured 26.0 / 19.7 / 16.4 ps of skew and 268.5 / 200.5
+/ 162.9 ps of insertion at SS / TT / FF. The macro leads are 7 to 77 ps at SS
+(est.), and the port registers lie within 7.4 ps of the mean arrival.
+
+Port budgets
+------------
+
+The budgets of the specification count from the mean clock arrival at the
+registers. Every port group meets its budget, and the class tables give the
+worst path of each group. The hand-off constraints carry the budgets with
+their reference resolved to one register's clock pin, and ``make
+check-handoff-sdc`` found both modes within 1 ps of the flow's constraints at
+each corner.
+
+Power and IR drop
+-----------------
+
+The static drop is held to 3% per rail with 2 mW per macro. The grid runs M5
+and M8 straps under M9 straps, which are the block's supply pins. Sign-off
+measured VDD 2.15% (15 mV at ``u_invf0``) and VSS 1.96% (13.7 mV at
+``u_addr1``) (est.). Power is 60.8 mW on the bench workload at TT, of which
+53.7 mW is the macros' 2 mW each and their Liberty (est.).
+
+Routing, DRC and LVS
+--------------------
+
+Signals use M2 to M7 and the supply M8 and M9. Sign-off found 0 router
+markers, 0 shorts and 0 opens of 45,789 signal nets, no cell lacking a tap,
+and 0 DRC markers beyond the 12 rule classes that stock blocks break too. LVS
+found 0 shorts, 0 opens and every port labelled. The macros have no layout in
+the kit and stand as their LEF pins.
+
+Manufacturability rules
+-----------------------
+
+``make check-rules`` found 0 violations of padding (26,092 cells), of the
+reserved M6 and M7 tracks (338 and 675), and of the clock trunk layers (130
+trunk nets).
+
+Outline and utilization
+-----------------------
+
+The die is 172.8 x 86.4 um (14,930 um2), within the outline goal of the locked
+limits. Cells and macros fill 61.0% of the core after routing, and the first
+synthesis filled 52.3%. The design has 37,373 cells at synthesis and 44,033
+placed.
+
+Vt mix
+------
+
+SLVT is 4.14% of 44,033 logic cells, within the 28% bar (``make
+check-vt-mix``). LVT is 7.83% and RVT the rest.
+
+Equivalence
+-----------
+
+The final netlist is proved equal to the synthesized netlist, and the
+synthesized netlist to the RTL (``make equivalence``). The sign-off's
+comparison of the final netlist with the RTL proves every point but 8 of
+26,628, bits 1 to 4 of ``u_reexec.count_q`` and ``u_reexec.available_q``,
+which rest on 64 random runs of 20,000 cycles with no difference. The
+verification notes, section Equivalence, give the cause (the proof effort on
+the carry bits of the slot-count sum) and the synthesis trials that did not
+remove it.
+
+Function and coverage
+---------------------
+
+All eleven bench runs pass, with every throughput and latency figure of the
+specification met. Coverage is 98.2% of lines and 96.6% of branches. The
+sign-off's mutant sets catch 28 of 30 and 20 of 20. The bench checks every
+STATUS read against a cycle model of the filter clear. ``make bench`` also
+checks every macro read against the cycles whose data the design uses, a
+check that the sign-off's bench may not hold because it would reach inside the
+design.
+
+Open items
+----------
+
+Nothing is pending in the sign-off. These remain open:
+
+- Mutant 26 (the dropped bit of a free re-execution slot) survives. No port
+  sequence can show it (verification notes, section Mutants).
+- Mutant 17 (address bank 0 read in every cycle) survives the sign-off's
+  bench. The macro read checker of ``make bench`` catches it, but the
+  sign-off's bench may not bind a checker inside the design.
+- The sign-off's RTL comparison leaves 8 points to random runs, as above.
+- The commit-pipeline protocol model is searched 18 cycles deep, and two
+  broken variants (R1, R9) rest on the bench alone.
+- A partial reset capture at the clock crossing cannot be shown in a
+  zero-delay simulation. The crossings check holds the structure.
+- Hold at FF is +1.9 ps on ``scan_in[15]``, after 8 ps of uncertainty. The
+  chip must keep the scan input's arrival at or after the ``hclk`` edge.
+- The hand-off shift constraints cannot be timed in OpenSTA, which passes no
+  edge through the kit's clock gates while ``scan_en`` holds them open. They
+  were checked in the flow's timer.
+- The Liberty models leave out the exceptions that end at the crossing
+  registers (integration notes, section Hand-off views).
+- Every macro figure is an estimate, as above.
+
+Next step
+---------
+
+The first check against silicon-facing data would be the macros. With a
+characterized view of the register files at SS and FF, the paths into and out
+of them, the clock leads and the hold at FF would be timed again, and the
+power and IR drop figures recomputed from the macros' own currents.

@@ -1,0 +1,85 @@
+Saramacca-LQ release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the load queue at 128 entries, closed flat on ASAP7 at 850 MHz
+as the routed block of route-R, in the outline fixed at RTL freeze
+(172.8 x 86.4 um). It was cut from commit a9a87ab. The release run rebuilt the
+block from a clean checkout of that commit with an empty build folder and
+eight layout threads (``make signoff SIGNOFF_FULL_JOBS=8 SIGNOFF_FLAGS=--record``
+and ``make views``), and its whole sign-off ends in SIGNOFF PASS with nothing
+pending. Its layout is the same file as that of the whole sign-off run on
+commit f5cb020, and its figures are the same.
+
+Delivered
+~~~~~~~~~
+
+- The RTL, the self-checking testbench with its reference model, and the two
+  protocol models.
+- The constraints of the ``func`` and ``shift`` modes, and stand-alone
+  hand-off constraints of both, written from the final layout.
+- The synthesis, scan, floorplan, power grid, placement, clock tree, routing
+  and ECO scripts, and the rule script with its check.
+- The hand-off views: GDS, netlist, SPEF, scan chain list, abstract LEF and a
+  Liberty model for each of SS, TT and FF. The LEF and the models are committed
+  in ``views/``, and ``make views`` builds all of them.
+- The specification, interface, integration notes, verification notes, model
+  checking notes, design review, closure note and the run records.
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             route-R (est. = rests on the macros' typical view)
+===============================  ==============================================
+setup WNS, func SS / TT / FF     +29.5 / +78.5 / +93.3 ps, TNS 0
+setup WNS, shift SS              +864.8 ps
+hold WNS, SS / TT / FF           +18.8 / +8.0 / +1.9 ps
+register to register, SS         clk +29.5 ps, hclk +1,426.0 ps
+clock skew, insertion (SS)       24.3 ps, 234.0 ps mean
+static IR drop                   VDD 2.15%, VSS 1.96% (est.)
+power, workload at TT            60.8 mW, macros 53.7 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+manufacturability rules          0 violations
+cells                            37,373 synthesized, 44,033 placed
+SLVT share                       4.14%
+coverage                         98.2% lines, 96.6% branches
+mutants                          28 of 30, 20 of 20
+===============================  ==============================================
+
+The closure note gives each figure with its target and the run that gave it.
+
+Changes since route-Q
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clock-tree stage sets each macro's clock lead from the macro's own read
+  and write paths. The leads now lie from 7 to 77 ps at SS, and the worst path
+  through a macro has +164.6 ps at SS, against +89.2 ps on route-Q (est.).
+- The outline is a goal of the locked limits.
+- The interface states when a filter clear starts and ends, and the bench
+  checks every STATUS read against it. ``make bench`` also checks every macro
+  read against the cycles whose data the design uses.
+- The hand-off constraints, the class tables of the timing, and the checks of
+  the integration notes against the LEF are new.
+
+Open
+~~~~
+
+The closure note, section Open items, lists what stays open. In short,
+mutants 26 and 17 survive the sign-off's bench (17 is caught by the read
+checker of ``make bench``), 8 compare points of the RTL equivalence rest on
+random runs, and every macro figure is an estimate.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout with the tools of ``tools/README.rst`` installed::
+
+   make signoff SIGNOFF_FULL_JOBS=8 SIGNOFF_FLAGS=--record
+   make views
+
+The first builds the block to GDS, runs the whole sign-off and the project's
+own checks, and writes the class tables of the timing. The second collects
+and checks the hand-off views in ``build/views``.
