@@ -2368,6 +2368,122 @@ module saramacca_lq_tb;
     end
   endtask
 
+  // TESTS
+  // Each test starts from an initial block of its own, so that Verilator
+  // compiles each as a routine of its own and not as one large function.
+  bit test_started = 1'b0;
+  bit test_ended = 1'b0;
+  bit test_known = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_known = 1'b1;
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_known = 1'b1;
+      test_random();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "filters") begin
+      test_known = 1'b1;
+      test_filters();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "collisions") begin
+      test_known = 1'b1;
+      test_clear_collisions();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stamps") begin
+      test_known = 1'b1;
+      test_stamps();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_known = 1'b1;
+      test_latency();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "full") begin
+      test_known = 1'b1;
+      test_full();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reexec") begin
+      test_known = 1'b1;
+      test_reexec();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_known = 1'b1;
+      test_resets();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_known = 1'b1;
+      test_registers();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "corners") begin
+      test_known = 1'b1;
+      test_banks();
+      test_edges();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    #0;
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_ended = 1'b1;
+    end
+  end
+
   // MAIN
 
   initial begin
@@ -2389,23 +2505,8 @@ module saramacca_lq_tb;
     rst_n = 1'b1;
     wait_core_ready();
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "filters": test_filters();
-      "collisions": test_clear_collisions();
-      "stamps": test_stamps();
-      "latency": test_latency();
-      "full": test_full();
-      "reexec": test_reexec();
-      "resets": test_resets();
-      "registers": test_registers();
-      "corners": begin
-        test_banks();
-        test_edges();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_started = 1'b1;
+    wait (test_ended);
 
     if ($test$plusargs("debug"))
       foreach (read_delay_histogram[i])
