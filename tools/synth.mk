@@ -9,8 +9,10 @@ SDC_FUNC ?= constraints/saramacca_lq_func.sdc
 SDC_SHIFT ?= constraints/saramacca_lq_shift.sdc
 SLVT_LIMIT_PCT ?= 28
 
-RTL_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# DESIGN_JSON names another description of the design, such as the ECO's patched copy.
+DESIGN_JSON ?= design.json
+RTL_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Slow corner, RVT first. The macros' Liberty comes last, since the first file sets the units.
 SYNTH_VTS := RVT LVT SLVT
@@ -28,8 +30,8 @@ SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: synth equivalence
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk
-	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json lists no RTL files"; exit 1; }
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk
+	@test -n "$(RTL_FILES)" || { echo "synthesis: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
@@ -47,8 +49,8 @@ EQ_SCAN ?= unstitched
 EQ_BUDGET_S ?= 3600
 EQ_DIR ?= build/eqcheck
 
-equivalence: $(EQ_NETLIST) design.json $(RTL_FILES) tools/eqcheck/job.yaml.in tools/eqcheck/scan.yaml.in
-	@test -n "$(RTL_FILES)" || { echo "equivalence: design.json lists no RTL files"; exit 1; }
+equivalence: $(EQ_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/eqcheck/job.yaml.in tools/eqcheck/scan.yaml.in
+	@test -n "$(RTL_FILES)" || { echo "equivalence: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(RTL_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
