@@ -41,7 +41,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.stamp scripts/merge_gds.py
 # too, and make update-views refreshes them and the notes' tables after a new
 # layout.
 HANDOFF_DIR ?= $(dir $(PNR_DIR))views
-COMMITTED_VIEW_DIR = views
+COMMITTED_VIEW_DIR = views/1.0
 NOTES = doc/integration.rst
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
 HANDOFF_COMMITTED = $(TOP).lef $(VIEW_LIBS)
@@ -331,24 +331,122 @@ timing-classes-selftest:
 	  fi; \
 	done
 
+# FUNCTIONAL ECO
+# Release 1.1 is an ECO on the routed database of 1.0, which make still
+# builds from the frozen RTL and scripts. The patches in eco/ go onto a copy
+# of the RTL, model and testbench, which is synthesized on its own. The
+# netlist difference becomes a change list, and the ECO stage applies it to
+# the final database of 1.0 with every old cell held in place.
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = eco/design.json
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PNR_DIR = $(ECO_DIR)/pnr
+ECO_CHANGES = $(ECO_DIR)/changes.txt
+ECO_DIFF_REPORT = $(ECO_DIR)/difference.txt
+ECO_SIGNOFF_CONFIG = signoff/saramacca_lq_eco.toml
+ECO_SIGNOFF_DIR ?= build/signoff/eco
+ECO_SIGNOFF_FLAGS ?=
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_DIFF_ARGS = --macros fakeregfile_64x64 fakeregfile_128x64 --zero $(SCAN_ENABLE_PORT) --ignore 'scan_out*'
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/macros/*.v model/*.py)
+
+# The sub-make of the ECO's views and checks takes the ECO's checkpoints as
+# they are, so that it never runs the 1.0 stages in the ECO's folder.
+ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.stamp -o $(ECO_PNR_DIR)/final.gds \
+  DFT_DIR=$(ECO_DIR)/dft XCHECK_NETLIST=$(ECO_PNR_DIR)/final.v XCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
+  DFT_RTL="$(ECO_RTL_FILES)" COMMITTED_VIEW_DIR=views
+
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco
+eco-source: $(ECO_SOURCE)/patched.stamp
+eco-synth: $(ECO_NETLIST)
+eco-diff: $(ECO_CHANGES)
+eco-layout: $(ECO_PNR_DIR)/9_eco.stamp
+eco-final: $(ECO_PNR_DIR)/final.stamp
+eco-gds: $(ECO_PNR_DIR)/final.gds
+eco: eco-gds
+
+$(ECO_SOURCE)/patched.stamp: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# The sub-make synthesizes into the ECO's folder with the synthesis rule.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_NETLIST): $(ECO_SOURCE)/patched.stamp $(ECO_DESIGN)
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+$(ECO_CHANGES): $(ECO_NETLIST) $(PNR_DIR)/final.stamp scripts/eco_diff.py
+	$(PYTHON) scripts/eco_diff.py --old $(PNR_DIR)/final.v --new $(ECO_NETLIST) \
+	  --liberty $(LIB_FILES_SS) $(MACRO_LIBS) $(ECO_DIFF_ARGS) --changes $@ --report $(ECO_DIFF_REPORT) \
+	  || { rm -f $@; exit 1; }
+
+$(ECO_PNR_DIR)/9_eco.stamp: $(ECO_CHANGES) $(PNR_DIR)/final.stamp FORCE
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(ECO_PNR_DIR)/logs/9_eco.log \
+	  --inputs flow/function_eco.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl flow/scan.tcl $(ROUTE_HOOK) \
+	    $(SDC_FUNC) $(ECO_CHANGES) $(PNR_DIR)/final.odb $(PNR_REPORT_DIR)/scan_chains.txt \
+	  --settings flow/settings:KIT,CTS,ROUTE,ECO --env PNR_THREADS \
+	  --outputs $(ECO_PNR_DIR)/9_eco.odb $(ECO_PNR_DIR)/9_eco.def \
+	  -- $(ROUTE_ENV) RESULTS_DIR=$(abspath $(ECO_PNR_DIR)) REPORTS_DIR=$(abspath $(ECO_PNR_DIR))/reports \
+	    ECO_START=$(PNR_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_SCAN_REPORT=$(PNR_REPORT_DIR)/scan_chains.txt \
+	    $(PNR_RUN) flow/function_eco.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage eco $(ECO_PNR_DIR)/logs/9_eco.log
+
+$(ECO_PNR_DIR)/final.stamp: $(ECO_PNR_DIR)/9_eco.stamp FORCE
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(ECO_PNR_DIR)/logs/final.log \
+	  --inputs flow/finish.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl $(SDC_FUNC) $< \
+	  --settings flow/settings:KIT,CTS,ROUTE --env PNR_THREADS \
+	  --outputs $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.spef \
+	  -- $(HOLD_ENV) RESULTS_DIR=$(abspath $(ECO_PNR_DIR)) REPORTS_DIR=$(abspath $(ECO_PNR_DIR))/reports $(PNR_RUN) flow/finish.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage finish $(ECO_PNR_DIR)/logs/final.log
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.stamp scripts/merge_gds.py
+	$(PYTHON_GDS) scripts/merge_gds.py --def $(ECO_PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_PNR_DIR)/logs/gds.log
+
+eco-views: $(ECO_PNR_DIR)/final.gds
+	$(MAKE) views $(ECO_MAKE_ARGS)
+
 # SIGN-OFF
-# The whole sign-off run takes 20 to 40 minutes and up to 36 GB, so it gets
-# four jobs and a folder of its own; the own checks and the class tables of
-# its parasitics follow it.
-SIGNOFF_FULL_JOBS ?= 4
+# A whole sign-off run takes 40 to 60 minutes, so each gets eight jobs and a
+# folder of its own; the own checks and the class tables of its parasitics
+# follow it. make signoff builds 1.0 and the ECO and signs off both, 1.0 with
+# SIGNOFF_FLAGS and the ECO with ECO_SIGNOFF_FLAGS.
+SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_DIR ?= build/signoff/full
 SIGNOFF_FLAGS ?=
+RUN_CONFIG ?= $(SIGNOFF_CONFIG)
+RUN_DIR ?= $(SIGNOFF_DIR)
+RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
+	$(MAKE) eco-gds
+	$(MAKE) eco-views
+	status=0; \
+	$(MAKE) signoff-level || status=1; \
+	$(MAKE) signoff-level RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) RUN_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
+	  $(ECO_MAKE_ARGS) SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt || status=1; \
+	exit $$status
+
+signoff-level:
+	@mkdir -p $(PNR_LOG_DIR)
+	signoff run $(RUN_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(RUN_FLAGS) --out $(RUN_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(PNR_LOG_DIR)/signoff.log; \
 	  $(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
 	  $(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
-	  $(MAKE) -j 2 timing-classes SIGNOFF_SLACK_DIR=$(SIGNOFF_DIR) \
-	    CLASS_RUN="make signoff on commit $(shell git rev-parse --short HEAD 2>/dev/null)" > /dev/null || status=1; \
+	  $(MAKE) -j 2 timing-classes SIGNOFF_SLACK_DIR=$(RUN_DIR) \
+	    CLASS_RUN="make signoff of $(RUN_CONFIG) on commit $(shell git rev-parse --short HEAD 2>/dev/null)" > /dev/null || status=1; \
 	  exit $$status
 
 # CI FLOW
