@@ -386,16 +386,36 @@ $(ECO_CHANGES): $(ECO_NETLIST) $(PNR_DIR)/final.stamp scripts/eco_diff.py
 	  --liberty $(LIB_FILES_SS) $(MACRO_LIBS) $(ECO_DIFF_ARGS) --changes $@ --report $(ECO_DIFF_REPORT) \
 	  || { rm -f $@; exit 1; }
 
+# Three sessions: the change itself, a scratch session from DEF that routes
+# the touched nets with every other net held, and the spliced DEF read back
+# as the ECO's checkpoint.
+ECO_RESULTS = $(abspath $(ECO_PNR_DIR))
+ECO_ENV = $(ROUTE_ENV) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports \
+  ECO_START=$(PNR_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_SCAN_REPORT=$(PNR_REPORT_DIR)/scan_chains.txt \
+  ECO_PLACED_DEF=$(ECO_PNR_DIR)/9_eco_placed.def ECO_PROPERTIES=$(ECO_PNR_DIR)/9_eco_properties.txt \
+  ECO_TOUCHED_NETS=$(ECO_PNR_DIR)/reports/eco_touched_nets.txt ECO_ROUTED_DEF=$(ECO_PNR_DIR)/9_eco_scratch.def \
+  ECO_SPLICED_DEF=$(ECO_PNR_DIR)/9_eco_spliced.def ECO_FREED_NETS=$(ECO_PNR_DIR)/reports/eco_freed_nets.txt \
+  ECO_BLOCKED_PINS=$(ECO_PNR_DIR)/reports/eco_blocked_pins.txt ECO_VIOLATION_NETS=$(ECO_PNR_DIR)/reports/eco_violation_nets.txt \
+  ECO_VIOLATION_BOXES=$(ECO_PNR_DIR)/reports/eco_violation_boxes.txt
+ECO_STEPS = $(PNR_RUN) flow/function_eco.tcl \
+  && tools/eco_route_rounds.sh $(ECO_PNR_DIR)/reports/eco_blocked_pins.txt $(ECO_PNR_DIR)/reports/eco_violation_nets.txt \
+    $(ECO_PNR_DIR)/reports/eco_violation_boxes.txt \
+    $(ECO_PNR_DIR)/reports/9_eco_drc.rpt $(ECO_PNR_DIR)/logs/9_eco_route.log \
+    $(PNR_RUN) flow/eco_route.tcl \
+  && $(PYTHON) scripts/splice_def.py --placed $(ECO_PNR_DIR)/9_eco_placed.def --routed $(ECO_PNR_DIR)/9_eco_scratch.def \
+    --nets $(ECO_PNR_DIR)/reports/eco_touched_nets.txt $(ECO_PNR_DIR)/reports/eco_freed_nets.txt \
+    --out $(ECO_PNR_DIR)/9_eco_spliced.def \
+  && $(PNR_RUN) flow/eco_merge.tcl
+
 $(ECO_PNR_DIR)/9_eco.stamp: $(ECO_CHANGES) $(PNR_DIR)/final.stamp FORCE
 	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(ECO_PNR_DIR)/logs/9_eco.log \
-	  --inputs flow/function_eco.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl flow/scan.tcl $(ROUTE_HOOK) \
+	  --inputs flow/function_eco.tcl flow/eco_route.tcl flow/eco_merge.tcl scripts/splice_def.py tools/eco_route_rounds.sh \
+	    flow/stage.tcl flow/kit.tcl flow/repair.tcl flow/scan.tcl $(ROUTE_HOOK) \
 	    $(SDC_FUNC) $(ECO_CHANGES) $(PNR_DIR)/final.odb $(PNR_REPORT_DIR)/scan_chains.txt \
 	  --settings flow/settings:KIT,CTS,ROUTE,ECO --env PNR_THREADS \
 	  --outputs $(ECO_PNR_DIR)/9_eco.odb $(ECO_PNR_DIR)/9_eco.def \
-	  -- $(ROUTE_ENV) RESULTS_DIR=$(abspath $(ECO_PNR_DIR)) REPORTS_DIR=$(abspath $(ECO_PNR_DIR))/reports \
-	    ECO_START=$(PNR_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_SCAN_REPORT=$(PNR_REPORT_DIR)/scan_chains.txt \
-	    $(PNR_RUN) flow/function_eco.tcl
+	  -- env $(ECO_ENV) $(SHELL) -c '$(ECO_STEPS)'
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage eco $(ECO_PNR_DIR)/logs/9_eco.log
 
 $(ECO_PNR_DIR)/final.stamp: $(ECO_PNR_DIR)/9_eco.stamp FORCE
@@ -459,9 +479,10 @@ ci-flow:
 	$(MAKE) check-floorplan check-floorplan-selftest check-log-selftest
 
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off on the RTL, the flow through detailed
-# placement, equivalence of the placed netlist with the RTL, and the early
-# sign-off of the placed layout's constraints and taps.
+# The function checks of the sign-off on the released RTL (the ECO's patched
+# copy), the 1.0 flow through detailed placement, equivalence of that placed
+# netlist with the 1.0 RTL, and the early sign-off of the placed layout's
+# constraints and taps.
 SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -469,8 +490,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-equivalence ci-early
 ci: ci-function ci-flow ci-equivalence ci-early
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
+ci-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
 
 ci-equivalence: $(PNR_DIR)/6_place.stamp
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/6_place.v EQ_SCAN=stitched EQ_DIR=build/ci/equivalence

@@ -227,40 +227,55 @@ foreach inst $new_insts {
 }
 
 # CLOCKS
-# A new flop hangs on the nearest leaf of its clock: of the old clock nets
-# that its neighbours in the new netlist share, the one whose sinks centre
-# nearest to it.
+# The new flops of one register hang together on the leaf of their clock
+# whose sinks centre nearest to them: of the old clock nets that the
+# register's neighbours in the new netlist share.
+set registers {}
 foreach name $flops {
-  set inst [find_inst $name]
-  lassign [center [$inst getBBox]] x y
-  lassign [dict get $clocks $name] root
+  dict lappend registers [regsub {\\\[.*$} $name {}] $name
+}
+dict for {register names} $registers {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [center [[find_inst $name] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [mean $xs]
+  set y [mean $ys]
+  set root [lindex [dict get $clocks [lindex $names 0]] 0]
   set best NULL
   set best_distance 1e30
-  foreach net_name [lrange [dict get $clocks $name] 1 end] {
+  foreach net_name [lrange [dict get $clocks [lindex $names 0]] 1 end] {
     set net [find_net $net_name]
-    set xs {}
-    set ys {}
+    set sink_xs {}
+    set sink_ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
-      lappend xs $sink_x
-      lappend ys $sink_y
+      lappend sink_xs $sink_x
+      lappend sink_ys $sink_y
     }
-    set distance [expr {abs([mean $xs] - $x) + abs([mean $ys] - $y)}]
+    set distance [expr {abs([mean $sink_xs] - $x) + abs([mean $sink_ys] - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  [$inst findITerm CLK] connect $best
+  foreach name $names {
+    [[find_inst $name] findITerm CLK] connect $best
+  }
   touch $best
-  puts [format "eco: %s on clock %s (%s), %.1f um from its sinks' centre" $name [$best getName] $root [microns [expr {round($best_distance)}]]]
+  puts [format "eco: %s (%d flops) on clock %s (%s), %.1f um from its sinks' centre" $register [llength $names] \
+    [$best getName] $root [microns [expr {round($best_distance)}]]]
 }
 
 # SCAN CHAINS
-# The chains are traced from their ports. The new flops of a clock join the
-# chain of that clock whose flop lies nearest to their centre, right behind
-# that flop, in the order of a walk from it; the chain's ends stay.
+# The chains are traced from their ports. The new flops of each register
+# join the chain of their clock whose flop lies nearest to their centre,
+# right behind that flop, in the order of a walk from it, so that no scan
+# link crosses the block; the chains' ends stay.
 # The link to the next flop may pass hold buffers, so the walk goes through
 # cells of one input.
 proc chain_link {inst} {
@@ -325,11 +340,9 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-set by_root {}
-foreach name $flops {
-  dict lappend by_root [lindex [dict get $clocks $name] 0] [find_inst $name]
-}
-dict for {root group} $by_root {
+dict for {register names} $registers {
+  set root [lindex [dict get $clocks [lindex $names 0]] 0]
+  set group [lmap name $names {find_inst $name}]
   set sum_x 0
   set sum_y 0
   foreach inst $group {
@@ -341,9 +354,12 @@ dict for {root group} $by_root {
   set y [expr {$sum_y / [llength $group]}]
 
   # The host is any flop of the clock but a chain's last, whose link to the
-  # next flop has no hold buffer.
+  # next flop has no hold buffer. Its output and scan enable nets are routed
+  # again, so a host whose nets the change already touches counts 15 um
+  # nearer for each.
   set host NULL
   set best_distance 1e30
+  set credit [dbu 15]
   dict for {index chain} $chains {
     lassign $chain clock members
     if {$clock ne $root} continue
@@ -351,6 +367,12 @@ dict for {root group} $by_root {
       if {![lindex [chain_link $inst] 1]} continue
       lassign [center [$inst getBBox]] host_x host_y
       set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+      foreach pin {QN SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+          set distance [expr {$distance - $credit}]
+        }
+      }
       if {$distance < $best_distance} {
         set host $inst
         set best_distance $distance
@@ -358,7 +380,7 @@ dict for {root group} $by_root {
     }
   }
   if {$host eq "NULL"} {
-    fail "no chain on $root for the new flops"
+    fail "no chain on $root for $register"
   }
   set index [dict get $chain_of $host]
   set next [next_in_chain $host]
@@ -398,7 +420,10 @@ dict for {root group} $by_root {
   lassign [dict get $chains $index] clock members
   set position [lsearch -exact $members $host]
   dict set chains $index [list $clock [linsert $members [expr {$position + 1}] {*}$order]]
-  puts "eco: chain $index on $root takes [llength $order] flops behind [$host getName]"
+  foreach inst $order {
+    dict set chain_of $inst $index
+  }
+  puts "eco: chain $index on $root takes $register ([llength $order] flops) behind [$host getName]"
 }
 
 file mkdir $::env(REPORTS_DIR)
@@ -424,24 +449,31 @@ if {$moved > 0} {
 }
 
 # ROUTING
-# The touched nets lose their wires and are routed again, and every other
-# wire stays as it is.
+# The touched nets lose their wires, and a scratch session routes them with
+# every other net's wiring held (flow/eco_route.tcl). Incremental global
+# route stops here, since that session routes from its own DEF.
 foreach name [lsort [dict keys $touched]] {
   set net [[block] findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 global_route -end_incremental
+puts "eco: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
+set handle [open $::env(REPORTS_DIR)/eco_touched_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
+
+# The database's own properties do not pass through DEF, so they are kept
+# beside it for the sessions that read it.
+set handle [open $::env(RESULTS_DIR)/9_eco_properties.txt w]
+foreach property {clock_trunk_layers padded_masters} {
+  puts $handle [list $property [block_property $property]]
+}
+close $handle
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set drc_report $::env(REPORTS_DIR)/9_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-save_checkpoint 9_eco
-
-update_parasitics routed
-report_slacks "eco"
-puts "eco: [limit_violations] slew, capacitance and fanout violations"
-puts "eco: [drc_markers $drc_report] router violations"
+write_db $::env(RESULTS_DIR)/9_eco_placed.odb
+write_def $::env(RESULTS_DIR)/9_eco_placed.def
