@@ -1,4 +1,4 @@
-include = "signoff/saramacca_lq.limits.toml"
+include = ["signoff/saramacca_lq.limits.toml", "signoff/saramacca_lq_common.toml"]
 design = "design.json"
 
 [files]
@@ -6,101 +6,24 @@ synth = "build/synth/saramacca_lq.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# MACROS
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/saramacca_lq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/saramacca_lq_shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flops for scan flops and stitches the 16 chains; the RTL ties scan_out low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_slave.request_toggle"]
-stages = 3
-reason = "request toggle of the register handshake, taken into the core clock by three flops so that the core side sees a fabric reset first"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_slave.request_write", "u_regs.u_slave.request_index", "u_regs.u_slave.request_data"]
-reason = "request held on the fabric side until its answer returns, captured after the synchronized toggle changes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_core.answer_toggle"]
-stages = 3
-reason = "answer toggle of the register handshake, taken into the fabric clock by three flops so that the fabric side sees a core reset first"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_core.answer_data"]
-reason = "answer held on the core side until the next request, read after the synchronized toggle returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_regs.u_fabric_reset_sync.stage[0]"]
-reason = "the fabric reset reaches the core side of the crossing through two flops with no asynchronous clear, so both its edges fall on a core clock edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in the core clock, and reaches the fabric clock through two plain flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the core reset synchronizer has no scan flop, so shift keeps the functional reset structure"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "NONSEQ and SEQ transfers are handled alike; only htrans[1] tells a transfer from IDLE or BUSY"
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "CTRL holds two bits and a write to a counter clears it whatever the data, so the upper write-data bits carry nothing"
 
-[[allow]]
-what = "unread_input"
-names = ["wb0_paddr[0]", "wb0_paddr[1]", "wb0_paddr[2]", "wb1_paddr[0]", "wb1_paddr[1]", "wb1_paddr[2]", "wb2_paddr[0]", "wb2_paddr[1]", "wb2_paddr[2]"]
-reason = "the byte offset within the doubleword is carried by the byte mask; the compare and the filters use paddr[43:3]"
-
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/saramacca_lq.lef"
+committed = "views/1.0/saramacca_lq.lef"
 built = "build/views/saramacca_lq.lef"
 
 [[rebuilt]]
-committed = "views/saramacca_lq_ss.lib"
+committed = "views/1.0/saramacca_lq_ss.lib"
 built = "build/views/saramacca_lq_ss.lib"
 
 [[rebuilt]]
-committed = "views/saramacca_lq_tt.lib"
+committed = "views/1.0/saramacca_lq_tt.lib"
 built = "build/views/saramacca_lq_tt.lib"
 
 [[rebuilt]]
-committed = "views/saramacca_lq_ff.lib"
+committed = "views/1.0/saramacca_lq_ff.lib"
 built = "build/views/saramacca_lq_ff.lib"
