@@ -75,7 +75,8 @@
       "+test=reexec",
       "+test=resets",
       "+test=registers",
-      "+test=corners"
+      "+test=corners",
+      "+test=urgency"
     ]
   },
   "spec": "doc/interface.rst",
