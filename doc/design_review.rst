@@ -202,6 +202,73 @@ Each was turned into a test or a check and run on the design as it then stood
        queued writes, by bank and word for all four slots, in both filters.
      - ``+test=filters``
 
+Review of release 1.1
+---------------------
+
+Release 1.1 makes the urgency wait of the cache read port a register field
+(CTRL.URGENT_WAIT) and is made as an ECO on the routed database of 1.0. The
+field widens the register crossing, so the change was reviewed like the
+first plan, and five cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A release run with ``--release --record`` stops before any check,
+       because a release compares its figures with the record and cannot
+       write it. Recording 1.0 again in the same run would also hide whether
+       1.0 rebuilds unchanged.
+     - serious
+     - The ECO is recorded in a run of its own, and its record is committed.
+       The release run signs off the ECO with ``--release`` and 1.0 without
+       flags, so that both compare with the committed record.
+     - recording run and release run of 1.1
+   * - E2
+     - Both configurations compare ``views/`` with ``build/views``, so one
+       of them checks the other's views or fails.
+     - serious
+     - Each configuration has its own built and committed views: 1.1 builds
+       into ``build/eco/views`` and commits ``views/``, 1.0 builds into
+       ``build/views`` and commits ``views/1.0``.
+     - sign-off check rebuilt of both configurations
+   * - E3
+     - With "a written 0 acts as 1", every CTRL write that software written
+       for 1.0 makes (FILTER_BYPASS, CLEAR) sets a wait of one cycle. The
+       1.0 bench masks CTRL reads to two bits and bounds the send delay by a
+       fixed 17 cycles, so it would not notice, and at a wait of 31 the fixed
+       bound fails a correct design.
+     - serious
+     - A written 0 loads 16. The send-bound monitor follows the bench's copy
+       of the field, a second check fails an urgent send before the wait,
+       and every CTRL read compares all defined bits.
+     - ``+test=registers`` and the new runs of the bench
+   * - E4
+     - The frozen check dumps an ``.odb`` of its start with OpenROAD, which
+       cannot read the layout tool's database, and a netlist as start allows
+       only the logical kinds.
+     - serious
+     - The start is the final DEF of 1.0, and the ECO's layout files are DEF
+       and GDS, as in 1.0's configuration.
+     - sign-off check frozen of the ECO
+   * - E5
+     - The frozen figures count instance names and every changed net. A copy
+       of the changed cones with new names counts unchanged logic as added
+       and removed, a read multiplexer rebuilt for five bits inflates both
+       counts, and a router left free reroutes neighbouring nets.
+     - serious
+     - The difference is counted first and sets the ECO's targets. The patch
+       keeps the names of 1.0, reuses every old net of equal function, adds
+       the five read bits as a product term on the old multiplexer, holds
+       every old cell in place and routes the touched nets with every other
+       net held.
+     - ``make eco-diff`` report, sign-off checks frozen and goals of the ECO
+
 Results
 -------
 

@@ -518,12 +518,21 @@ when its load was removed by a squash, so a tag is never reused while a
 response for it is outstanding.
 
 Load pipe 2 owns the read port unless the request at the head of the queue has
-waited 16 cycles since it could be sent. ``lp2_req_grant`` is low exactly in
-the cycles in which the head request is urgent. ``dc_rx_valid`` is high when
-the queue has a request that can be sent and either it is urgent or
-``lp2_req_valid`` is low. ``dc_rx_valid`` and ``lp2_req_valid`` with
-``lp2_req_grant`` are never high together. A request that can be sent is sent
-no later than 17 cycles after it became sendable at the head of the queue.
+waited URGENT_WAIT cycles (CTRL[8:4], 16 after reset) in which it could have
+been sent. ``lp2_req_grant`` is low exactly in the cycles in which the head
+request is urgent. ``dc_rx_valid`` is high when the queue has a request that
+can be sent and either it is urgent or ``lp2_req_valid`` is low.
+``dc_rx_valid`` and ``lp2_req_valid`` with ``lp2_req_grant`` are never high
+together. A request that can be sent is sent no later than URGENT_WAIT + 1
+cycles after it became sendable at the head of the queue, and never as urgent
+before it has waited URGENT_WAIT cycles. A request that a squash removes at
+the edge where it would turn urgent does not turn urgent, and its count of
+waited cycles starts again.
+
+A new URGENT_WAIT applies from the cycle after the write takes effect (see
+Registers). A request that is already waiting keeps the count of cycles it
+has waited. If that count has reached the new value, it turns urgent after
+its next waiting cycle, otherwise once the count reaches the new value.
 
 The cache answers each request exactly once, no earlier than two cycles after
 it, in any order. The block selects the doubleword by paddr[3] (bits [63:0]
@@ -563,8 +572,8 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
    * - 0x04
      - CTRL
      - RW
-     - 0
-     - [0] FILTER_BYPASS: hold every flagged load; [1] CLEAR: write 1 to start a clear of both filters, reads 0
+     - 0x0000_0100
+     - [0] FILTER_BYPASS: hold every flagged load; [1] CLEAR: write 1 to start a clear of both filters, reads 0; [8:4] URGENT_WAIT: cycles that the head re-execution request waits before it takes the read port from load pipe 2, 1 to 31, reset 16, a write of 0 loads 16
    * - 0x08
      - STATUS
      - RO
@@ -641,6 +650,12 @@ and the slave's ready register before the transfer ends. A synchronizer that
 resolves late only moves the access later and the end of the transfer later
 still.
 
+A CTRL write sets FILTER_BYPASS and URGENT_WAIT together. URGENT_WAIT takes
+the written value from 1 to 31 as it is, and a written 0 loads 16, so that
+software that writes zeros in bits 8:4 when it sets FILTER_BYPASS or CLEAR
+keeps the wait of 16 cycles. A read returns the value in use. Bits 3:2 and
+31:9 read 0 and ignore writes.
+
 Counters count modulo 2^32. A write to a counter sets it to zero, whatever the
 data. An event in the cycle of that write is lost. Writes to ID, STATUS and SSN
 complete with OKAY and change nothing.
@@ -661,7 +676,8 @@ that clock later.
 A core reset (``rst_n`` low) alone:
 
 - empties the queue, the re-execution queue and the write buffers, and
-  returns ``ssn_now``, ``ssn_committed``, CTRL and the counters to zero,
+  returns ``ssn_now``, ``ssn_committed`` and the counters to zero and CTRL to
+  its reset value (URGENT_WAIT 16),
 - drops every pending verdict, result and cache request, and every response
   that arrives during it,
 - holds ``alloc_ready``, ``wbN_ready``, ``stc_ready`` and
