@@ -36,10 +36,11 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.stamp scripts/merge_gds.py
 	@tail -n 1 $(PNR_LOG_DIR)/gds.log
 
 # HAND-OFF VIEWS
-# make views collects every view of the final checkpoint in build/views and
-# reads them back. The LEF and the Liberty models are committed under views/
-# too, and make update-views refreshes them and the notes' tables after a new
-# layout.
+# make views collects every view of the final checkpoint of 1.0 in
+# build/views and of the 1.1 ECO in build/eco/views, and reads them back. The
+# LEF and the Liberty models are committed too, 1.1's under views/ and 1.0's
+# under views/1.0, and make update-views (make eco-update-views for 1.1)
+# refreshes them and the notes' tables after a new layout.
 HANDOFF_DIR ?= $(dir $(PNR_DIR))views
 COMMITTED_VIEW_DIR = views/1.0
 NOTES = doc/integration.rst
@@ -59,6 +60,7 @@ NOTES_ARGS = --every $(BLOCKED_TRACK_EVERY)
 .PHONY: views update-views handoff-sdc check-views check-notes check-views-selftest
 views: $(HANDOFF_FILES) handoff-sdc
 	$(MAKE) check-views
+	@if [ "$(PNR_DIR)" != "$(ECO_PNR_DIR)" ]; then $(MAKE) eco-views; fi
 
 update-views: $(HANDOFF_FILES)
 	@mkdir -p $(COMMITTED_VIEW_DIR)
@@ -359,7 +361,7 @@ ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.stamp -o $(ECO_PN
   DFT_DIR=$(ECO_DIR)/dft XCHECK_NETLIST=$(ECO_PNR_DIR)/final.v XCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
   DFT_RTL="$(ECO_RTL_FILES)" COMMITTED_VIEW_DIR=views
 
-.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco-update-views eco
 eco-source: $(ECO_SOURCE)/patched.stamp
 eco-synth: $(ECO_NETLIST)
 eco-diff: $(ECO_CHANGES)
@@ -435,29 +437,35 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.stamp scripts/merge_gds.py
 eco-views: $(ECO_PNR_DIR)/final.gds
 	$(MAKE) views $(ECO_MAKE_ARGS)
 
+eco-update-views: $(ECO_PNR_DIR)/final.gds
+	$(MAKE) update-views $(ECO_MAKE_ARGS)
+
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets eight jobs and a
 # folder of its own; the own checks and the class tables of its parasitics
 # follow it. make signoff builds 1.0 and the ECO and signs off both, 1.0 with
-# SIGNOFF_FLAGS and the ECO with ECO_SIGNOFF_FLAGS.
+# SIGNOFF_FLAGS and the ECO with ECO_SIGNOFF_FLAGS, one after the other or
+# side by side with SIGNOFF_LEVEL_JOBS=2.
 SIGNOFF_FULL_JOBS ?= 8
+SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_DIR ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 RUN_CONFIG ?= $(SIGNOFF_CONFIG)
 RUN_DIR ?= $(SIGNOFF_DIR)
 RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-level
+.PHONY: signoff signoff-base signoff-eco signoff-level
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	$(MAKE) eco-gds
-	$(MAKE) eco-views
-	status=0; \
-	$(MAKE) signoff-level || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco
+
+signoff-base:
+	$(MAKE) signoff-level
+
+signoff-eco:
 	$(MAKE) signoff-level RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) RUN_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
-	  $(ECO_MAKE_ARGS) SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt || status=1; \
-	exit $$status
+	  $(ECO_MAKE_ARGS) SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)

@@ -226,6 +226,173 @@ foreach inst $new_insts {
   puts [format "eco: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
 }
 
+# FLOP SITES
+# A new flop's own M2 crosses most of its width, so every wire of another
+# net that runs over it must be routed again. Each new flop takes the free
+# place within two rows and 4 um of the legalizer's whose M2 meets wires of
+# the fewest other nets, the nearest of those, in the row's orientation.
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set pad [expr {$::env(PAD_SITES) * $site_width}]
+set padded_masters [block_property padded_masters]
+set row_spans {}
+set row_orients {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_orients [$box yMin] [$row getOrient]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+
+proc span_of {inst x} {
+  global pad padded_masters
+  set width [[$inst getMaster] getWidth]
+  set margin [expr {[[$inst getMaster] getName] in $padded_masters ? $pad : 0}]
+  return [list [expr {$x - $margin}] [expr {$x + $width + $margin}]]
+}
+
+set occupied {}
+foreach inst [[block] getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach y $row_ys {
+    if {$y >= [$box yMax] || $y + $row_height <= [$box yMin]} continue
+    dict lappend occupied $y [list {*}[span_of $inst [$box xMin]] $inst]
+  }
+}
+
+# M2 shapes of the new flop masters, by orientation
+proc flop_shapes {master orient} {
+  set height [$master getHeight]
+  set boxes {}
+  foreach box [$master getObstructions] {
+    lappend boxes $box
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes $box
+      }
+    }
+  }
+  set shapes {}
+  foreach box $boxes {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} continue
+    if {$orient eq "MX"} {
+      lappend shapes [list [$box xMin] [expr {$height - [$box yMax]}] [$box xMax] [expr {$height - [$box yMin]}]]
+    } else {
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+set reach_x [dbu 4]
+set windows {}
+foreach inst $new_insts {
+  if {![[$inst getMaster] isSequential]} continue
+  set box [$inst getBBox]
+  lappend windows [list $inst [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - 2 * $row_height}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + 2 * $row_height}]]
+}
+set wires {}
+set shape [odb::dbShape]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} continue
+    foreach window $windows {
+      lassign $window inst x_min y_min x_max y_max
+      if {[$shape xMax] > $x_min && [$shape xMin] < $x_max && [$shape yMax] > $y_min && [$shape yMin] < $y_max} {
+        dict lappend wires $inst [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
+proc crossed_nets {inst x y orient} {
+  global wires
+  set spacing [dbu 0.018]
+  set names {}
+  if {![dict exists $wires $inst]} {
+    return 0
+  }
+  foreach box [flop_shapes [$inst getMaster] $orient] {
+    lassign $box box_x_min box_y_min box_x_max box_y_max
+    set x_min [expr {$x + $box_x_min - $spacing}]
+    set x_max [expr {$x + $box_x_max + $spacing}]
+    set y_min [expr {$y + $box_y_min - $spacing}]
+    set y_max [expr {$y + $box_y_max + $spacing}]
+    foreach wire [dict get $wires $inst] {
+      lassign $wire name wire_x_min wire_y_min wire_x_max wire_y_max
+      if {$wire_x_max > $x_min && $wire_x_min < $x_max && $wire_y_max > $y_min && $wire_y_min < $y_max} {
+        dict set names $name 1
+      }
+    }
+  }
+  return [dict size $names]
+}
+
+proc place_free {inst x y} {
+  global row_spans occupied
+  lassign [span_of $inst $x] low high
+  if {![dict exists $row_spans $y]} {
+    return 0
+  }
+  set inside 0
+  foreach span [dict get $row_spans $y] {
+    if {$low >= [lindex $span 0] && $high <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside || ![dict exists $occupied $y]} {
+    return $inside
+  }
+  foreach other [dict get $occupied $y] {
+    lassign $other other_low other_high other_inst
+    if {$other_inst ne $inst && $other_low < $high && $other_high > $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach window $windows {
+  set inst [lindex $window 0]
+  lassign [[$inst getBBox] xMin] x
+  set y [[$inst getBBox] yMin]
+  set index [lsearch -exact -integer $row_ys $y]
+  set crossed [crossed_nets $inst $x $y [$inst getOrient]]
+  set best [list $crossed 0 $x $y [$inst getOrient]]
+  foreach offset {0 1 -1 2 -2} {
+    if {$index + $offset < 0 || $index + $offset >= [llength $row_ys]} continue
+    set target [lindex $row_ys [expr {$index + $offset}]]
+    set orient [dict get $row_orients $target]
+    for {set step -74} {$step <= 74} {incr step} {
+      set new_x [expr {$x + $step * $site_width}]
+      set distance [expr {abs($step) * $site_width + abs($offset) * $row_height}]
+      if {![place_free $inst $new_x $target]} continue
+      set count [crossed_nets $inst $new_x $target $orient]
+      if {$count < [lindex $best 0] || ($count == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $count $distance $new_x $target $orient]
+      }
+    }
+  }
+  lassign $best count distance new_x target orient
+  if {$new_x != $x || $target != $y} {
+    foreach row_y [list $y $target] {
+      dict set occupied $row_y [lsearch -all -inline -not -index 2 [dict get $occupied $row_y] $inst]
+    }
+    $inst setOrient $orient
+    $inst setLocation $new_x $target
+    dict lappend occupied $target [list {*}[span_of $inst $new_x] $inst]
+  }
+  puts [format "eco: %s crosses wires of %d nets, %d where the legalizer put it, %.2f um away" [$inst getName] \
+    $count $crossed [microns [expr {round($distance)}]]]
+}
+
 # CLOCKS
 # The new flops of one register hang together on the leaf of their clock
 # whose sinks centre nearest to them: of the old clock nets that the
