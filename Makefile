@@ -405,9 +405,30 @@ ECO_STEPS = $(PNR_RUN) flow/function_eco.tcl \
     $(ECO_PNR_DIR)/reports/9_eco_drc.rpt $(ECO_PNR_DIR)/logs/9_eco_route.log \
     $(PNR_RUN) flow/eco_route.tcl \
   && $(PYTHON) scripts/splice_def.py --placed $(ECO_PNR_DIR)/9_eco_placed.def --routed $(ECO_PNR_DIR)/9_eco_scratch.def \
-    --nets $(ECO_PNR_DIR)/reports/eco_touched_nets.txt $(ECO_PNR_DIR)/reports/eco_freed_nets.txt \
-    --out $(ECO_PNR_DIR)/9_eco_spliced.def \
+    --nets $(ECO_PNR_DIR)/reports/eco_touched_nets.txt --freed $(ECO_PNR_DIR)/reports/eco_freed_nets.txt \
+    --rerouted $(ECO_PNR_DIR)/reports/eco_rerouted_nets.txt --out $(ECO_PNR_DIR)/9_eco_spliced.def \
   && $(PNR_RUN) flow/eco_merge.tcl
+
+# The comparison must find every end point of the 1.0 synthesis unchanged in
+# the final 1.0 netlist, and must find a change in a copy of the synthesis
+# with one AND gate turned into an OR, and fail on a missing netlist.
+ECO_DIFF_SELFTEST_DIR = $(ECO_DIR)/diff_selftest
+ECO_DIFF_CHECK = $(PYTHON) scripts/eco_diff.py --old $(PNR_DIR)/final.v --liberty $(LIB_FILES_SS) $(MACRO_LIBS) \
+  $(ECO_DIFF_ARGS) --expect-unchanged
+
+.PHONY: eco-diff-selftest
+eco-diff-selftest: $(PNR_DIR)/final.stamp $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIFF_SELFTEST_DIR)
+	$(ECO_DIFF_CHECK) --new $(SYNTH_NETLIST)
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(SYNTH_NETLIST) > $(ECO_DIFF_SELFTEST_DIR)/one_gate.v
+	! cmp -s $(SYNTH_NETLIST) $(ECO_DIFF_SELFTEST_DIR)/one_gate.v
+	@for case in $(ECO_DIFF_SELFTEST_DIR)/one_gate.v tests/cases/missing.v; do \
+	  if $(ECO_DIFF_CHECK) --new $$case > $(ECO_DIFF_SELFTEST_DIR)/case.log 2>&1; then \
+	    echo "selftest: $$case passed the netlist comparison but must fail"; exit 1; \
+	  else \
+	    tail -n 1 $(ECO_DIFF_SELFTEST_DIR)/case.log; echo "selftest: $$case failed the netlist comparison as expected"; \
+	  fi; \
+	done
 
 $(ECO_PNR_DIR)/9_eco.stamp: $(ECO_CHANGES) $(PNR_DIR)/final.stamp FORCE
 	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
@@ -461,7 +482,7 @@ signoff:
 	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco
 
 signoff-base:
-	$(MAKE) signoff-level
+	$(MAKE) -k signoff-level eco-diff-selftest
 
 signoff-eco:
 	$(MAKE) signoff-level RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) RUN_FLAGS="$(ECO_SIGNOFF_FLAGS)" \

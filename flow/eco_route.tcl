@@ -43,7 +43,7 @@ while {[gets $handle line] >= 0} {
     fail "no pin $inst_name/$pin_name"
   }
   set box [[$inst findITerm $pin_name] getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {M1 M2}]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {M1 M2} "over the shut-in pin $inst_name/$pin_name"]
 }
 close $handle
 set free_names {}
@@ -63,7 +63,7 @@ while {[gets $handle line] >= 0} {
   if {[llength $line] != 4} continue
   lassign [lmap value $line {dbu $value}] x_min y_min x_max y_max
   lappend boxes [list [expr {$x_min - $reach}] [expr {$y_min - $reach}] [expr {$x_max + $reach}] [expr {$y_max + $reach}] \
-    {M1 M2 M3}]
+    {M1 M2 M3} "near a violation at ([lindex $line 0], [lindex $line 1])"]
 }
 close $handle
 puts "eco_route: nets over [llength $boxes] flops, pins and violations and [dict size $free_names] nets of earlier violations are free to move"
@@ -74,12 +74,12 @@ set region_x_max [tcl::mathfunc::max -1e12 {*}[lmap box $boxes {lindex $box 2}]]
 proc over_new_cell {layer x_min y_min x_max y_max} {
   global boxes
   foreach box $boxes {
-    lassign $box box_x_min box_y_min box_x_max box_y_max layers
+    lassign $box box_x_min box_y_min box_x_max box_y_max layers reason
     if {$layer in $layers && $x_min < $box_x_max && $x_max > $box_x_min && $y_min < $box_y_max && $y_max > $box_y_min} {
-      return 1
+      return "$reason on $layer"
     }
   }
-  return 0
+  return ""
 }
 
 set held 0
@@ -91,17 +91,20 @@ foreach net [[block] getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   # Clock nets stay held, so that the tree keeps its wiring.
-  set over [expr {[dict exists $free_names [$net getName]] && [$net getSigType] ne "CLOCK"}]
+  set over ""
+  if {[dict exists $free_names [$net getName]] && [$net getSigType] ne "CLOCK"} {
+    set over "in a violation of an earlier round"
+  }
   set iterator [odb::dbWireShapeItr]
   $iterator begin $wire
-  while {!$over && [$net getSigType] ne "CLOCK" && [$iterator next $shape]} {
+  while {$over eq "" && [$net getSigType] ne "CLOCK" && [$iterator next $shape]} {
     if {[$shape isVia]} continue
     if {[[$shape getTechLayer] getName] ni $low_layers} continue
     if {[$shape xMax] < $region_x_min || [$shape xMin] > $region_x_max} continue
     set over [over_new_cell [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   }
-  if {$over} {
-    lappend freed [$net getName]
+  if {$over ne ""} {
+    lappend freed [list [$net getName] $over]
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -124,9 +127,11 @@ foreach net [[block] getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_route: [llength $freed] nets over new cells left free: [lsort $freed]"
+puts "eco_route: [llength $freed] nets left free to move"
 set handle [open $::env(ECO_FREED_NETS) w]
-puts $handle [join [lsort $freed] \n]
+foreach item [lsort -index 0 $freed] {
+  puts $handle "[lindex $item 0] [lindex $item 1]"
+}
 close $handle
 puts "eco_route: $held nets held as special wiring, $shapes shapes"
 

@@ -765,8 +765,10 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
     parser.add_argument("--and-or-cell", default="AO21x1_ASAP7_75t_R")
-    parser.add_argument("--changes", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--changes")
+    parser.add_argument("--report")
+    parser.add_argument("--expect-unchanged", action="store_true",
+                        help="only compare the end points, and fail if any differs")
     args = parser.parse_args()
     args.tie_pin = {args.tie_high: "H", args.tie_low: "L"}
     args.and_cells = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
@@ -791,6 +793,14 @@ def main():
         print(f"eco_diff: new {key}")
     for key in removed:
         print(f"eco_diff: gone {key}")
+
+    if args.expect_unchanged:
+        if changed or added or removed:
+            fail(f"{len(changed) + len(added) + len(removed)} end points differ")
+        print("eco_diff: every end point has the same function")
+        return
+    if not args.changes or not args.report:
+        fail("name --changes and --report")
 
     patch = Patch(old, new, args)
     kinds = {}

@@ -32,32 +32,53 @@ def net_entries(lines):
     return start, end, entries, order
 
 
+def wiring(lines):
+    """The routing statements of a net's entry, from its first + ROUTED on."""
+    text = " ".join(line.strip() for line in lines)
+    start = text.find("+ ROUTED")
+    return text[start:] if start >= 0 else ""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--nets", nargs="+", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--freed", required=True)
+    parser.add_argument("--rerouted", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         placed = open(args.placed).read().splitlines(keepends=True)
         routed = open(args.routed).read().splitlines(keepends=True)
-        touched = [name for path in args.nets for name in open(path).read().split()]
+        touched = open(args.nets).read().split()
+        freed = {}
+        for line in open(args.freed):
+            if line.strip():
+                name, _, reason = line.strip().partition(" ")
+                freed[name] = reason
     except OSError as error:
         fail(str(error))
     start, end, entries, order = net_entries(placed)
     _, _, routed_entries, _ = net_entries(routed)
 
     # Each touched net that still exists takes the scratch session's wiring,
-    # and every other net keeps its own.
+    # and every other net keeps its own. A net that the session freed takes
+    # the new wiring only where the router moved it, and is then reported
+    # with the reason that it was freed.
     taken = 0
     unrouted = []
-    for name in touched:
+    rerouted = []
+    for name in touched + sorted(freed):
         if name not in entries:
             continue
         if name not in routed_entries:
             fail(f"{name} is not a regular net of {args.routed}")
+        if name in freed and name not in touched:
+            if wiring(routed_entries[name]) == wiring(entries[name]):
+                continue
+            rerouted.append(f"{name} {freed[name]}")
         if not any("+ ROUTED" in line for line in routed_entries[name]):
             unrouted.append(name)
         entries[name] = routed_entries[name]
@@ -65,7 +86,12 @@ def main():
     body = [line for name in order for line in entries[name]]
     with open(args.out, "w") as handle:
         handle.writelines(placed[:start + 1] + body + placed[end:])
+    with open(args.rerouted, "w") as handle:
+        handle.write("".join(line + "\n" for line in rerouted))
     print(f"splice_def: {taken} nets take the new wiring, {len(order) - taken} keep their own")
+    print(f"splice_def: {len(rerouted)} nets rerouted outside the change")
+    for line in rerouted:
+        print(f"splice_def: rerouted {line}")
     for name in unrouted:
         print(f"splice_def: {name} has no wiring")
 
