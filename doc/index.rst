@@ -14,6 +14,7 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
    verification
    model_checking
    design_review
+   eco
    closure
    release_notes
 
@@ -27,6 +28,8 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
   the model checking notes give the two protocol models and what they found.
 - The design review lists the faults found in the first plan, their fixes and
   the runs that cover them.
+- The ECO note gives the change of release 1.1, the ECO flow that made it on
+  the routed database of 1.0 and the ECO's sign-off configuration.
 - The closure note gives each sign-off class with its target, how it was
   closed, the measured figure and the run, and the release notes give what
   each release delivers.

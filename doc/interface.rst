@@ -527,7 +527,10 @@ together. A request that can be sent is sent no later than URGENT_WAIT + 1
 cycles after it became sendable at the head of the queue, and never as urgent
 before it has waited URGENT_WAIT cycles. A request that a squash removes at
 the edge where it would turn urgent does not turn urgent, and its count of
-waited cycles starts again.
+waited cycles starts again. The queue sees that a request has become
+sendable up to four cycles late after a held verdict, a store commit or a
+squash, because it learns of them through its own registers. A squash holds
+the next request back by one cycle even when it removes no queued request.
 
 A new URGENT_WAIT applies from the cycle after the write takes effect (see
 Registers). A request that is already waiting keeps the count of cycles it

@@ -416,6 +416,94 @@ end of the run, after ``BENCH PASS``, so the listed runs leave it out.
 (``+test=collisions``) with it, and fails unless the run passes and both an
 SSBF and a 64x64 macro counted a collision.
 
+Release 1.1 bench
+-----------------
+
+The ECO of release 1.1 (CTRL.URGENT_WAIT) changes the bench and the reference
+model through ``eco/bench.patch``. The patched copy is the bench of the 1.1
+sign-off configuration and of CI, and the 1.0 configuration keeps the bench
+above. The changes are:
+
+- The send-bound monitor takes its limit from the bench's copy of the field,
+  URGENT_WAIT + 1 cycles after the head became sendable, in place of the
+  fixed bound. A second check fails any read sent as urgent (``lp2_req_grant``
+  low, or ``dc_rx_valid`` while ``lp2_req_valid`` is high) before the head
+  has waited URGENT_WAIT cycles. Around a CTRL write either value counts, in
+  the cycles of the access window that the interface gives, and only there.
+  The allowance of four cycles for the queue's late view now applies only
+  after a held verdict, a store commit or a squash. A head that follows a
+  read is held to the field exactly, one cycle tighter than the 1.0 monitor.
+- Every CTRL read compares all 32 bits. A write of FILTER_BYPASS alone and of
+  CLEAR alone must read back URGENT_WAIT 16.
+- ``+test=registers`` writes all 31 values. The field is set away from 16
+  before a core reset, a fabric reset and both, then written in the first
+  ``hclk`` cycle after each release and read back. After a core reset that
+  write ends with ERROR and the field reads 16, and a fabric reset during a
+  CTRL write leaves the old or the new value.
+- The urgent phase of ``+test=random`` uses a field value from its seed.
+- A twelfth run, ``+test=urgency``, drives traffic at the values 1, 31, 2, 30,
+  16 and seven random ones. Each must give urgent reads, and CNT_URGENT is
+  read exactly after each (118 at 1, 15 at 31). 48 rounds write the field
+  while one load waits: 16 lower it below the count already waited, 16 lower
+  it to a value still above that count, and 16 raise it. 40 more writes come
+  in traffic, and the waiting head is squashed around its urgent edge with
+  the field at 6.
+- CNT_WBWAIT must read at least the same-cycle write-back collisions in one
+  value bank. This answers mutant 13 of the third probe draw below.
+- The reference model holds the field (reset 16, a written 0 loads 16) and
+  the urgency rule, and its self-test covers both cycle by cycle. It writes
+  the 1.1 register map to ``tests/cases/registers_1_1.hex``, in which CTRL
+  resets to 0x100, and 1.0's map stays as it was.
+
+Before the bench changed, the 1.0 bench ran on the 1.1 RTL, and its full
+output (every transaction, every cache read with its grant, every AHB cycle)
+equalled that of the 1.0 RTL. Only CTRL reads differed, by the field's 16 in
+bits 8:4, and that failed one 1.0 check, the CTRL reset value in
+``+test=registers``. This is the one place where 1.1 is seen to differ from
+1.0 at the ports with the field at 16.
+
+Each new check was seen to fail on a broken copy of the 1.1 RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - check that failed
+   * - wait fixed at 16
+     - the send bound at value 1, and the early-urgent check at 29 and 17
+   * - urgency one cycle late
+     - the send bound
+   * - urgency one cycle early
+     - the early-urgent check
+   * - a written 0 not loading 16
+     - CTRL readback (0x000 for 0x100, and 0x001 after FILTER_BYPASS alone)
+   * - field without its core reset
+     - the reset value, and the readback after a core reset and after both
+   * - fabric reset clearing the field
+     - the first access after a fabric reset
+   * - urgency on equality in place of at or above
+     - the write rounds that lower the field under the count
+   * - urgent flag ignoring the squash
+     - the check that the grant falls only for an urgent read
+   * - CNT_WBWAIT held at zero
+     - the new lower bound, in three runs
+
+The model's self-test failed on two broken copies of the model (a written 0
+not loading 16, urgency one cycle late).
+
+The sign-off function checks on the patched copy
+(``signoff run ... --only design,bench,coverage,mutants``) passed: 12 runs
+in 14.2 s together, 98.2% of lines and 96.6% of branches (the same 18 lines
+and 11 branches are missed as in 1.0), and mutants 28 of 30 and 20 of 20.
+Every mutant drawn in the changed modules was caught. The two survivors are
+those of 1.0, 17 and 26 (see Mutants). Two more draws were run as probes.
+With ``--seed 2`` the bench caught 26 of 30 and 19 of 20 (survivors 2, 10, 21
+and 98, all in units that 1.1 leaves as they were). With ``--seed 3`` it
+first caught 25 of 30, and mutant 13 was CNT_WBWAIT held at zero, which the
+new lower bound now catches. The rerun gave 26 of 30 and 17 of 20, and the
+survivors 5, 12, 22, 26, 90, 97 and 98 lie in unchanged units and are
+weaknesses of the 1.0 bench that remain open.
+
 What is not checked
 -------------------
 
