@@ -324,7 +324,11 @@ Hand-off views
 --------------
 
 ``make views`` builds every view but the SDC from the final checkpoint of the
-routed block, collects them in ``build/views`` and reads them back.
+routed block and reads them back. The views of release 1.1, the ECO's final
+checkpoint, are collected in ``build/eco/views``, and those of release 1.0 in
+``build/views``. The chip takes the views of 1.1. Both releases have the same
+pins, outline, obstructions and supply straps, and the ECO adds sixteen
+flops to chains 1, 10 and 15 (see the ECO note).
 
 ============  ===========================  =================================================
 view          file                         contents
@@ -347,14 +351,15 @@ The kit gives one RC corner. Its one set of extraction rules is the platform's
 final stage writes the SPEF, so one SPEF serves the SS, TT and FF corners. The
 sign-off likewise times every corner with the kit's one set.
 
-The LEF and the three Liberty models are also committed in ``views/`` at the
-top of the repository, so that the chip can read them without a build. The
-first line of each is a comment that names ``make views`` as its generator.
-After a new layout, ``make update-views`` builds the views, copies these four
-into ``views/``, rewrites the tables of these notes that are written from the
-LEF, and runs the checks below. The sign-off fails while a committed view
-differs from the one in ``build/views``. The GDS, netlist and SPEF are never
-committed.
+The LEF and the three Liberty models of 1.1 are also committed in ``views/``
+at the top of the repository, and those of 1.0 in ``views/1.0``, so that the
+chip can read them without a build. The first line of each is a comment that
+names ``make views`` as its generator. After a new layout, ``make
+eco-update-views`` (``make update-views`` for 1.0) builds the views, copies
+these four into the committed folder, rewrites the tables of these notes that
+are written from the LEF, and runs the checks below. Each release's sign-off
+fails while a committed view differs from the one that it builds. The GDS,
+netlist and SPEF are never committed.
 
 Each Liberty model is written in a session that loads only its own corner,
 with the parasitics of the final SPEF and the functional constraints. The
