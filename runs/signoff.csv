@@ -23,3 +23,27 @@ saramacca_lq,setup_slack_ns,0.029468
 saramacca_lq,synth_cells,37373
 saramacca_lq,timed_endpoints,35942
 saramacca_lq,wire_length_um,390251
+saramacca_lq_eco,bench_check_rate,2.015
+saramacca_lq_eco,bench_check_rate_random,1.357
+saramacca_lq_eco,bench_commit_peak,3
+saramacca_lq_eco,bench_commit_rate,2.721
+saramacca_lq_eco,bench_cycles,16256
+saramacca_lq_eco,bench_flush_latency,3
+saramacca_lq_eco,bench_reexec_rate,1
+saramacca_lq_eco,bench_verdict_latency,5
+saramacca_lq_eco,bench_writeback_peak,3
+saramacca_lq_eco,bench_writeback_rate,2.004
+saramacca_lq_eco,bench_writeback_rate_random,2.037
+saramacca_lq_eco,cell_area_um2,6908.24
+saramacca_lq_eco,core_area_um2,14651.2
+saramacca_lq_eco,die_area_um2,14929.9
+saramacca_lq_eco,excepted_endpoints,302
+saramacca_lq_eco,exceptions,16
+saramacca_lq_eco,hold_slack_ns,0.00105
+saramacca_lq_eco,max_delays_ns,1.176
+saramacca_lq_eco,period_ns,1.176
+saramacca_lq_eco,power_mw,60.823
+saramacca_lq_eco,setup_slack_ns,0.029396
+saramacca_lq_eco,synth_cells,37628
+saramacca_lq_eco,timed_endpoints,36006
+saramacca_lq_eco,wire_length_um,392679
