@@ -56,6 +56,11 @@ HOLD_ENV = env TIMING_CORNERS="$(HOLD_CORNERS)"
 ROUTE_HOOK = tools/hooks/trunk_layers.tcl
 ROUTE_ENV = $(HOLD_ENV) PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOK)
 
+# A sub-make that checks or collects the views of a finished layout
+# (LAYOUT_FIXED=1, such as the ECO's) takes its checkpoints as they are and
+# has no stage rules, so that it can never run a stage in that layout's
+# folder.
+ifndef LAYOUT_FIXED
 define pnr_stage
 $(PNR_DIR)/$(1).stamp: $(5) FORCE
 	@mkdir -p $(PNR_LOG_DIR) $(PNR_REPORT_DIR)
@@ -94,6 +99,7 @@ $(PNR_DIR)/6_place_%.stamp: $(PNR_DIR)/6_place.stamp FORCE
 	  --outputs $(PNR_REPORT_DIR)/6_place_$*.rpt \
 	  -- env MODE=$* CHECKPOINT=6_place SDC_FILE=$(SDC_$(shell echo $* | tr a-z A-Z)) $(PNR_RUN) flow/timing.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing $(PNR_LOG_DIR)/6_place_$*.log
+endif
 
 # Timing of a checkpoint behind the tree, by mode and corner, in sessions of
 # their own: make stage-timing STAGE=9_eco PARASITICS=routed.
