@@ -29,11 +29,13 @@ final: $(PNR_DIR)/final.stamp
 gds: $(PNR_DIR)/final.gds
 
 # The register-file macros have no layout in the kit and stay empty cells.
+ifndef LAYOUT_FIXED
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.stamp scripts/merge_gds.py
 	$(PYTHON_GDS) scripts/merge_gds.py --def $(PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --out $@ > $(PNR_LOG_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_LOG_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(PNR_LOG_DIR)/gds.log
+endif
 
 # HAND-OFF VIEWS
 # make views collects every view of the final checkpoint of 1.0 in
@@ -356,12 +358,14 @@ ECO_DIFF_ARGS = --macros fakeregfile_64x64 fakeregfile_128x64 --zero $(SCAN_ENAB
 ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/macros/*.v model/*.py)
 
 # The sub-make of the ECO's views and checks takes the ECO's checkpoints as
-# they are, so that it never runs the 1.0 stages in the ECO's folder.
-ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.stamp -o $(ECO_PNR_DIR)/final.gds \
+# they are (LAYOUT_FIXED), so that it never runs a stage in the ECO's folder.
+ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) LAYOUT_FIXED=1 \
   DFT_DIR=$(ECO_DIR)/dft XCHECK_NETLIST=$(ECO_PNR_DIR)/final.v XCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
-  DFT_RTL="$(ECO_RTL_FILES)" COMMITTED_VIEW_DIR=views
+  DFT_RTL="$(ECO_RTL_FILES)" SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt \
+  COMMITTED_VIEW_DIR=views
 
-.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco-update-views eco
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco-update-views eco eco-checks
+ifndef LAYOUT_FIXED
 eco-source: $(ECO_SOURCE)/patched.stamp
 eco-synth: $(ECO_NETLIST)
 eco-diff: $(ECO_CHANGES)
@@ -461,6 +465,12 @@ eco-views: $(ECO_PNR_DIR)/final.gds
 eco-update-views: $(ECO_PNR_DIR)/final.gds
 	$(MAKE) update-views $(ECO_MAKE_ARGS)
 
+# The own checks and class tables of the ECO, after its sign-off run in
+# ECO_SIGNOFF_DIR
+eco-checks: $(ECO_PNR_DIR)/final.gds
+	$(MAKE) level-checks RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) $(ECO_MAKE_ARGS)
+endif
+
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets eight jobs and a
 # folder of its own; the own checks and the class tables of its parasitics
@@ -486,17 +496,23 @@ signoff-base:
 
 signoff-eco:
 	$(MAKE) signoff-level RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) RUN_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
-	  $(ECO_MAKE_ARGS) SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt
+	  $(ECO_MAKE_ARGS)
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)
 	signoff run $(RUN_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(RUN_FLAGS) --out $(RUN_DIR) > $(PNR_LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(PNR_LOG_DIR)/signoff.log; \
-	  $(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
-	  $(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
-	  $(MAKE) -j 2 timing-classes SIGNOFF_SLACK_DIR=$(RUN_DIR) \
-	    CLASS_RUN="make signoff of $(RUN_CONFIG) on commit $(shell git rev-parse --short HEAD 2>/dev/null)" > /dev/null || status=1; \
+	  $(MAKE) level-checks || status=1; \
 	  exit $$status
+
+.PHONY: level-checks
+level-checks:
+	status=0; \
+	$(MAKE) -k checks checks-selftest scan-shift-selftest xcheck xcheck-selftest || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) -j 2 timing-classes SIGNOFF_SLACK_DIR=$(RUN_DIR) \
+	  CLASS_RUN="make signoff of $(RUN_CONFIG) on commit $(shell git rev-parse --short HEAD 2>/dev/null)" > /dev/null || status=1; \
+	exit $$status
 
 # CI FLOW
 # Synthesis through detailed placement, with the stage logs and the placed
