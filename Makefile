@@ -368,7 +368,7 @@ ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) LAYOUT_FIXED=1 \
 ifndef LAYOUT_FIXED
 eco-source: $(ECO_SOURCE)/patched.stamp
 eco-synth: $(ECO_NETLIST)
-eco-diff: $(ECO_CHANGES)
+eco-diff: $(ECO_DIR)/diff.stamp
 eco-layout: $(ECO_PNR_DIR)/9_eco.stamp
 eco-final: $(ECO_PNR_DIR)/final.stamp
 eco-gds: $(ECO_PNR_DIR)/final.gds
@@ -387,10 +387,14 @@ $(ECO_NETLIST): $(ECO_SOURCE)/patched.stamp $(ECO_DESIGN)
 	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
-$(ECO_CHANGES): $(ECO_NETLIST) $(PNR_DIR)/final.stamp scripts/eco_diff.py
-	$(PYTHON) scripts/eco_diff.py --old $(PNR_DIR)/final.v --new $(ECO_NETLIST) \
-	  --liberty $(LIB_FILES_SS) $(MACRO_LIBS) $(ECO_DIFF_ARGS) --changes $@ --report $(ECO_DIFF_REPORT) \
-	  || { rm -f $@; exit 1; }
+# The change list is made again whenever either netlist or the script
+# changes in content.
+$(ECO_DIR)/diff.stamp: $(ECO_NETLIST) $(PNR_DIR)/final.stamp FORCE
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(ECO_DIR)/diff.log \
+	  --inputs scripts/eco_diff.py $(PNR_DIR)/final.v $(ECO_NETLIST) --outputs $(ECO_CHANGES) $(ECO_DIFF_REPORT) \
+	  -- $(PYTHON) scripts/eco_diff.py --old $(PNR_DIR)/final.v --new $(ECO_NETLIST) \
+	  --liberty $(LIB_FILES_SS) $(MACRO_LIBS) $(ECO_DIFF_ARGS) --changes $(ECO_CHANGES) --report $(ECO_DIFF_REPORT)
+	@grep "^eco_diff: " $(ECO_DIR)/diff.log | tail -n 10
 
 # Three sessions: the change itself, a scratch session from DEF that routes
 # the touched nets with every other net held, and the spliced DEF read back
@@ -434,7 +438,7 @@ eco-diff-selftest: $(PNR_DIR)/final.stamp $(SYNTH_NETLIST)
 	  fi; \
 	done
 
-$(ECO_PNR_DIR)/9_eco.stamp: $(ECO_CHANGES) $(PNR_DIR)/final.stamp FORCE
+$(ECO_PNR_DIR)/9_eco.stamp: $(ECO_DIR)/diff.stamp $(PNR_DIR)/final.stamp FORCE
 	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(ECO_PNR_DIR)/logs/9_eco.log \
 	  --inputs flow/function_eco.tcl flow/eco_route.tcl flow/eco_merge.tcl scripts/splice_def.py tools/eco_route_rounds.sh \
