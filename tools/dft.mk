@@ -122,11 +122,13 @@ xcheck-netlist:
 # the RTL.
 XCHECK_SELFTEST_DIR = $(DFT_DIR)/xcheck_selftest
 
+ARBITER_RTL = $(filter %lq_arbiter.sv,$(DFT_RTL))
+
 xcheck-selftest:
-	@rm -rf $(XCHECK_SELFTEST_DIR); mkdir -p $(XCHECK_SELFTEST_DIR)/rtl
-	cp $(DFT_RTL) $(XCHECK_SELFTEST_DIR)/rtl/
-	sed -i "0,/urgent_q <= 1'b0;/{/urgent_q <= 1'b0;/d}" $(XCHECK_SELFTEST_DIR)/rtl/lq_arbiter.sv
-	! cmp -s rtl/lq_arbiter.sv $(XCHECK_SELFTEST_DIR)/rtl/lq_arbiter.sv
+	@rm -rf $(XCHECK_SELFTEST_DIR); mkdir -p $(XCHECK_SELFTEST_DIR)
+	cp --parents $(DFT_RTL) $(XCHECK_SELFTEST_DIR)/
+	sed -i "0,/urgent_q <= 1'b0;/{/urgent_q <= 1'b0;/d}" $(XCHECK_SELFTEST_DIR)/$(ARBITER_RTL)
+	! cmp -s $(ARBITER_RTL) $(XCHECK_SELFTEST_DIR)/$(ARBITER_RTL)
 	@if $(MAKE) --no-print-directory -f tools/dft.mk xcheck-rtl DFT_DIR=$(XCHECK_SELFTEST_DIR) \
 	    XCHECK_RTL_FILES="$(addprefix $(XCHECK_SELFTEST_DIR)/,$(DFT_RTL))" \
 	    > $(XCHECK_SELFTEST_DIR)/make.log 2>&1; then \
