@@ -361,7 +361,7 @@ ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/macros/*.v model/*.py)
 # they are (LAYOUT_FIXED), so that it never runs a stage in the ECO's folder.
 ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) LAYOUT_FIXED=1 \
   DFT_DIR=$(ECO_DIR)/dft XCHECK_NETLIST=$(ECO_PNR_DIR)/final.v XCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
-  DFT_RTL="$(ECO_RTL_FILES)" SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt \
+  DFT_RTL="$(ECO_RTL_FILES)" NETLIST=$(ECO_PNR_DIR)/final.v SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt \
   COMMITTED_VIEW_DIR=views
 
 .PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco-update-views eco eco-checks
