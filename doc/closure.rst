@@ -175,6 +175,28 @@ Nothing is pending in the sign-off. These remain open:
   registers (integration notes, section Hand-off views).
 - Every macro figure is an estimate, as above.
 
+Release 1.1
+-----------
+
+Release 1.1 (CTRL.URGENT_WAIT) was closed as a functional ECO on route-R's
+final database, with a sign-off configuration of its own that holds the same
+locked limits (ECO note; run record "ECO of release 1.1"). Its whole
+sign-off passes with nothing pending, and the frozen check shows route-R's
+pins, outline, placement and clock tree kept. Every class above holds for
+1.1 with these differences:
+
+- Setup at SS is +29.4 ps (worst path unchanged), shift +865.1 ps.
+- Hold is +14.9 / +5.7 / +1.1 ps at SS / TT / FF. The worst path at every
+  corner is now ``ahb_hwdata[1]`` into the held request register, whose gated
+  clock the five new request flops load. The chip must keep the write data's
+  hold at the ``hclk`` edge as for 1.0.
+- The ECO added 81 cells, removed 6 and moved none, and routed 139 nets
+  again, 12 of them outside the change, each for a reason that the stage
+  records. The bound of 139 was met without a margin.
+- The clock tree is 1.0's, with the new flops on four of its leaves: skew
+  26.0 ps and insertion 268.6 ps at SS in the own check.
+- CI runs the function checks on the 1.1 RTL.
+
 Next step
 ---------
 

@@ -121,6 +121,30 @@ outline.
      - 44,033
      - 6,897
      - :doc:`signoff_route_r`
+   * - ECO-A
+     - fa1cffa
+     - ECO on route-R, GDS, sign-off checks of the layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
+     - 0, 0 router markers; 171 nets routed again
+     - 44,108
+     - 6,908
+     - :doc:`eco_1_1`
+   * - ECO-F
+     - 9e41505
+     - ECO on route-R, GDS, whole sign-off of the ECO (SIGNOFF PASS)
+     - +29.4
+     - 0
+     - +865.1
+     - +1.1
+     - none
+     - 0, 0 router markers; 139 nets routed again
+     - 44,108
+     - 6,908
+     - :doc:`eco_1_1`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -131,7 +155,9 @@ trunk jogs. The ECO stage now moves the cells at such jogs and routes their
 nets again, which left none in route-Q (record :doc:`trunk_jogs`). The
 changes from route-M to route-Q are described in :doc:`review_fixes`.
 Route-R sets each macro's clock lead from the macro's own paths (record
-:doc:`signoff_route_r`).
+:doc:`signoff_route_r`). Release 1.1 is a functional ECO on route-R's final
+database; ECO-A to ECO-F are its stage's runs, and ECO-F is release 1.1
+(record :doc:`eco_1_1`).
 
 Bench and model runs that decided something:
 
