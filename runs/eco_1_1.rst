@@ -230,6 +230,67 @@ qualified crossings (7 in 1.0).
      - 35,942
      - 36,006
 
+Timing by class
+---------------
+
+``make timing-classes`` timed the worst path of every class on the sign-off's
+parasitics of each run, route-R's from its release run and ECO-F's from the
+recording run (tables in ``build/pnr/reports/classes`` and
+``build/eco/pnr/reports/classes``). Every class is met in both. These moved by
+more than 0.5 ps (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - route-R
+     - ECO-F
+   * - AHB-Lite in
+     - hold, FF
+     - +5.6
+     - +1.1
+   * - AHB-Lite in
+     - setup, SS
+     - +577.0
+     - +573.7
+   * - AHB-Lite out
+     - setup, SS
+     - +743.2
+     - +744.0
+   * - fabric registers (hclk)
+     - setup, SS
+     - +1,426.0
+     - +1,424.7
+   * - ``u_ssbf0``, ``u_ssbf1`` macro writes
+     - setup, SS
+     - +258.4, +263.6
+     - +250.2, +255.7
+   * - ``u_addr0`` macro writes
+     - setup, SS
+     - +181.1
+     - +180.6
+   * - ``u_invf1`` macro writes
+     - hold, FF
+     - +47.7
+     - +49.1
+   * - cache request and readies out
+     - hold, FF
+     - +78.8
+     - +79.4
+   * - ``rst_n``, ``hresetn`` into ``hclk`` and ``clk``, ``clk`` to ``hclk``
+     - setup, SS
+     - +1,032.4, +640.3, +40.1, +998.0
+     - +1,030.6, +639.1, +38.8, +997.5
+
+The core register paths (+29.5 to +29.4 ps at SS, +7.2 ps hold at FF), the
+clock-gate enables, the other ports and macros and the arbiter's path from
+``lp2_req_valid`` to ``dc_rx_valid`` are within 0.5 ps. The worst write path
+into ``u_ssbf0`` now starts at ``u_writeback.g_bank[0].address_hit_q`` and has
+8 ps less margin than route-R's worst, which started at
+``address_bypass_q[2]``. We did not trace why. No cell of the ECO lies on
+these paths.
+
 No timing repair was needed. The five new request flops load the gated
 clock of the held request register, which now arrives later, so the hold of
 the write-data inputs ``ahb_hwdata[1:0]`` into that register is the worst
