@@ -364,7 +364,7 @@ ECO_MAKE_ARGS = PNR_DIR=$(ECO_PNR_DIR) LAYOUT_FIXED=1 \
   DFT_RTL="$(ECO_RTL_FILES)" NETLIST=$(ECO_PNR_DIR)/final.v SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt \
   COMMITTED_VIEW_DIR=views
 
-.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco-update-views eco eco-checks
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-final eco-gds eco-views eco-update-views eco eco-checks eco-picture
 ifndef LAYOUT_FIXED
 eco-source: $(ECO_SOURCE)/patched.stamp
 eco-synth: $(ECO_NETLIST)
@@ -468,6 +468,9 @@ eco-views: $(ECO_PNR_DIR)/final.gds
 
 eco-update-views: $(ECO_PNR_DIR)/final.gds
 	$(MAKE) update-views $(ECO_MAKE_ARGS)
+
+eco-picture: $(ECO_PNR_DIR)/final.gds
+	$(MAKE) $(ECO_PNR_DIR)/routed.png $(ECO_MAKE_ARGS)
 
 # The own checks and class tables of the ECO, after its sign-off run in
 # ECO_SIGNOFF_DIR
