@@ -82,8 +82,11 @@ The ECO runs after the 1.0 build, from its final database, in these steps:
    (``flow/eco_merge.tcl``), and ``make eco-final`` and ``make eco-gds``
    write its netlist, SPEF, DEF and GDS as for 1.0.
 
-Timing is repaired only where the change needs it. The ECO's own checkpoint
-met setup and hold with no repair (run record "ECO of release 1.1").
+The last session reports the checkpoint's setup and hold slack and its
+slew, capacitance and fanout violations, on its own extraction. The stage has
+no repair step, because the change met timing without one: the sign-off
+found every slack positive and no limit broken (run record "ECO of release
+1.1"). A change that missed would need a repair limited to its own cells.
 
 Sign-off
 --------
