@@ -323,8 +323,10 @@ condition on the chip.
 Cache port arbiter
 ~~~~~~~~~~~~~~~~~~
 
-Load pipe 2 owns the cache read port unless the head request has waited 16
-cycles since it became sendable. ``lp2_req_grant`` and the request's address
+Load pipe 2 owns the cache read port unless the head request has waited
+CTRL.URGENT_WAIT cycles (16 after reset, 1 to 31, added in release 1.1) since
+it became sendable. The wait count has five bits and compares with the field,
+so the urgent flag still leaves a register. ``lp2_req_grant`` and the request's address
 and tag leave registers. ``dc_rx_valid`` alone is combinational. It is high
 when the head is sendable and either urgent or ``lp2_req_valid`` is low. Its
 path from the pin ``lp2_req_valid`` has 141 ps (see the budgets), so the pins

@@ -14,8 +14,8 @@ on ASAP7 at 850 MHz with eight SRAM macros.
 The picture is the routed block of release 1.1, the ECO on run route-R (die
 172.8 x 86.4 um; macro pairs along the north edge, interface pins on the
 south edge, AHB-Lite, clocks and scan on the west edge), drawn by `make
-eco-picture` and reduced in size. The ECO added
-81 cells to route-R and moved none.
+eco-picture` and reduced in size. The ECO added 81 cells to route-R and moved
+none.
 
 **Release 1.1. The block is signed off.** Release 1.1 makes the urgency wait
 of the cache read port a register field (CTRL.URGENT_WAIT) and was made as a
