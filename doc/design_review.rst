@@ -351,3 +351,30 @@ Results
        entry 63 with stamp bffe got verdict 1, expected held", with one
        collision counted in ``u_ssbf0`` and one in ``u_invf0``. With the fix
        it passes and every round holds the load.
+   * - E1
+     - The ECO was recorded in a run of its own on commit 9e41505 (SIGNOFF
+       PASS, 30 passed), whose figures were committed. The release run on
+       commit 7160658 signed off the ECO with ``--release`` and 1.0 without
+       flags, and both compared with that record (run record "ECO of
+       release 1.1").
+   * - E2
+     - In the release run the check rebuilt passed 4 of 4 in each
+       configuration, 1.1 against ``views/`` and 1.0 against ``views/1.0``.
+   * - E3
+     - The 1.1 bench failed on an RTL copy in which a written 0 does not load
+       16 (CTRL read 0x000 where 0x100 was expected, and 0x001 after
+       FILTER_BYPASS alone) and on one with the wait fixed at 16 (the send
+       bound at a wait of 1, the early-urgent check at 29 and 17). On the
+       1.1 RTL it passes, and ``+test=urgency`` reads CNT_URGENT 118 at a
+       wait of 1 and 15 at 31 (verification notes, Release 1.1 bench).
+   * - E4
+     - The ECO's frozen check starts from 1.0's final DEF and passed 7 of 7
+       items in the recording and the release run.
+   * - E5
+     - The difference counted 10 changed end points and 16 new registers,
+       which set the goals (81 cells added, 6 removed, none moved, 139 nets
+       at most). The answer bits kept the read multiplexer of 1.0 and gained
+       ten cells behind a four-cell decode. With the router free (run ECO-A)
+       171 nets were routed again and 43 of them lay outside the change;
+       with every other net held (ECO-F) 139, of which 12 lie outside, each
+       with the reason it was freed. All four goals passed.

@@ -1,6 +1,74 @@
 Saramacca-LQ release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 makes the wait after which the head re-execution request takes
+the data-cache read port from load pipe 2 a register field, CTRL.URGENT_WAIT
+(CTRL[8:4], 1 to 31, reset 16, a written 0 loads 16). With the field at 16 the
+block behaves as 1.0 in every cycle, and a CTRL read returns the field. It is
+a functional ECO on the final database of 1.0 (route-R), made by a scripted
+stage that adds 81 cells, removes 6, moves none and routes 139 nets again,
+with every other net of 1.0 kept as it was. It was cut from commit
+7160658. The release run rebuilt 1.0 from a clean checkout of that commit
+with an empty build folder and eight layout threads, applied the ECO and ran
+``make signoff SIGNOFF_LEVEL_JOBS=2 ECO_SIGNOFF_FLAGS=--release`` and ``make
+views``. The ECO's sign-off with ``--release`` ends in SIGNOFF PASS with
+nothing pending, and 1.0's ends in SIGNOFF PASS with its figures within the
+record, so 1.0 rebuilds unchanged.
+
+Delivered
+~~~~~~~~~
+
+- The RTL, reference model and testbench patches of 1.1 (``eco/``), applied
+  by ``make eco-source``, and the description of the patched design.
+- The ECO flow: the netlist difference, the ECO stage on the routed
+  database with its route rounds and splice, and its final views.
+- The ECO's sign-off configuration, with the frozen layout of 1.0 and the
+  ECO's targets, and the configuration of 1.0 beside it.
+- The hand-off views of 1.1: GDS, netlist, SPEF, scan chain list, abstract
+  LEF and a Liberty model for each of SS, TT and FF, the LEF and the models
+  committed in ``views/``. The views of 1.0 stay in ``views/1.0``. The pins,
+  outline, obstructions and straps are those of 1.0.
+- The ECO note, the review rows E1 to E5 and the run record of the ECO.
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             1.1 (est. = rests on the macros' typical view)
+===============================  ==============================================
+setup WNS, func SS / TT / FF     +29.4 / +78.5 / +93.3 ps, TNS 0
+setup WNS, shift SS              +865.1 ps
+hold WNS, SS / TT / FF           +14.9 / +5.7 / +1.1 ps
+clock skew (SS)                  24.4 ps
+static IR drop                   VDD 2.15% (est.)
+power, workload at TT            60.8 mW, macros 53.7 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+ECO cells                        81 added, 6 removed, 0 moved, 0 resized
+ECO nets routed again            139 (bound 139), 12 of them outside the change
+cells                            37,628 synthesized (patched RTL), 44,108 placed
+coverage                         98.2% lines, 96.6% branches
+mutants                          28 of 30, 20 of 20
+===============================  ==============================================
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- CTRL.URGENT_WAIT, with the send bound of the cache port at URGENT_WAIT + 1
+  cycles. Software written for 1.0 keeps the wait of 16 cycles. A CTRL read
+  now returns 0x100 after reset.
+- The register crossing carries seven data bits instead of two.
+- Hold at FF is +1.1 ps, against +1.9 ps in 1.0, and at SS +14.9 ps against
+  +18.8 ps. The worst hold path is now ``ahb_hwdata[1]`` into the held
+  request register ``u_regs.u_slave.request_data[1]``: the five new request
+  flops load the request's gated clock, which arrives later and takes from
+  the hold margin of the write-data inputs.
+- CI runs the function checks on the 1.1 RTL and takes about 15 minutes, from
+  30. The testbench now builds each test as a routine of its own, which cut
+  its compile from about nine minutes to under two.
+
 Release 1.0
 -----------
 

@@ -235,8 +235,8 @@ Timing by class
 
 ``make timing-classes`` timed the worst path of every class on the sign-off's
 parasitics of each run, route-R's from its release run and ECO-F's from the
-recording run (tables in ``build/pnr/reports/classes`` and
-``build/eco/pnr/reports/classes``). Every class is met in both. These moved by
+recording run. The release run of 1.1 gave the same ECO figures (its tables
+are at the end of this record). Every class is met in both. These moved by
 more than 0.5 ps (slack in ps):
 
 .. list-table::
@@ -299,3 +299,28 @@ at every corner (+1.1 ps at FF). It is met, and the change needs no repair.
 Not run: a timing repair of the ECO's layout, since none was needed. The
 sign-off's gate-level simulation of the twelve runs is the only gate-level
 run of the 1.1 bench.
+
+Release run
+-----------
+
+The release run cloned commit 7160658 into a new folder with an empty build
+folder, beside the locked limits, and ran ``make signoff
+SIGNOFF_LEVEL_JOBS=2 ECO_SIGNOFF_FLAGS=--release`` and then ``make views``.
+It rebuilt 1.0 (its final DEF is route-R's file), applied the ECO (its final
+DEF is ECO-F's file) and signed off both side by side, eight jobs each:
+
+::
+
+   SIGNOFF PASS saramacca_lq: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS saramacca_lq_eco: 31 passed; not applicable: antenna, levels, faults
+
+Both compared their figures with runs/signoff.csv (``record``, 26 of 26 items
+each), so 1.0 rebuilt unchanged and the ECO equalled its recording run. The
+lock check passed in both. The ECO's ``--release`` run left nothing pending.
+The two sign-offs took 53 minutes side by side.
+
+The class tables of the release run follow. They were written by ``make
+timing-classes`` from the ECO's sign-off parasitics in that run and
+committed as they came.
+
+.. include:: timing_classes_eco_1_1.inc

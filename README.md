@@ -20,7 +20,7 @@ none.
 **Release 1.1. The block is signed off.** Release 1.1 makes the urgency wait
 of the cache read port a register field (CTRL.URGENT_WAIT) and was made as a
 functional ECO on the routed database of 1.0 ([ECO note](doc/eco.rst)). The
-release run rebuilt 1.0 from a clean checkout of commit @RELEASE@, applied the
+release run rebuilt 1.0 from a clean checkout of commit 7160658, applied the
 ECO and ran the whole sign-off of both: the ECO's configuration with
 `--release` ends in SIGNOFF PASS with nothing pending, and 1.0's ends in
 SIGNOFF PASS with its figures equal to its record, so 1.0 rebuilds unchanged.
@@ -31,7 +31,7 @@ and the [release notes](doc/release_notes.rst) what each release delivers.
 ## Targets and results
 
 Figures are those of the ECO (release 1.1) in the release run on commit
-@RELEASE@, unless a row names another source. They equal the recording run
+7160658, unless a row names another source. They equal the recording run
 on commit 9e41505. The run records are in [runs/](runs/runs.rst), and
 `runs/signoff.csv` holds the figures that the sign-off recorded (written by
 `signoff run --record`), one set for each configuration.
