@@ -23,7 +23,8 @@ functional ECO on the routed database of 1.0 ([ECO note](doc/eco.rst)). The
 release run rebuilt 1.0 from a clean checkout of commit 7160658, applied the
 ECO and ran the whole sign-off of both: the ECO's configuration with
 `--release` ends in SIGNOFF PASS with nothing pending, and 1.0's ends in
-SIGNOFF PASS with its figures equal to its record, so 1.0 rebuilds unchanged.
+SIGNOFF PASS with its figures within its record and its final DEF the same
+file as route-R's, so 1.0 rebuilds unchanged.
 Release 1.0 was route-R itself, signed off from commit a9a87ab. The
 [closure note](doc/closure.rst) gives every class with its target and run,
 and the [release notes](doc/release_notes.rst) what each release delivers.
@@ -100,7 +101,10 @@ Open, none of which the sign-off judges as failing:
   check;
 - hold at FF is +1.1 ps in 1.1, on `ahb_hwdata[1]` into the held request
   register, whose gated clock the new flops load (+1.9 ps in 1.0);
-- the ECO met its bound of 139 routed nets exactly, with no margin;
+- the ECO met its bound of 139 routed nets exactly, with no margin; the
+  stage has no timing repair step, since the change needed none;
+- the worst write path into the SSBF macros lost 8 ps of setup margin in the
+  ECO, with no ECO cell on it, and was not traced;
 - a CTRL read in 1.1 returns URGENT_WAIT, so the one 1.0 check of CTRL's
   reset value does not hold for 1.1; every other 1.0 run passes unchanged;
 - the hand-off shift constraints cannot be timed in OpenSTA, which passes no
