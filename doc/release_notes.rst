@@ -65,7 +65,7 @@ Changes since 1.0
   request register ``u_regs.u_slave.request_data[1]``: the five new request
   flops load the request's gated clock, which arrives later and takes from
   the hold margin of the write-data inputs.
-- CI runs the function checks on the 1.1 RTL and takes about 15 minutes, from
+- CI runs the function checks on the 1.1 RTL and takes about 13 minutes, from
   30. The testbench now builds each test as a routine of its own, which cut
   its compile from about nine minutes to under two.
 

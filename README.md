@@ -127,10 +127,10 @@ runs the sign-off's function checks on that copy, the released RTL (lock,
 design, bench, coverage, mutants); then synthesis and the 1.0 layout flow
 through detailed placement with the floorplan and log checks, equivalence of
 the placed netlist with the 1.0 RTL, and the early sign-off of the placed
-layout. CI passed on a clean clone of commit 39e8c49 in 1,062 s (17.7
-minutes), beside the two whole sign-off runs of the release run on the same
-machine, and the function checks took 350 s of it. On commit 9e41505, beside
-one whole sign-off run, it took 869 s. Before 1.1 it took about 30 minutes.
+layout. CI passed on a clean clone of commit 22ffcda in 806 s (13.4
+minutes) with no other job on the machine, 348 s of it in the function
+checks. Beside the two whole sign-off runs of the release run it took 1,062 s
+(commit 39e8c49). Before 1.1 it took about 30 minutes.
 
 `make signoff` rebuilds 1.0 from a clean checkout to GDS, applies the ECO of
 1.1 (`make eco`: patched copy, its synthesis, the netlist difference, the ECO
