@@ -13,7 +13,9 @@ PNR_DIR ?= build/pnr
 PNR_LOG_DIR := $(PNR_DIR)/logs
 PNR_REPORT_DIR := $(PNR_DIR)/reports
 
-include flow/settings
+# SETTINGS names the layout settings of a configuration, such as the 1.0 GHz grade's.
+SETTINGS ?= flow/settings
+include $(SETTINGS)
 
 # One Liberty file a group, threshold and corner; the oldest release where the
 # kit ships two (SIMPLE at FF).
@@ -24,7 +26,7 @@ LIB_FILES_SS = $(call corner_libs,SS)
 LIB_FILES_TT = $(call corner_libs,TT)
 LIB_FILES_FF = $(call corner_libs,FF)
 
-NETLIST ?= build/synth/saramacca_lq.v
+NETLIST ?= $(SYNTH_DIR)/saramacca_lq.v
 SDC_FUNC ?= constraints/saramacca_lq_func.sdc
 SDC_SHIFT ?= constraints/saramacca_lq_shift.sdc
 
@@ -66,7 +68,7 @@ $(PNR_DIR)/$(1).stamp: $(5) FORCE
 	@mkdir -p $(PNR_LOG_DIR) $(PNR_REPORT_DIR)
 	$(PYTHON) scripts/stamp.py --stamp $$@ --log $(PNR_LOG_DIR)/$(1).log \
 	  --inputs flow/$(2).tcl flow/stage.tcl flow/kit.tcl $(3) $(5) \
-	  --settings flow/settings:KIT,$(4) --env PNR_THREADS \
+	  --settings $(SETTINGS):KIT,$(4) --env PNR_THREADS \
 	  --outputs $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def \
 	  -- $(6) $(PNR_RUN) flow/$(2).tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage $(2) $(PNR_LOG_DIR)/$(1).log
@@ -86,7 +88,7 @@ $(eval $(call pnr_stage,9_eco,eco,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$
 $(PNR_DIR)/final.stamp: $(PNR_DIR)/9_eco.stamp FORCE
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/final.log \
 	  --inputs flow/finish.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl $(SDC_FUNC) $< \
-	  --settings flow/settings:KIT,CTS,ROUTE --env PNR_THREADS \
+	  --settings $(SETTINGS):KIT,CTS,ROUTE --env PNR_THREADS \
 	  --outputs $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef \
 	  -- $(HOLD_ENV) $(PNR_RUN) flow/finish.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage finish $(PNR_LOG_DIR)/final.log
@@ -95,7 +97,7 @@ $(PNR_DIR)/final.stamp: $(PNR_DIR)/9_eco.stamp FORCE
 $(PNR_DIR)/6_place_%.stamp: $(PNR_DIR)/6_place.stamp FORCE
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/6_place_$*.log \
 	  --inputs flow/timing.tcl flow/stage.tcl flow/kit.tcl $(SDC_$(shell echo $* | tr a-z A-Z)) $< \
-	  --settings flow/settings:KIT --env PNR_THREADS \
+	  --settings $(SETTINGS):KIT --env PNR_THREADS \
 	  --outputs $(PNR_REPORT_DIR)/6_place_$*.rpt \
 	  -- env MODE=$* CHECKPOINT=6_place SDC_FILE=$(SDC_$(shell echo $* | tr a-z A-Z)) $(PNR_RUN) flow/timing.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage timing $(PNR_LOG_DIR)/6_place_$*.log
@@ -162,7 +164,7 @@ $(VIEW_DIR)/abstract.stamp: $(PNR_DIR)/final.stamp FORCE
 	@mkdir -p $(VIEW_DIR) $(PNR_LOG_DIR)
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/views_abstract.log \
 	  --inputs flow/abstract.tcl flow/stage.tcl flow/kit.tcl $< \
-	  --settings flow/settings:KIT,RULES \
+	  --settings $(SETTINGS):KIT,RULES \
 	  --outputs $(VIEW_DIR)/$(TOP).lef \
 	  -- $(VIEW_RUN) flow/abstract.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage views $(PNR_LOG_DIR)/views_abstract.log
@@ -171,7 +173,7 @@ $(VIEW_DIR)/timing_%.stamp: $(PNR_DIR)/final.stamp FORCE
 	@mkdir -p $(VIEW_DIR) $(PNR_LOG_DIR)
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/views_timing_$*.log \
 	  --inputs flow/timing_model.tcl flow/stage.tcl flow/kit.tcl $(SDC_FUNC) $< \
-	  --settings flow/settings:KIT \
+	  --settings $(SETTINGS):KIT \
 	  --outputs $(VIEW_DIR)/$(TOP)_$(shell echo $* | tr A-Z a-z).lib \
 	  -- env CORNER=$* LIB_FILES="$(LIB_FILES_$*)" $(VIEW_RUN) flow/timing_model.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage views $(PNR_LOG_DIR)/views_timing_$*.log
@@ -185,7 +187,7 @@ $(VIEW_DIR)/sdc_%.stamp: $(PNR_DIR)/final.stamp FORCE
 	@mkdir -p $(VIEW_DIR) $(PNR_LOG_DIR)
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(PNR_LOG_DIR)/views_sdc_$*.log \
 	  --inputs flow/handoff_sdc.tcl flow/stage.tcl flow/kit.tcl $(SDC_$(shell echo $* | tr a-z A-Z)) $< \
-	  --settings flow/settings:KIT \
+	  --settings $(SETTINGS):KIT \
 	  --outputs $(VIEW_DIR)/$(TOP)_$*.sdc \
 	  -- env MODE=$* SDC_FILE=$(SDC_$(shell echo $* | tr a-z A-Z)) TIMING_CORNERS="$(VIEW_CORNERS)" \
 	  $(VIEW_RUN) flow/handoff_sdc.tcl

@@ -15,7 +15,12 @@ RTL_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSO
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Slow corner, RVT first. The macros' Liberty comes last, since the first file sets the units.
+# A configuration's settings (SYNTH_SETTINGS) may choose the flops' threshold, the leakage price and the adders.
 SYNTH_VTS := RVT LVT SLVT
+SYNTH_FLOP_VT ?= R
+SYNTH_FREE_ADDERS ?= 1
+SYNTH_LEAK_PRICE ?=
+SYNTH_SETTINGS ?=
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -30,11 +35,12 @@ SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: synth equivalence
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk $(SYNTH_SETTINGS)
 	@test -n "$(RTL_FILES)" || { echo "synthesis: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  SYNTH_FLOP_VT=$(SYNTH_FLOP_VT) SYNTH_FREE_ADDERS=$(SYNTH_FREE_ADDERS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	  gatesyn tools/synth.tcl $(RTL_TOP) $@ $(SYNTH_DIR) $(SYNTH_DIR)/stages $(SDC_FUNC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; echo "synthesis failed, see $(SYNTH_DIR)/synth.log"; exit 1; }

@@ -9,11 +9,19 @@ read_liberty $env(SYNTH_LIBS)
 read_lef $env(SYNTH_LEFS)
 
 # CELL CHOICE
-# Flops come from RVT alone, the threshold of the layout's clock buffers. DFFHQx4 has no scan twin, so
-# every flop maps to the DFFHQN family that the layout swaps for scan flops.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
-  DFF*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
-  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+# Flops come from one threshold alone, SYNTH_FLOP_VT (R, L or SL). DFFHQx4 has no scan twin, so every
+# flop maps to the DFFHQN family that the layout swaps for scan flops.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+foreach vt {R L SL} {
+  if {$vt ne $env(SYNTH_FLOP_VT)} {
+    lappend dont_use DFF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt
+  }
+}
+# Without free adders, sums and compares are built from simple gates, which are faster than FAx1 chains.
+if {!$env(SYNTH_FREE_ADDERS)} {
+  lappend dont_use FAx1_ASAP7*
+}
+set_dont_use $dont_use
 
 # REGISTERS
 # Registers keep their names and polarity, so that the sign-off netlist check can pair them with the RTL.
@@ -32,6 +40,11 @@ puts "clock gates kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# With leakage free, the faster threshold of a cell is taken wherever it gains time.
+if {$env(SYNTH_LEAK_PRICE) ne ""} {
+  set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
+}
 
 # Synthesis aims 5% beyond the sign-off derate, to leave room for what placement and repair lose.
 set_timing_derate -late -cell_delay 1.10
