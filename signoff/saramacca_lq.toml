@@ -6,6 +6,15 @@ synth = "build/synth/saramacca_lq.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/saramacca_lq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saramacca_lq_shift.sdc"]
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]

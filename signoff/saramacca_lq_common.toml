@@ -7,15 +7,6 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/saramacca_lq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/saramacca_lq_shift.sdc"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
