@@ -39,10 +39,12 @@ endif
 
 # HAND-OFF VIEWS
 # make views collects every view of the final checkpoint of 1.0 in
-# build/views and of the 1.1 ECO in build/eco/views, and reads them back. The
-# LEF and the Liberty models are committed too, 1.1's under views/ and 1.0's
-# under views/1.0, and make update-views (make eco-update-views for 1.1)
+# build/views, of the 1.1 ECO in build/eco/views and of the 1.0 GHz grade in
+# build/grade/views, and reads them back. The LEF and the Liberty models are
+# committed too, 1.1's under views/, 1.0's under views/1.0 and the grade's
+# under views/1ghz, and make update-views (eco-update-views, grade-update-views)
 # refreshes them and the notes' tables after a new layout.
+BASE_PNR_DIR = build/pnr
 HANDOFF_DIR ?= $(dir $(PNR_DIR))views
 COMMITTED_VIEW_DIR = views/1.0
 NOTES = doc/integration.rst
@@ -62,7 +64,7 @@ NOTES_ARGS = --every $(BLOCKED_TRACK_EVERY)
 .PHONY: views update-views handoff-sdc check-views check-notes check-views-selftest
 views: $(HANDOFF_FILES) handoff-sdc
 	$(MAKE) check-views
-	@if [ "$(PNR_DIR)" != "$(ECO_PNR_DIR)" ]; then $(MAKE) eco-views; fi
+	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views; fi
 
 update-views: $(HANDOFF_FILES)
 	@mkdir -p $(COMMITTED_VIEW_DIR)
@@ -142,18 +144,18 @@ endef
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(PNR_DIR)/6_place.stamp
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/6_place.def --settings flow/settings \
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/6_place.def --settings $(SETTINGS) \
 	  --interface doc/interface.rst --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 check-floorplan-selftest:
-	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/missing.def --settings flow/settings \
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/missing.def --settings $(SETTINGS) \
 	    --interface doc/interface.rst --lef $(TECH_LEF); then \
 	  echo "selftest: a missing DEF passed the check"; exit 1; \
 	else \
 	  echo "selftest: a missing DEF failed as expected"; \
 	fi
 	@for case in tests/cases/floorplan_*.def; do \
-	  if $(PYTHON) scripts/check_floorplan.py --def $$case --settings flow/settings \
+	  if $(PYTHON) scripts/check_floorplan.py --def $$case --settings $(SETTINGS) \
 	      --interface doc/interface.rst --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS); then \
 	    echo "selftest: $$case passed the check but must fail"; exit 1; \
 	  else \
@@ -198,11 +200,11 @@ check-clock-selftest:
 	done
 
 check-utilization: $(PNR_DIR)/final.stamp
-	$(PYTHON) scripts/check_utilization.py --def $(PNR_DIR)/final.def --settings flow/settings --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_utilization.py --def $(PNR_DIR)/final.def --settings $(SETTINGS) --lef $(LEF_FILES)
 
 check-utilization-selftest:
 	@for case in tests/cases/utilization_full.def tests/cases/utilization_outline.def tests/cases/missing.def; do \
-	  if $(PYTHON) scripts/check_utilization.py --def $$case --settings flow/settings --lef $(LEF_FILES) > /dev/null; then \
+	  if $(PYTHON) scripts/check_utilization.py --def $$case --settings $(SETTINGS) --lef $(LEF_FILES) > /dev/null; then \
 	    echo "selftest: $$case passed the utilization check but must fail"; exit 1; \
 	  else \
 	    echo "selftest: $$case failed the utilization check as expected"; \
@@ -444,7 +446,7 @@ $(ECO_PNR_DIR)/9_eco.stamp: $(ECO_DIR)/diff.stamp $(PNR_DIR)/final.stamp FORCE
 	  --inputs flow/function_eco.tcl flow/eco_route.tcl flow/eco_merge.tcl scripts/splice_def.py tools/eco_route_rounds.sh \
 	    flow/stage.tcl flow/kit.tcl flow/repair.tcl flow/scan.tcl $(ROUTE_HOOK) \
 	    $(SDC_FUNC) $(ECO_CHANGES) $(PNR_DIR)/final.odb $(PNR_REPORT_DIR)/scan_chains.txt \
-	  --settings flow/settings:KIT,CTS,ROUTE,ECO --env PNR_THREADS \
+	  --settings $(SETTINGS):KIT,CTS,ROUTE,ECO --env PNR_THREADS \
 	  --outputs $(ECO_PNR_DIR)/9_eco.odb $(ECO_PNR_DIR)/9_eco.def \
 	  -- env $(ECO_ENV) $(SHELL) -c '$(ECO_STEPS)'
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage eco $(ECO_PNR_DIR)/logs/9_eco.log
@@ -452,7 +454,7 @@ $(ECO_PNR_DIR)/9_eco.stamp: $(ECO_DIR)/diff.stamp $(PNR_DIR)/final.stamp FORCE
 $(ECO_PNR_DIR)/final.stamp: $(ECO_PNR_DIR)/9_eco.stamp FORCE
 	$(PYTHON) scripts/stamp.py --stamp $@ --log $(ECO_PNR_DIR)/logs/final.log \
 	  --inputs flow/finish.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl $(SDC_FUNC) $< \
-	  --settings flow/settings:KIT,CTS,ROUTE --env PNR_THREADS \
+	  --settings $(SETTINGS):KIT,CTS,ROUTE --env PNR_THREADS \
 	  --outputs $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.spef \
 	  -- $(HOLD_ENV) RESULTS_DIR=$(abspath $(ECO_PNR_DIR)) REPORTS_DIR=$(abspath $(ECO_PNR_DIR))/reports $(PNR_RUN) flow/finish.tcl
 	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage finish $(ECO_PNR_DIR)/logs/final.log
@@ -478,12 +480,88 @@ eco-checks: $(ECO_PNR_DIR)/final.gds
 	$(MAKE) level-checks RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) $(ECO_MAKE_ARGS)
 endif
 
+# 1.0 GHZ GRADE
+# A second implementation of the 1.1 RTL at a 1.0 ns core clock, on the same
+# outline and pins. Its source is a copy of its own with the patches of eco/
+# and then those of grade/, and it has its own constraints, settings and
+# build folder. Every layout target runs in a sub-make with GRADE_MAKE_ARGS.
+GRADE_DIR = build/grade
+GRADE_SOURCE = $(GRADE_DIR)/src
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_DESIGN = grade/design.json
+GRADE_SETTINGS = flow/settings_1ghz
+GRADE_PNR_DIR = $(GRADE_DIR)/pnr
+GRADE_SIGNOFF_CONFIG = signoff/saramacca_lq_1ghz.toml
+GRADE_SIGNOFF_DIR ?= build/signoff/grade
+GRADE_SIGNOFF_FLAGS ?=
+GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+GRADE_MAKE_ARGS = SETTINGS=$(GRADE_SETTINGS) SYNTH_SETTINGS=$(GRADE_SETTINGS) DESIGN_JSON=$(GRADE_DESIGN) \
+  SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_PNR_DIR) \
+  SDC_FUNC=constraints/saramacca_lq_1ghz_func.sdc SDC_SHIFT=constraints/saramacca_lq_1ghz_shift.sdc \
+  DFT_DIR=$(GRADE_DIR)/dft XCHECK_NETLIST=$(GRADE_PNR_DIR)/final.v XCHECK_RTL_FILES="$(GRADE_RTL_FILES)" \
+  DFT_RTL="$(GRADE_RTL_FILES)" COMMITTED_VIEW_DIR=views/1ghz SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+  EQ_DIR=$(GRADE_DIR)/eqcheck
+
+.PHONY: grade-source grade-synth grade-place grade-route grade-final grade-gds grade-views grade-update-views
+.PHONY: grade-checks grade-picture grade-timing grade-ci-flow
+ifndef LAYOUT_FIXED
+grade-source: $(GRADE_SOURCE)/patched.stamp
+
+$(GRADE_SOURCE)/patched.stamp: $(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_SOURCES)
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb model $(GRADE_SOURCE)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+grade-synth: grade-source
+	$(MAKE) synth $(GRADE_MAKE_ARGS)
+
+grade-place: grade-synth
+	$(MAKE) place $(GRADE_PNR_DIR)/placed.png $(GRADE_MAKE_ARGS)
+
+grade-route: grade-synth
+	$(MAKE) route $(GRADE_MAKE_ARGS)
+
+grade-final: grade-synth
+	$(MAKE) final $(GRADE_MAKE_ARGS)
+
+grade-gds: grade-synth
+	$(MAKE) gds $(GRADE_MAKE_ARGS)
+
+grade-views: grade-gds
+	$(MAKE) views $(GRADE_MAKE_ARGS)
+
+grade-update-views: grade-gds
+	$(MAKE) update-views $(GRADE_MAKE_ARGS)
+
+grade-picture: grade-gds
+	$(MAKE) picture $(GRADE_MAKE_ARGS)
+
+# Timing of a grade checkpoint by mode and corner: make grade-timing STAGE=8_route.
+grade-timing:
+	$(MAKE) stage-timing $(GRADE_MAKE_ARGS)
+
+# The own checks and class tables of the grade, after its sign-off run in
+# GRADE_SIGNOFF_DIR
+grade-checks: grade-gds
+	$(MAKE) level-checks RUN_CONFIG=$(GRADE_SIGNOFF_CONFIG) RUN_DIR=$(GRADE_SIGNOFF_DIR) $(GRADE_MAKE_ARGS)
+
+grade-ci-flow: grade-source
+	$(MAKE) ci-flow $(GRADE_MAKE_ARGS)
+
+# Any other target for the grade, such as make grade-check-vt-mix
+grade-%: grade-source
+	$(MAKE) $* $(GRADE_MAKE_ARGS)
+endif
+
 # SIGN-OFF
-# A whole sign-off run takes 40 to 60 minutes, so each gets eight jobs and a
-# folder of its own; the own checks and the class tables of its parasitics
-# follow it. make signoff builds 1.0 and the ECO and signs off both, 1.0 with
-# SIGNOFF_FLAGS and the ECO with ECO_SIGNOFF_FLAGS, one after the other or
-# side by side with SIGNOFF_LEVEL_JOBS=2.
+# A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
+# jobs and a folder of its own; the own checks and the class tables of its
+# parasitics follow it. make signoff builds 1.0, the ECO and the 1.0 GHz
+# grade and signs off all three, 1.0 with SIGNOFF_FLAGS, the ECO with
+# ECO_SIGNOFF_FLAGS and the grade with GRADE_SIGNOFF_FLAGS, one after the
+# other or side by side with SIGNOFF_LEVEL_JOBS=3.
 SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_DIR ?= build/signoff/full
@@ -492,11 +570,11 @@ RUN_CONFIG ?= $(SIGNOFF_CONFIG)
 RUN_DIR ?= $(SIGNOFF_DIR)
 RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-base signoff-eco signoff-level
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-level
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco
+	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade
 
 signoff-base:
 	$(MAKE) -k signoff-level eco-diff-selftest
@@ -504,6 +582,10 @@ signoff-base:
 signoff-eco:
 	$(MAKE) signoff-level RUN_CONFIG=$(ECO_SIGNOFF_CONFIG) RUN_DIR=$(ECO_SIGNOFF_DIR) RUN_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
 	  $(ECO_MAKE_ARGS)
+
+signoff-grade:
+	$(MAKE) signoff-level RUN_CONFIG=$(GRADE_SIGNOFF_CONFIG) RUN_DIR=$(GRADE_SIGNOFF_DIR) \
+	  RUN_FLAGS="$(GRADE_SIGNOFF_FLAGS)" $(GRADE_MAKE_ARGS)
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)
@@ -531,16 +613,27 @@ ci-flow:
 	$(MAKE) check-floorplan check-floorplan-selftest check-log-selftest
 
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off on the released RTL (the ECO's patched
-# copy), the 1.0 flow through detailed placement, equivalence of that placed
-# netlist with the 1.0 RTL, and the early sign-off of the placed layout's
-# constraints and taps.
+# Two chains side by side. The first runs the function checks of the sign-off
+# on the released RTL (the ECO's patched copy), the 1.0 flow through detailed
+# placement, equivalence of that placed netlist with the 1.0 RTL, and the
+# early sign-off of the placed layout's constraints and taps. The second runs
+# the same for the 1.0 GHz grade, with lock, design and bench at 1.0 ns, and
+# leaves coverage and mutants to the first, whose RTL and bench are the same.
 SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-function ci-equivalence ci-early
-ci: ci-function ci-flow ci-equivalence ci-early
+.PHONY: ci ci-base ci-grade ci-function ci-equivalence ci-early
+.PHONY: grade-ci-function grade-ci-equivalence grade-ci-early
+ci:
+	$(MAKE) -j 2 ci-base ci-grade
+
+ci-base:
+	$(MAKE) -j 1 ci-function ci-flow ci-equivalence ci-early
+
+ci-grade:
+	$(MAKE) -j 1 grade-ci-function grade-ci-flow grade-ci-equivalence grade-ci-early
 
 ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
@@ -550,3 +643,13 @@ ci-equivalence: $(PNR_DIR)/6_place.stamp
 
 ci-early: $(PNR_DIR)/6_place.stamp
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
+
+grade-ci-function: grade-source
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only $(CI_GRADE_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/grade_function
+
+grade-ci-equivalence:
+	$(MAKE) equivalence $(GRADE_MAKE_ARGS) EQ_NETLIST=$(GRADE_PNR_DIR)/6_place.v EQ_SCAN=stitched \
+	  EQ_DIR=build/ci/grade_equivalence
+
+grade-ci-early:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
