@@ -269,6 +269,66 @@ first plan, and five cases were found.
        net held.
      - ``make eco-diff`` report, sign-off checks frozen and goals of the ECO
 
+Review of the 1.0 GHz grade
+---------------------------
+
+Release 1.2 implements the RTL of 1.1 again with ``clk`` at 1.0 GHz, on the
+outline and pins of 1.0. The grade changes the timing and the sign-off
+configurations, so its plan was reviewed like the first plan, before its
+first layout run, and five cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - ``hresetn`` is an AHB-Lite input, valid 1,000 ps after its ``hclk``
+       edge, and it also enters the core clock's reset synchronizer under
+       the ``hclk`` to ``clk`` bound. At one core period (1,000 ps) that
+       bound gives about -137 ps (1.1: +38.8 ps at 1,176 ps, with 23.3 ps
+       of path), which no layout can meet.
+     - high
+     - The longest bound is one fabric period (2,000 ps), for ``hresetn``
+       into the core clock. The register handshake keeps one core period.
+     - the grade's timing class "hresetn into clk", sign-off check sdc
+   * - G2
+     - The common sign-off configuration held the ``func`` and ``shift``
+       modes with the constraints of 1.0 (1,176 ps). The grade's
+       configuration would then either time 1.0's constraints or repeat the
+       mode names.
+     - high
+     - The modes moved into each configuration. The figures of 1.0 and of
+       the ECO are unchanged.
+     - record check of 1.0 and of the ECO in the release run of 1.2
+   * - G3
+     - A second list of open items beside ``signoff/pending`` makes every
+       sign-off run stop, CI's included.
+     - high
+     - One list, ``signoff/pending``.
+     - CI's lock check
+   * - G4
+     - The first estimate left out four macro write classes (``u_addr0`` +5,
+       ``u_addr1`` +12, ``u_value1`` +21 and ``u_invf1`` +26 ps at 1.0 ns),
+       and a macro's lead only moves slack between its reads and writes.
+     - medium
+     - Every class is estimated, and each lead is set from the macro's reads
+       and writes together.
+     - the grade's class tables
+   * - G5
+     - An RTL patch for the grade in the ECO's patch folder would change the
+       ECO's copy, its change list and its goals, and 1.1 would no longer
+       rebuild unchanged.
+     - medium
+     - The grade has its own source copy (``build/grade/src``, with the
+       ECO's patches and then those of ``grade/``) and its own patch folder,
+       ``grade/``.
+     - the ECO's frozen goals and record in the release run of 1.2
+
 Results
 -------
 
@@ -378,3 +438,13 @@ Results
        171 nets were routed again and 43 of them lay outside the change;
        with every other net held (ECO-F) 139, of which 12 lie outside, each
        with the reason it was freed. All four goals passed.
+   * - G1
+     - Open until the release run of 1.2.
+   * - G2
+     - Open until the release run of 1.2.
+   * - G3
+     - Open until the release run of 1.2.
+   * - G4
+     - Open until the release run of 1.2.
+   * - G5
+     - Open until the release run of 1.2.

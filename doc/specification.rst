@@ -677,3 +677,227 @@ because a cycle with both requests in one bank serves one of them. The run
 also prints ``writeback_rate_random`` (write-backs in random order) and
 ``check_rate_random`` (every load flagged, random addresses), and the documents
 report them without a limit.
+
+1.0 GHz speed grade
+-------------------
+
+Release 1.2 is a speed grade of release 1.1. It implements the RTL of 1.1
+again, without change, with ``clk`` at 1.0 GHz (1,000 ps) in place of
+1,176 ps. ``hclk`` stays at 500 MHz. The outline, pins, pin order, rules,
+derates and uncertainty (35 ps for setup, 8 ps for hold) are those of 1.0, so
+the grade drops in where 1.0 or 1.1 sits. It builds from its own copy of the
+source (``build/grade/src``), to which make applies the ECO's patches and
+then those of ``grade/``. The ECO's copy is left alone, and releases 1.0 and
+1.1 stay as they are.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each interface of the core clock keeps the share of the cycle that it had at
+850 MHz. The AHB-Lite ports and the scan chain on ``hclk`` keep their
+budgets, because their clock does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - interface
+     - share
+     - 850 MHz (ps)
+     - 1.0 GHz (ps)
+   * - load pipes, allocation, store commit and invalidation in (with
+       ``lp2_req_valid``)
+     - 40%
+     - 470
+     - 400
+   * - cache return in
+     - 45%
+     - 530
+     - 450
+   * - cache request, readies, ``alloc_index`` and the other core outputs
+     - 45%
+     - 530
+     - 450
+   * - ROB commit and squash in
+     - 50%
+     - 590
+     - 500
+   * - verdict, re-execution and flush out
+     - 50%
+     - 590
+     - 500
+   * - scan chains 0 to 14 on ``clk``, in and out
+     - 40%, 45%
+     - 470, 530
+     - 400, 450
+   * - AHB-Lite in and out, on ``hclk``
+     - 50% of 2,000
+     - 1,000
+     - 1,000
+   * - scan chain 15 on ``hclk``, in and out
+     - unchanged
+     - 470, 530
+     - 470, 530
+
+The arbiter's path from ``lp2_req_valid`` to ``dc_rx_valid`` then has
+1,000 - 400 - 450 - 35 = 115 ps before derates, against 141 ps at 850 MHz.
+
+Paths without a common clock have a bound in place of a period:
+
+- ``rst_n`` up to its synchronizers, 1,000 ps (one core period).
+- The register handshake, from ``clk`` to ``hclk`` and from ``hclk`` to
+  ``clk``, 1,000 ps.
+- ``hresetn`` into the core clock's reset synchronizer, 2,000 ps (one fabric
+  period).
+
+``hresetn`` is an AHB-Lite input, so it arrives 1,000 ps after its ``hclk``
+edge, and in the core clock it enters only the first stage of
+``u_regs.u_fabric_reset_sync``. Counted from that edge, a bound of one core
+period leaves no time for the path. The 23.3 ps path of 1.1 would miss it by
+about 137 ps, and no layout can do better. The first stage has a whole
+fabric period to settle, because ``hresetn`` only changes after an ``hclk``
+edge, so we bound it at one fabric period. The register handshake keeps one
+core period.
+
+Limits
+~~~~~~
+
+The grade is signed off against these limits:
+
+- Setup at SS and hold at SS and FF, as above, with the clocks and budgets of
+  this section.
+- Clock skew at most 80 ps and insertion delay at most 350 ps, at every
+  corner.
+- SLVT at most 28% of the cells.
+- Latency and throughput as in the Throughput table, counted in cycles. At
+  this clock a verdict therefore comes at most 5 ns after the commit request,
+  and a flush at most 4 ns after the cache response.
+- Static IR drop of 3% per rail, counting 2 mW per macro.
+- Zero violations of the manufacturability rules.
+- The outline, pins and pin order of 1.0 (a die of 172.8 x 86.4 um). The
+  grade's sign-off compares them with the final layout of 1.0.
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+We estimated each timing class at 1.0 ns before the grade's first layout
+run. The base is the worst setup path of each class in func mode at SS from
+the release run of 1.1 on commit 7160658 (run record "ECO of release 1.1").
+The estimate moves each slack by what the shorter period and the new budgets
+take or give:
+
+- A class between registers loses the 176 ps of the period. These are the
+  core registers, the core clock-gate enables, every macro read and write,
+  and the register handshake in both directions, whose bound falls from
+  1,176 to 1,000 ps.
+- An input class loses 176 ps and gains the reduction of its input budget
+  (70 ps for the load pipes and the core scan inputs, 90 ps for ROB commit,
+  80 ps for the cache return). An output class gains the reduction of its
+  output budget in the same way (80 ps for the cache request and the core
+  scan outputs, 90 ps for verdict and flush).
+- The arbiter's path from input to output loses 176 ps and gains 70 + 80 ps.
+- ``rst_n`` loses 176 ps. ``hresetn`` into the core clock gains 824 ps,
+  because its bound grows from 1,176 to 2,000 ps.
+- The classes of the fabric clock do not change.
+
+=====================================================  =========  ======  =========
+class                                                  1.1 at     change  1.0 GHz
+                                                       850 MHz            estimate
+=====================================================  =========  ======  =========
+core registers (clk)                                   +29.4      -176    -146.6
+fabric registers (hclk)                                +1424.7    0       +1424.7
+core clock-gate enables (clk)                          +127.1     -176    -48.9
+``u_addr0`` read                                       +188.5     -176    +12.5
+``u_addr1`` read                                       +201.6     -176    +25.6
+``u_invf0`` read                                       +183.7     -176    +7.7
+``u_invf1`` read                                       +194.0     -176    +18.0
+``u_ssbf0`` read                                       +199.3     -176    +23.3
+``u_ssbf1`` read                                       +213.3     -176    +37.3
+``u_value0`` read                                      +408.8     -176    +232.8
+``u_value1`` read                                      +404.2     -176    +228.2
+``u_addr0`` write                                      +180.6     -176    +4.6
+``u_addr1`` write                                      +187.9     -176    +11.9
+``u_invf0`` write                                      +253.6     -176    +77.6
+``u_invf1`` write                                      +202.0     -176    +26.0
+``u_ssbf0`` write                                      +250.2     -176    +74.2
+``u_ssbf1`` write                                      +255.7     -176    +79.7
+``u_value0`` write                                     +164.7     -176    -11.3
+``u_value1`` write                                     +196.8     -176    +20.8
+load pipes, allocation, store commit, invalidation in  +101.7     -106    -4.3
+ROB commit and squash in                               +125.9     -86     +39.9
+cache return in                                        +360.3     -96     +264.3
+cache request and readies out                          +192.5     -96     +96.5
+verdict, re-execution and flush out                    +179.7     -86     +93.7
+AHB-Lite in                                            +573.7     0       +573.7
+AHB-Lite out                                           +744.0     0       +744.0
+scan in (worst on a core chain)                        +322.8     -106    +216.8
+scan out (worst on a core chain)                       +227.9     -96     +131.9
+input to output (arbiter)                              +51.2      -26     +25.2
+``rst_n``                                              +1030.6    -176    +854.6
+``hresetn`` into hclk                                  +639.1     0       +639.1
+``hresetn`` into clk                                   +38.8      +824    +862.8
+clk to hclk                                            +997.5     -176    +821.5
+hclk to clk                                            +926.7     -176    +750.7
+=====================================================  =========  ======  =========
+
+Slacks are in ps. The scan rows of 1.1 have their worst path on a core
+chain. Chain 15 on ``hclk`` keeps its budget and does not change.
+
+By this estimate four classes fail:
+
+- The core registers, by about 147 ps. The worst path is the wrap-aware
+  16-bit stamp compare from ``u_check.read_q`` into ``u_commit.ready_q``,
+  1,070 ps of delay.
+- The core clock-gate enables, by about 49 ps (``u_reexec.head_q`` into the
+  request gate).
+- The write into ``u_value0``, by about 11 ps.
+- The load pipe and store commit inputs, by about 4 ps (``stc1_valid`` into
+  ``u_alloc.ssn_now_q``).
+
+These classes keep less than 30 ps and are tight:
+
+- the writes into ``u_addr0`` (+4.6), ``u_addr1`` (+11.9), ``u_value1``
+  (+20.8) and ``u_invf1`` (+26.0),
+- the reads of ``u_invf0`` (+7.7), ``u_addr0`` (+12.5), ``u_invf1`` (+18.0),
+  ``u_ssbf0`` (+23.3) and ``u_addr1`` (+25.6),
+- the arbiter's path from input to output (+25.2).
+
+Note that a macro's clock lead moves slack between its reads and its writes
+one for one, so a read and a write of one macro cannot be counted apart.
+``u_addr0`` has about 17 ps (read +12.5, write +4.6) to share between both.
+The clock-tree stage therefore sets each macro's lead from its read and
+write slack together (Clock tree above), within 0 to 80 ps. The filters'
+leads of 1.1 lie 4 to 9 ps below 80 ps, so their reads can gain little more
+from the lead. ``u_value0`` has a lead of only 10.8 ps, and a lead of zero
+would still leave its write at about -0.5 ps.
+
+Thresholds
+~~~~~~~~~~
+
+The estimate assumes the path delays of 1.1. The grade gains the difference
+from thresholds and simpler compares:
+
+- Synthesis maps the flops to LVT, for a shorter clock-to-output and setup
+  than the mostly RVT flops of 1.0 and 1.1. Repair in layout may take them
+  back to RVT where their paths have time to spare.
+- The clock tree is built of SLVT buffers. The late and early arrivals at the
+  register that the port budgets count from differ by about a sixth of the
+  insertion delay, and the arbiter's path from input to output must fit its
+  setup and its hold between them, so a shorter tree widens its window.
+- Synthesis may use every threshold and puts no price on leakage, so each
+  cell takes the threshold that its path needs.
+- Synthesis does not use the FAx1 full adder, so the stamp compares are built
+  from simple gates. The critical path of 1.1 runs through a chain of three
+  FAx1 carries of 51 to 60 ps each and two more FAx1 cells, about 260 ps in
+  all.
+- Repair in layout may swap thresholds.
+- SLVT is held to 28% of the cells, and ``make check-vt-mix`` checks it.
+
+Faster flops also shorten the hold paths. The worst hold of 1.1 at FF was
++1.1 ps (AHB-Lite in), and +7.2 ps between core registers, so hold repair at
+SS and FF stays in the routing stage and in the ECO stage that follows it.
+Leakage rises. There is no power limit, and every power figure is an
+estimate.
+
+The grade's first layout run will check this estimate. Its figures, and
+those of later runs, stand in the run records and not here.
