@@ -495,8 +495,11 @@ GRADE_SIGNOFF_CONFIG = signoff/saramacca_lq_1ghz.toml
 GRADE_SIGNOFF_DIR ?= build/signoff/grade
 GRADE_SIGNOFF_FLAGS ?=
 GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+# NETLIST is named here because the calling make exports 1.0's, and the scan
+# selftests then need their own netlist, the placed one as for 1.0.
 GRADE_MAKE_ARGS = SETTINGS=$(GRADE_SETTINGS) SYNTH_SETTINGS=$(GRADE_SETTINGS) DESIGN_JSON=$(GRADE_DESIGN) \
-  SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_PNR_DIR) \
+  SYNTH_DIR=$(GRADE_DIR)/synth NETLIST=$(GRADE_DIR)/synth/$(TOP).v PNR_DIR=$(GRADE_PNR_DIR) \
+  SCAN_NETLIST=$(GRADE_PNR_DIR)/6_place.v \
   SDC_FUNC=constraints/saramacca_lq_1ghz_func.sdc SDC_SHIFT=constraints/saramacca_lq_1ghz_shift.sdc \
   DFT_DIR=$(GRADE_DIR)/dft XCHECK_NETLIST=$(GRADE_PNR_DIR)/final.v XCHECK_RTL_FILES="$(GRADE_RTL_FILES)" \
   DFT_RTL="$(GRADE_RTL_FILES)" COMMITTED_VIEW_DIR=views/1ghz SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
