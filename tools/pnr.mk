@@ -38,7 +38,7 @@ export PAD_SITES PAD_MIN_SIGNAL_PINS BLOCKED_TRACK_LAYERS BLOCKED_TRACK_EVERY CL
 export SOUTH_PIN_LAYER WEST_PIN_LAYER SOUTH_PIN_PITCH_TRACKS WEST_PIN_PITCH_TRACKS SOUTH_ORDER WEST_ORDER
 export MACRO_PAIRS MACRO_CHANNEL MACRO_MIN_GAP MACRO_HALO TAP_MASTER TAP_DISTANCE
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH CUT_PITCH_M8_M9 CUT_PITCH_M5_M8
-export PLACE_DENSITY_MARGIN SCAN_CHAINS RESET_PORTS SIGNAL_LAYERS SCAN_ENABLE_FANOUT
+export PORT_BUFFER PLACE_DENSITY_MARGIN SCAN_CHAINS RESET_PORTS SIGNAL_LAYERS SCAN_ENABLE_FANOUT
 export CLOCK_PORTS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_WIRE_LAYER CLOCK_TREE_SKEW
 export MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_TOLERANCE MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_LEAD_HOLD_MARGIN MACRO_TAP_TRIALS MACRO_TAP_BUFFER MACRO_TAP_DELAY MACRO_TAP_DISTANCE_WEIGHT
 export CLOCK_STRAP_CLEARANCE
@@ -79,7 +79,7 @@ $(eval $(call pnr_stage,2_rules,rules,,RULES,$(PNR_DIR)/1_floorplan.stamp))
 $(eval $(call pnr_stage,3_pins,pins,,PINS,$(PNR_DIR)/2_rules.stamp))
 $(eval $(call pnr_stage,4_macros,macros,,MACROS,$(PNR_DIR)/3_pins.stamp))
 $(eval $(call pnr_stage,5_pdn,pdn,,PDN,$(PNR_DIR)/4_macros.stamp))
-$(eval $(call pnr_stage,6_place,place,flow/scan.tcl $(SDC_FUNC),PLACE,$(PNR_DIR)/5_pdn.stamp))
+$(eval $(call pnr_stage,6_place,place,flow/scan.tcl flow/repair.tcl $(SDC_FUNC),PLACE,$(PNR_DIR)/5_pdn.stamp))
 $(eval $(call pnr_stage,7_cts,cts,flow/repair.tcl $(SDC_FUNC),CTS,$(PNR_DIR)/6_place.stamp,$(HOLD_ENV)))
 $(eval $(call pnr_stage,8_route,route,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$(comma)ROUTE,$(PNR_DIR)/7_cts.stamp,$(ROUTE_ENV)))
 $(eval $(call pnr_stage,9_eco,eco,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$(comma)ROUTE$(comma)ECO,$(PNR_DIR)/8_route.stamp,$(ROUTE_ENV)))
