@@ -482,6 +482,7 @@ update_parasitics placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+mend_port_buffers
 detailed_placement
 check_placement -verbose
 check_scan_enable_tree

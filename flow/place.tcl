@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/stage.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/repair.tcl
 open_checkpoint 5_pdn
 read_constraints
 
@@ -62,6 +63,7 @@ set_max_fanout $::env(SCAN_ENABLE_FANOUT) [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+mend_port_buffers
 detailed_placement
 check_placement -verbose
 

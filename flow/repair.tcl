@@ -31,6 +31,35 @@ proc check_scan_enable_tree {} {
   }
 }
 
+# Buffer removal in timing repair can hang logic on an input port beside its
+# buffer. Such a port gets a new buffer at the pin, which then drives every
+# load of the port. With PORT_BUFFER empty (1.0, which the later hold repair
+# left with a buffer on every port) nothing is changed.
+proc mend_port_buffers {} {
+  set mended 0
+  if {$::env(PORT_BUFFER) eq ""} {
+    return $mended
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::env(CLOCK_PORTS)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]]
+      if {![get_property $cell is_buffer]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
+      -buffer_name port_buffer -net_name port_net
+    puts "repair: [$bterm getName] had $logic logic loads, now behind a buffer"
+    incr mended
+  }
+  return $mended
+}
+
 # One round of repair on a routed database, with only the repairs that the
 # misses ask for. Fillers come out so that cells can move, and the rows are
 # filled again ahead of the detailed route, as in the route stage.

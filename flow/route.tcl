@@ -85,6 +85,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+mend_port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_congestion_repaired.rpt -verbose
 check_scan_enable_tree
