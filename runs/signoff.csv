@@ -23,6 +23,30 @@ saramacca_lq,setup_slack_ns,0.029468
 saramacca_lq,synth_cells,37373
 saramacca_lq,timed_endpoints,35942
 saramacca_lq,wire_length_um,390251
+saramacca_lq_1ghz,bench_check_rate,2.013
+saramacca_lq_1ghz,bench_check_rate_random,1.4
+saramacca_lq_1ghz,bench_commit_peak,3
+saramacca_lq_1ghz,bench_commit_rate,2.718
+saramacca_lq_1ghz,bench_cycles,16268
+saramacca_lq_1ghz,bench_flush_latency,3
+saramacca_lq_1ghz,bench_reexec_rate,1
+saramacca_lq_1ghz,bench_verdict_latency,5
+saramacca_lq_1ghz,bench_writeback_peak,3
+saramacca_lq_1ghz,bench_writeback_rate,2.004
+saramacca_lq_1ghz,bench_writeback_rate_random,2.031
+saramacca_lq_1ghz,cell_area_um2,6921.43
+saramacca_lq_1ghz,core_area_um2,14651.2
+saramacca_lq_1ghz,die_area_um2,14929.9
+saramacca_lq_1ghz,excepted_endpoints,303
+saramacca_lq_1ghz,exceptions,17
+saramacca_lq_1ghz,hold_slack_ns,0.006502
+saramacca_lq_1ghz,max_delays_ns,3
+saramacca_lq_1ghz,period_ns,1
+saramacca_lq_1ghz,power_mw,68.7446
+saramacca_lq_1ghz,setup_slack_ns,0.03391
+saramacca_lq_1ghz,synth_cells,38280
+saramacca_lq_1ghz,timed_endpoints,36006
+saramacca_lq_1ghz,wire_length_um,383285
 saramacca_lq_eco,bench_check_rate,2.015
 saramacca_lq_eco,bench_check_rate_random,1.357
 saramacca_lq_eco,bench_commit_peak,3
