@@ -190,6 +190,58 @@ Inside the block its paths to the synchronizers are bounded at 1,176 ps.
 ``hresetn`` has the AHB-Lite input budget on ``hclk``, and its path into the
 ``clk`` synchronizer is bounded at 1,176 ps.
 
+1.0 GHz grade
+~~~~~~~~~~~~~
+
+The grade of release 1.2 runs ``clk`` at 1,000 ps and keeps every pin,
+``hclk`` and the scan timing of 1.0. Its core-clock budgets keep their share
+of the cycle:
+
+.. list-table:: Functional mode of the grade (``clk`` 1,000 ps, ``hclk`` 2,000 ps)
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - group
+     - ports
+     - input (ps)
+     - output (ps)
+   * - ROB commit and flush
+     - ``rob_*``
+     - 500
+     - 500
+   * - allocation, store commit, invalidations, load pipes
+     - ``alloc_*``, ``stc*``, ``inv_*``, ``wb*``
+     - 400
+     - 450
+   * - cache request
+     - ``lp2_req_valid``, ``lp2_req_grant``, ``dc_rx_*``
+     - 400
+     - 450
+   * - cache return
+     - ``dc_resp_*``
+     - 450
+     - none
+   * - AHB-Lite (``hclk``)
+     - ``ahb_*``
+     - 1,000
+     - 1,000
+   * - scan chains 0 to 14 (``clk``)
+     - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 400
+     - 450
+   * - scan chain 15 (``hclk``)
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 470
+     - 530
+
+The path from ``lp2_req_valid`` to ``dc_rx_valid`` then has 115 ps in the
+block, less the difference between the late and early clock arrival at the
+budgets' reference register. ``rst_n`` and the handshake between the clocks
+are bounded at 1,000 ps. ``hresetn`` keeps its AHB-Lite budget, and its path
+into the ``clk`` synchronizer is bounded at 2,000 ps, one ``hclk`` period,
+because it changes only after an ``hclk`` edge and enters only the first
+stage of that synchronizer.
+
 Scan
 ----
 
@@ -328,7 +380,11 @@ routed block and reads them back. The views of release 1.1, the ECO's final
 checkpoint, are collected in ``build/eco/views``, and those of release 1.0 in
 ``build/views``. The chip takes the views of 1.1. Both releases have the same
 pins, outline, obstructions and supply straps, and the ECO adds sixteen
-flops to chains 1, 10 and 15 (see the ECO note).
+flops to chains 1, 10 and 15 (see the ECO note). The views of the 1.0 GHz
+grade are collected in ``build/grade/views`` and serve the faster bin. The
+grade is a layout of its own with the pins, outline and supply straps of
+1.0. Its LEF from the release run of 1.2 is the same as 1.0's, while its
+netlist, SPEF, scan chains and Liberty models are its own.
 
 ============  ===========================  =================================================
 view          file                         contents
@@ -352,10 +408,11 @@ final stage writes the SPEF, so one SPEF serves the SS, TT and FF corners. The
 sign-off likewise times every corner with the kit's one set.
 
 The LEF and the three Liberty models of 1.1 are also committed in ``views/``
-at the top of the repository, and those of 1.0 in ``views/1.0``, so that the
-chip can read them without a build. The first line of each is a comment that
-names ``make views`` as its generator. After a new layout, ``make
-eco-update-views`` (``make update-views`` for 1.0) builds the views, copies
+at the top of the repository, those of 1.0 in ``views/1.0`` and those of the
+grade in ``views/1ghz``, so that the chip can read them without a build. The
+first line of each is a comment that names ``make views`` as its generator.
+After a new layout, ``make eco-update-views`` (``make update-views`` for 1.0,
+``make grade-update-views`` for the grade) builds the views, copies
 these four into the committed folder, rewrites the tables of these notes that
 are written from the LEF, and runs the checks below. Each release's sign-off
 fails while a committed view differs from the one that it builds. The GDS,
