@@ -60,6 +60,7 @@ SCAN_SELFTEST_DIR = $(DFT_DIR)/scan_selftest
 define scan_selftest_case
 	@! cmp -s $(SCAN_NETLIST) $(SCAN_SELFTEST_DIR)/$(1).v
 	@if $(MAKE) --no-print-directory -f tools/dft.mk scan-shift NETLIST=$(SCAN_SELFTEST_DIR)/$(1).v \
+	    SCAN_NETLIST=$(SCAN_SELFTEST_DIR)/$(1).v \
 	    SCAN_REPORT=$(SCAN_REPORT) DFT_DIR=$(SCAN_SELFTEST_DIR)/$(1) > $(SCAN_SELFTEST_DIR)/$(1).log 2>&1; then \
 	  echo "selftest: $(1) passed the scan shift but must fail"; exit 1; \
 	fi; \
