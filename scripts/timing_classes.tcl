@@ -201,8 +201,23 @@ set ahb_inputs [ports input ahb_*]
 set request_outputs [ports output {alloc_* stc_* wb* lp2_req_* dc_rx_*}]
 set rob_outputs [ports output rob_*]
 set ahb_outputs [ports output ahb_*]
-set scan_inputs [ports input scan_in*]
-set scan_outputs [ports output scan_out*]
+
+# Chain 15 holds the fabric registers, so its ports are timed to hclk and
+# may carry budgets of their own.
+set core_scan_inputs {}
+foreach port [ports input scan_in*] {
+  if {[get_full_name $port] ne {scan_in[15]}} {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+foreach port [ports output scan_out*] {
+  if {[get_full_name $port] ne {scan_out[15]}} {
+    lappend core_scan_outputs $port
+  }
+}
+set fabric_scan_inputs [ports input {scan_in[15]}]
+set fabric_scan_outputs [ports output {scan_out[15]}]
 add_class ports "load pipes, allocation, store commit, invalidation in" {setup hold} \
   [list -from $pipe_inputs] inside [outside_delay input $pipe_inputs]
 add_class ports "ROB commit and squash in" {setup hold} [list -from $rob_inputs] inside [outside_delay input $rob_inputs]
@@ -213,8 +228,14 @@ add_class ports "verdict, re-execution and flush out" {setup hold} \
   [list -to $rob_outputs] inside [outside_delay output $rob_outputs]
 add_class ports "AHB-Lite in" {setup hold} [list -from $ahb_inputs] inside [outside_delay input $ahb_inputs]
 add_class ports "AHB-Lite out" {setup hold} [list -to $ahb_outputs] inside [outside_delay output $ahb_outputs]
-add_class ports "scan in" {setup hold} [list -from $scan_inputs] inside [outside_delay input $scan_inputs]
-add_class ports "scan out" {setup hold} [list -to $scan_outputs] inside [outside_delay output $scan_outputs]
+add_class ports "scan in, chains 0 to 14" {setup hold} [list -from $core_scan_inputs] inside \
+  [outside_delay input $core_scan_inputs]
+add_class ports "scan out, chains 0 to 14" {setup hold} [list -to $core_scan_outputs] inside \
+  [outside_delay output $core_scan_outputs]
+add_class ports "scan in, chain 15" {setup hold} [list -from $fabric_scan_inputs] inside \
+  [outside_delay input $fabric_scan_inputs]
+add_class ports "scan out, chain 15" {setup hold} [list -to $fabric_scan_outputs] inside \
+  [outside_delay output $fabric_scan_outputs]
 add_class ports "input to output (arbiter)" {setup hold} \
   [list -from [concat $pipe_inputs $rob_inputs $return_inputs] -to [concat $request_outputs $rob_outputs $ahb_outputs]]
 
