@@ -25,17 +25,17 @@ of the plan, timing repair at placement, after the tree and after routing, and
 the ECO stage, which repairs any miss left on the routed database. No ECO
 round was needed on route-R.
 
-====  ======  =============  ============  ================================================
-mode  corner  setup WNS (ps)  hold WNS (ps)  worst path
-====  ======  =============  ============  ================================================
-func  SS      +29.5          +18.8         setup: core register to ``u_commit.ready_q``
-func  TT      +78.5          +8.0
-func  FF      +93.3          +1.9          hold: ``scan_in[15]`` into the core reset
-                                           synchronizer's scan input
-shift SS      +864.8         +18.8
-shift TT      +971.8         +8.0
-shift FF      +1,029.8       +1.9
-====  ======  =============  ============  ================================================
+=====  ======  ==============  =============  ================================================
+mode   corner  setup WNS (ps)  hold WNS (ps)  worst path
+=====  ======  ==============  =============  ================================================
+func   SS      +29.5           +18.8          setup: core register to ``u_commit.ready_q``
+func   TT      +78.5           +8.0
+func   FF      +93.3           +1.9           hold: ``scan_in[15]`` into the core reset
+                                              synchronizer's scan input
+shift  SS      +864.8          +18.8
+shift  TT      +971.8          +8.0
+shift  FF      +1,029.8        +1.9
+=====  ======  ==============  =============  ================================================
 
 TNS is zero in every mode and corner. The worst register-to-register slack at
 SS is +29.5 ps in ``clk`` and +1,426.0 ps in ``hclk``. The run record gives the
@@ -196,6 +196,48 @@ pins, outline, placement and clock tree kept. Every class above holds for
 - The clock tree is 1.0's, with the new flops on four of its leaves: skew
   26.0 ps and insertion 268.6 ps at SS in the own check.
 - CI runs the function checks on the 1.1 RTL.
+
+Release 1.2: the 1.0 GHz grade
+------------------------------
+
+The grade implements the RTL of 1.1 again with ``clk`` at 1.0 ns on the
+outline and pins of 1.0, with constraints, settings and a sign-off
+configuration of its own (run record "The 1.0 GHz grade"). Its whole
+sign-off passes with nothing pending, and the frozen check shows 1.0's
+ports, pins, pin order and outline kept. The plan's estimate from 1.1's class
+tables had four classes failing at 1.0 ns, the core registers by about
+147 ps. They closed from synthesis and the clock tree, with the floorplan,
+macro placement and pipeline of 1.0 unchanged:
+
+- Synthesis maps the flops to LVT, puts no price on leakage and builds the
+  stamp compares without FAx1 carries. The worst core register path fell
+  from 1,070 to 894 ps of delay and has +36.1 ps at SS.
+- Timing repair at placement takes cells back to RVT where their paths allow,
+  which leaves 82.6% RVT, 10.4% LVT and 7.0% SLVT.
+- The clock tree is built of SLVT buffers, which cut insertion at SS from
+  269 to 220 ps. This opened the window of the arbiter's path from
+  ``lp2_req_valid`` to ``dc_rx_valid``, which must fit its setup and hold
+  between the late and early arrival of the budgets' reference register
+  (+36.9 ps setup, +27.6 ps hold in the grade).
+- Each macro's clock lead was set again from its read and write slack at
+  1.0 ns (42 ps for the address macros, 6 to 16 ps for the value macros,
+  73 to 76 ps for the filters).
+
+Every class above holds for the grade with these differences:
+
+- Setup at SS is +33.9 ps, on ``stc1_valid`` into ``u_alloc.ssn_now_q``, the
+  load-pipe and store-commit inputs whose budget fell by 70 ps. Shift has
+  +756.4 ps.
+- Hold is +22.1 / +14.0 / +6.5 ps at SS / TT / FF. The worst path is
+  ``scan_in[15]`` into a scan input of the held request register.
+- The register-to-register bound is one core period (1.0 ns), and
+  ``hresetn`` into the core clock is bounded at one fabric period (2.0 ns),
+  with +830.5 ps.
+- Skew is 27.2 ps and insertion 219.8 ps at SS in the own check.
+- Power on the workload at TT is 68.7 mW (est.) and the drop on VDD 2.40%
+  (est.), both from the macros' 2 mW each at the higher clock.
+- The mutant draw of 1.1 catches 27 of 30 at 1.0 ns against 28 of 30 at
+  850 MHz: mutant 21 survives the locked testbench at the faster clock.
 
 Next step
 ---------

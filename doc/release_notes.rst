@@ -1,6 +1,68 @@
 Saramacca-LQ release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.0 GHz speed grade of release 1.1. The RTL of 1.1 is
+implemented again with the core clock at 1.0 ns, on the outline, pins and
+pin order of 1.0 and under the same rules, derates and uncertainty, so that
+the grade drops into the load-store unit's floorplan in place of 1.1. Its
+function, latencies and throughput in cycles are those of 1.1. Releases 1.0
+and 1.1 are unchanged and still rebuild to the same final DEF files. The
+grade has a sign-off configuration of its own with its locked limits, which
+holds its ports, pins, pin order and outline to 1.0's final DEF.
+
+Delivered
+~~~~~~~~~
+
+- The grade's constraints for both modes, with the core-clock budgets kept
+  as shares of the cycle (400, 450 and 500 ps) and ``hresetn`` into the core
+  clock bounded at one fabric period.
+- Its settings (``flow/settings_1ghz``): LVT flops, no leakage price and no
+  FAx1 adders in synthesis, an SLVT clock tree, and a buffer again on any
+  input that timing repair leaves with logic on it.
+- Its own source copy and patch folder (``grade/``), build folder and make
+  targets (``make grade-*``), and its sign-off configuration.
+- The hand-off views of the grade, with the LEF and the Liberty models
+  committed in ``views/1ghz``.
+- The grade in the specification (budgets, limits, timing estimate,
+  thresholds), the integration notes, the review rows G1 to G5 and the run
+  record of the grade.
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             1.2, the 1.0 GHz grade (est. = rests on the
+                                 macros' typical view)
+===============================  ==============================================
+clock                            1.0 ns (``clk``), 2.0 ns (``hclk``)
+setup WNS, func SS / TT / FF     +33.9 / +59.7 / +72.3 ps, TNS 0
+setup WNS, shift SS              +756.4 ps
+hold WNS, SS / TT / FF           +22.1 / +14.0 / +6.5 ps
+clock skew, insertion at SS      27.2 ps, 219.8 ps
+SLVT                             7.02% of cells
+static IR drop                   VDD 2.40% (est.)
+power, workload at TT            68.7 mW, macros 60.1 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+cells                            38,280 synthesized, 44,731 placed
+coverage                         98.2% lines, 96.6% branches
+mutants                          27 of 30, 20 of 20
+===============================  ==============================================
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- The grade is a new layout: its netlist, SPEF, scan chains and Liberty
+  models are its own. Its LEF is the same as 1.0's.
+- The sign-off's modes moved from the common configuration into each
+  configuration, and the class tables give the scan ports of chain 15 a
+  class of their own. The figures of 1.0 and 1.1 are unchanged.
+- CI runs the grade's lock, design and bench checks at 1.0 ns, its flow
+  through placement, the equivalence of its placed netlist and its early
+  sign-off, beside the checks of 1.0 and 1.1.
+
 Release 1.1
 -----------
 

@@ -165,3 +165,295 @@ A second build of the same commit gave the same final DEF.
      - +6.9 ps
      - +33.9 / +6.5 ps
      - recorded
+
+Recording run
+-------------
+
+grade-D was signed off and recorded in the main checkout on commit fbcc098
+(``make signoff-grade GRADE_SIGNOFF_FLAGS=--record``): SIGNOFF PASS, 30
+checks passed, with antenna, levels and faults not applicable. The own checks
+that followed passed but for two project scripts, whose faults this run
+showed. The scan shift selftest passed its bad netlists' make the good
+netlist through ``SCAN_NETLIST`` and so did not fail (fixed in commit
+1e01428). The class tables stopped because the grade's two scan budgets (400
+ps on chains 0 to 14, 470 ps on chain 15) sat in one class (fixed in commit
+f075c42, which gives chain 15 classes of its own). Both were run again on
+the same layout and passed.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   figures: ... power_mw=68.745 period_ns=1 setup_slack_ns=0.03391 hold_slack_ns=0.006502
+   SIGNOFF PASS saramacca_lq_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+
+The worst setup path at SS is ``stc1_valid`` into ``u_alloc.ssn_now_q[10]``
+(+33.9 ps), and the arbiter's path from input to output has +36.9 ps of
+setup and +27.6 ps of hold. The worst hold is +6.5 ps at FF, on
+``scan_in[15]`` into the scan input of ``u_regs.u_slave.request_data[3]``.
+The mutant draw is that of 1.1, and mutant 21 (a constant bit of the
+``u_clear`` memory write into ``ssbf_idle_q``), which ``+test=filters``
+catches at 850 MHz, survives at 1.0 ns. The testbench is locked for the
+grade, so it stands as a listed miss.
+
+Timing by class
+---------------
+
+Setup at SS and hold at FF in ``func`` by class, from ``make timing-classes``
+on the sign-off's parasitics: 1.1 from its release run on commit 7160658, the
+plan's estimate at 1.0 ns, and the grade from its recording run (grade-D).
+Slacks and delays are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.1 setup
+     - estimate
+     - grade setup
+     - grade delay
+     - 1.1 hold FF
+     - grade hold FF
+   * - core registers (clk)
+     - +29.4
+     - -146.6
+     - +36.1
+     - 893.9
+     - +7.2
+     - +6.8
+   * - fabric registers (hclk)
+     - +1,424.7
+     - +1,424.7
+     - +1,465.1
+     - 458.5
+     - +14.2
+     - +7.7
+   * - core clock-gate enables (clk)
+     - +127.1
+     - -48.9
+     - +67.7
+     - 787.8
+     - +74.3
+     - +66.6
+   * - ``u_addr0`` read / write
+     - +188.5 / +180.6
+     - +12.5 / +4.6
+     - +110.5 / +100.7
+     - 843.2 / 764.8
+     - +170.4 / +53.4
+     - +181.8 / +48.9
+   * - ``u_addr1`` read / write
+     - +201.6 / +187.9
+     - +25.6 / +11.9
+     - +108.6 / +103.8
+     - 845.6 / 761.4
+     - +170.8 / +60.1
+     - +182.0 / +44.7
+   * - ``u_invf0`` read / write
+     - +183.7 / +253.6
+     - +7.7 / +77.6
+     - +107.4 / +234.8
+     - 871.9 / 598.7
+     - +223.7 / +45.7
+     - +232.1 / +37.3
+   * - ``u_invf1`` read / write
+     - +194.0 / +202.0
+     - +18.0 / +26.0
+     - +99.6 / +209.5
+     - 880.8 / 664.4
+     - +205.1 / +49.1
+     - +232.9 / +39.4
+   * - ``u_ssbf0`` read / write
+     - +199.3 / +250.2
+     - +23.3 / +74.2
+     - +77.8 / +173.9
+     - 899.6 / 702.1
+     - +233.7 / +49.5
+     - +243.5 / +53.5
+   * - ``u_ssbf1`` read / write
+     - +213.3 / +255.7
+     - +37.3 / +79.7
+     - +81.1 / +163.3
+     - 896.8 / 680.0
+     - +225.2 / +61.4
+     - +239.3 / +69.9
+   * - ``u_value0`` read / write
+     - +408.8 / +164.7
+     - +232.8 / -11.3
+     - +172.7 / +85.1
+     - 757.4 / 800.7
+     - +242.2 / +34.7
+     - +300.3 / +35.1
+   * - ``u_value1`` read / write
+     - +404.2 / +196.8
+     - +228.2 / +20.8
+     - +272.5 / +106.6
+     - 647.2 / 796.0
+     - +249.0 / +31.0
+     - +271.8 / +35.6
+   * - load pipes, allocation, store commit, invalidation in
+     - +101.7
+     - -4.3
+     - +35.1
+     - 476.7
+     - +10.5
+     - +7.1
+   * - ROB commit and squash in
+     - +125.9
+     - +39.9
+     - +48.6
+     - 348.5
+     - +23.6
+     - +13.7
+   * - cache return in
+     - +360.3
+     - +264.3
+     - +287.4
+     - 63.9
+     - +10.8
+     - +13.7
+   * - cache request and readies out
+     - +192.5
+     - +96.5
+     - +164.0
+     - 352.8
+     - +79.4
+     - +65.1
+   * - verdict, re-execution and flush out
+     - +179.7
+     - +93.7
+     - +137.5
+     - 329.6
+     - +64.7
+     - +54.2
+   * - AHB-Lite in
+     - +573.7
+     - +573.7
+     - +483.3
+     - 428.2
+     - +1.1
+     - +9.5
+   * - AHB-Lite out
+     - +744.0
+     - +744.0
+     - +756.2
+     - 208.9
+     - +59.5
+     - +57.7
+   * - scan in, chains 0 to 14
+     - +322.8
+     - +216.8
+     - +205.8
+     - 278.4
+     - +2.4 (all chains)
+     - +13.7
+   * - scan out, chains 0 to 14
+     - +227.9
+     - +131.9
+     - +185.0
+     - 331.7
+     - +72.8 (all chains)
+     - +69.7
+   * - scan in, chain 15
+     - in the row above
+     - unchanged
+     - +1,379.2
+     - 68.9
+     - in the row above
+     - +6.5
+   * - input to output (arbiter)
+     - +51.2
+     - +25.2
+     - +36.9
+     - 78.2
+     - +30.9
+     - +27.6
+   * - ``rst_n``
+     - +1,030.6
+     - +854.6
+     - +869.2
+     - 75.5
+     - none
+     - none
+   * - ``hresetn`` into hclk
+     - +639.1
+     - +639.1
+     - +707.7
+     - 209.6
+     - +41.2
+     - +17.4
+   * - ``hresetn`` into clk
+     - +38.8
+     - +862.8
+     - +830.5
+     - 52.4
+     - none
+     - none
+   * - clk to hclk
+     - +997.5
+     - +821.5
+     - +797.2
+     - 178.8
+     - none
+     - none
+   * - hclk to clk
+     - +926.7
+     - +750.7
+     - +782.4
+     - 194.9
+     - none
+     - none
+
+Every class that the estimate had failing passed. The core registers' worst
+path, still ``u_check.read_q`` into ``u_commit.ready_q``, fell from 1,069.9
+to 893.9 ps of delay: its stamp compare is built of SLVT AO/OA gates in
+place of FAx1 carries, and its launch flop is LVT. The filters' reads lost
+most against 1.1 (``u_ssbf0`` +77.8 ps), because their leads already stood
+near the 80 ps limit of the lead. The tightest class is the load-pipe and
+store-commit inputs, whose budget fell by 70 ps while their logic stayed.
+
+Thresholds, cells, leads and power
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 (release run, 7160658)
+     - grade-D (recording run, fbcc098)
+   * - cells synthesized / placed
+     - 37,628 / 44,108
+     - 38,280 / 44,731
+   * - RVT / LVT / SLVT of placed logic cells
+     - about 88% / 7.8% / 4.13%
+     - 82.57% / 10.41% / 7.02%
+   * - flops RVT / LVT / SLVT
+     - mostly RVT
+     - 7,890 / 468 / 97
+   * - clock tree buffers
+     - LVT
+     - SLVT
+   * - insertion at SS / TT / FF (own check)
+     - 268.6 / 200.5 / 163.0 ps
+     - 219.8 / 168.9 / 142.1 ps
+   * - skew at SS / TT / FF (own check)
+     - 26.0 / 19.7 / 16.5 ps
+     - 27.2 / 20.2 / 16.0 ps
+   * - macro leads at SS, ``u_addr``, ``u_invf``, ``u_ssbf``, ``u_value``
+     - 65, 74 to 76, 71, 7 to 11 ps
+     - 42, 75 to 76, 73 to 74, 6 to 16 ps
+   * - power on the workload at TT (est.)
+     - 60.8 mW (macros 53.7, leakage 1.07)
+     - 68.7 mW (macros 60.1, leakage 1.10)
+   * - static IR drop, VDD (est.)
+     - 2.15%
+     - 2.40%
+
+Synthesis mapped every flop to LVT, and timing repair at placement took most
+of them back to RVT where their paths had time to spare, so the final mix is
+what the paths needed. SLVT stays far under the specification's 28%. The
+macro leads were set by the clock-tree stage from each macro's read and write
+slack, as for 1.1.

@@ -145,6 +145,54 @@ outline.
      - 44,108
      - 6,908
      - :doc:`eco_1_1`
+   * - grade-A
+     - 9877fd6, LVT tree
+     - global route, stopped (hold -6.3 ps, limit 5); 1.0's netlist
+     - +17.3, flow
+     - 0
+     - not judged
+     - -6.3, flow
+     - none
+     - not routed
+     - not counted
+     - not counted
+     - :doc:`grade_1ghz`
+   * - grade-B
+     - 9877fd6
+     - GDS; sign-off slack and electrical only; 1.0's netlist
+     - passed, not read
+     - 0
+     - not judged
+     - +1.5, flow
+     - none
+     - 0 router markers
+     - not counted
+     - not counted
+     - :doc:`grade_1ghz`
+   * - grade-C
+     - 42628ce
+     - GDS; sign-off slack passed, electrical failed (port buffer)
+     - +13.9
+     - 0
+     - not judged
+     - +7.0
+     - none
+     - 0 router markers
+     - 44,746
+     - not counted
+     - :doc:`grade_1ghz`
+   * - grade-D
+     - fbcc098
+     - GDS, whole sign-off of the grade with ``--record`` (SIGNOFF PASS)
+     - +33.9
+     - 0
+     - +756.4
+     - +6.5
+     - none
+     - 0, 0 router markers
+     - 44,731
+     - 6,921
+     - :doc:`grade_1ghz`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -157,7 +205,11 @@ changes from route-M to route-Q are described in :doc:`review_fixes`.
 Route-R sets each macro's clock lead from the macro's own paths (record
 :doc:`signoff_route_r`). Release 1.1 is a functional ECO on route-R's final
 database; ECO-A to ECO-F are its stage's runs, and ECO-F is release 1.1
-(record :doc:`eco_1_1`).
+(record :doc:`eco_1_1`). The 1.0 GHz grade of release 1.2 is a layout of its own of the 1.1
+RTL at a 1.0 ns core clock; grade-A to grade-D are its runs, and grade-D is
+release 1.2 (record :doc:`grade_1ghz`). The grade's rows give setup at SS
+with the grade's constraints, and the flow's own figures where the sign-off
+did not time the run.
 
 Bench and model runs that decided something:
 
