@@ -95,6 +95,16 @@ and early arrival is about a sixth of the insertion delay, so the grade's
 clock tree is built of SLVT buffers (``CLOCK_BUFFERS``, ``CLOCK_ROOT_BUFFER``
 and ``MACRO_TAP_BUFFER`` in ``flow/settings_1ghz``).
 
+The sign-off's timer does not see this gap. Its class tables on the same
+kind of path give the full 115 ps less the path's delay (grade-D: 78.2 ps of
+delay, +36.9 ps), since it takes the reference register's arrival as common
+to the input and the output. The layout tool's own timer counts the late and
+the early arrival apart on these paths, so the flow repairs the arbiter's
+path against a window about 37 ps (SS) and 21 ps (FF) narrower than the
+sign-off's. We found this only after grade-D, and the flow keeps its
+pessimism; the SLVT tree stays, since it cut the insertion delay at SS from
+269 to 220 ps.
+
 grade-B, with the SLVT tree, reached the routed database. The reference
 register's arrivals came to 184.7 / 222.1 ps at SS (gap 37.4) and 123.8 /
 144.4 ps at FF (gap 20.6), and the ECO stage's first round took hold at FF
