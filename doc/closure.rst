@@ -215,10 +215,11 @@ macro placement and pipeline of 1.0 unchanged:
 - Timing repair at placement takes cells back to RVT where their paths allow,
   which leaves 82.6% RVT, 10.4% LVT and 7.0% SLVT.
 - The clock tree is built of SLVT buffers, which cut insertion at SS from
-  269 to 220 ps. This opened the window of the arbiter's path from
-  ``lp2_req_valid`` to ``dc_rx_valid``, which must fit its setup and hold
-  between the late and early arrival of the budgets' reference register
-  (+36.9 ps setup, +27.6 ps hold in the grade).
+  269 to 220 ps. The flow's own timer needed it for the arbiter's path from
+  ``lp2_req_valid`` to ``dc_rx_valid``, since it times that path's two ends
+  from the late and the early arrival of the budgets' reference register.
+  The sign-off counts that arrival as common and gives the path +36.9 ps of
+  setup and +27.6 ps of hold.
 - Each macro's clock lead was set again from its read and write slack at
   1.0 ns (42 ps for the address macros, 6 to 16 ps for the value macros,
   73 to 76 ps for the filters).

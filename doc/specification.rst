@@ -880,10 +880,11 @@ from thresholds and simpler compares:
 - Synthesis maps the flops to LVT, for a shorter clock-to-output and setup
   than the mostly RVT flops of 1.0 and 1.1. Repair in layout may take them
   back to RVT where their paths have time to spare.
-- The clock tree is built of SLVT buffers. The late and early arrivals at the
-  register that the port budgets count from differ by about a sixth of the
-  insertion delay, and the arbiter's path from input to output must fit its
-  setup and its hold between them, so a shorter tree widens its window.
+- The clock tree is built of SLVT buffers, for a shorter insertion delay.
+  The layout tool's own timer counts the late and early arrival of the
+  register that the port budgets count from apart on the arbiter's path
+  from input to output, and a shorter tree narrows that gap. The sign-off
+  counts that arrival as common to both ends.
 - Synthesis may use every threshold and puts no price on leakage, so each
   cell takes the threshold that its path needs.
 - Synthesis does not use the FAx1 full adder, so the stamp compares are built
