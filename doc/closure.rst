@@ -238,7 +238,9 @@ Every class above holds for the grade with these differences:
 - Power on the workload at TT is 68.7 mW (est.) and the drop on VDD 2.40%
   (est.), both from the macros' 2 mW each at the higher clock.
 - The mutant draw of 1.1 catches 27 of 30 at 1.0 ns against 28 of 30 at
-  850 MHz: mutant 21 survives the locked testbench at the faster clock.
+  850 MHz. Mutant 21 ends the filter clear one core cycle early, and at
+  1.0 ns every STATUS read window of the locked testbench is two core
+  cycles wide, so the early end of busy always lies inside it.
 
 Next step
 ---------

@@ -204,10 +204,19 @@ The worst setup path at SS is ``stc1_valid`` into ``u_alloc.ssn_now_q[10]``
 (+33.9 ps), and the arbiter's path from input to output has +36.9 ps of
 setup and +27.6 ps of hold. The worst hold is +6.5 ps at FF, on
 ``scan_in[15]`` into the scan input of ``u_regs.u_slave.request_data[3]``.
-The mutant draw is that of 1.1, and mutant 21 (a constant bit of the
-``u_clear`` memory write into ``ssbf_idle_q``), which ``+test=filters``
-catches at 850 MHz, survives at 1.0 ns. The testbench is locked for the
-grade, so it stands as a listed miss.
+The mutant draw is that of 1.1, and mutant 21, which ``+test=filters``
+catches at 850 MHz, survives at 1.0 ns. It starts bank 1's idle count of the
+filter clear at 1 instead of 0 (``rtl/lq_clear.sv``, the start branch of
+``ssbf_idle_q``), so when stores keep bank 1 busy the clear walk ends, and
+STATUS.busy falls, one core cycle early. The testbench reads STATUS over
+AHB-Lite and accepts a reading that any core cycle of the ``hclk`` window
+allows. At 1.176 ns most windows are one core cycle wide, and four reads
+land on the last busy cycle and fail. At 1.0 ns ``hclk`` is exactly two core
+cycles, every window is two cycles wide, and the early value always lies
+inside it. We reproduced both runs by hand with the mutant selected. A test
+would need a one-cycle window at the last busy cycle, or a check of the
+clear's writes into bank 1. The testbench is locked for the grade, so the
+survivor stands as a listed miss.
 
 Timing by class
 ---------------
