@@ -439,12 +439,23 @@ Results
        with every other net held (ECO-F) 139, of which 12 lie outside, each
        with the reason it was freed. All four goals passed.
    * - G1
-     - Open until the release run of 1.2.
+     - In the release run of 1.2 (commit f075c42) the grade's class "hresetn
+       into clk" has +830.5 ps at SS under the 2,000 ps bound, and the
+       sign-off's sdc check passed (23 of 23).
    * - G2
-     - Open until the release run of 1.2.
+     - In the release run of 1.2 the record check passed for 1.0 (26 of 26)
+       and for the ECO (26 of 26, with ``--release``), and both final DEF
+       files are the same files as before the change.
    * - G3
-     - Open until the release run of 1.2.
+     - ``signoff/pending`` is the one list, and it is empty. The lock check
+       passed in the release run of 1.2 (3 of 3 for each configuration), and
+       CI on a clean clone ran every sign-off call to its end.
    * - G4
-     - Open until the release run of 1.2.
+     - The grade's class tables in its run record give every class at 1.0 ns
+       beside the estimate. All passed, the macro writes +85.1 ps
+       (``u_value0``) and more, with the leads set from each macro's paths
+       (42 ps for the address macros, 6 to 16 ps for the value macros).
    * - G5
-     - Open until the release run of 1.2.
+     - The grade's patches live in ``grade/`` and its copy in
+       ``build/grade/src``. In the release run of 1.2 the ECO's frozen goals
+       stood at 81, 6, 0 and 139, and its record check passed.
