@@ -218,6 +218,32 @@ would need a one-cycle window at the last busy cycle, or a check of the
 clear's writes into bank 1. The testbench is locked for the grade, so the
 survivor stands as a listed miss.
 
+Release run
+-----------
+
+Release 1.2 was built from a clean clone of commit f075c42 beside the locked
+limits, with an empty build folder and eight layout threads:
+``make signoff SIGNOFF_LEVEL_JOBS=3 SIGNOFF_FULL_JOBS=5
+ECO_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release`` and then ``make
+views``, exit 0 after 5,420 s (90 minutes). The three builds took about 25
+minutes, the three sign-off runs side by side about 55 and the own checks
+about 10. The final DEF files of 1.0, the ECO and the
+grade are the same files as route-R's, ECO-F's and grade-D's (sha-256
+150d1792, fceeafde and 1e134adb).
+
+::
+
+   saramacca_lq       PASS  record  26 of 26   SIGNOFF PASS saramacca_lq: 30 passed; not applicable: frozen, antenna, levels, faults
+   saramacca_lq_eco   PASS  record  26 of 26   SIGNOFF PASS saramacca_lq_eco: 31 passed; not applicable: antenna, levels, faults
+   saramacca_lq_1ghz  PASS  lock     3 of 3
+                      PASS  frozen   4 of 4
+                      PASS  record  26 of 26   SIGNOFF PASS saramacca_lq_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+The grade's figures equal those of its recording run, and the own checks of
+all three passed (rules 0/0/0, clock skew and insertion, utilization, SLVT
+7.02% for the grade, scan shift through all 16 chains, X check, hand-off
+constraints within 1 ps, class tables).
+
 Timing by class
 ---------------
 
@@ -433,6 +459,11 @@ place of FAx1 carries, and its launch flop is LVT. The filters' reads lost
 most against 1.1 (``u_ssbf0`` +77.8 ps), because their leads already stood
 near the 80 ps limit of the lead. The tightest class is the load-pipe and
 store-commit inputs, whose budget fell by 70 ps while their logic stayed.
+
+The release run of 1.2 gave the same tables, which follow with the worst path
+of each class and its largest stages.
+
+.. include:: timing_classes_grade_1_2.inc
 
 Thresholds, cells, leads and power
 ----------------------------------
