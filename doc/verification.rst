@@ -504,6 +504,29 @@ new lower bound now catches. The rerun gave 26 of 30 and 17 of 20, and the
 survivors 5, 12, 22, 26, 90, 97 and 98 lie in unchanged units and are
 weaknesses of the 1.0 bench that remain open.
 
+1.0 GHz grade
+-------------
+
+The grade of release 1.2 runs the bench, model and inputs of 1.1 unchanged,
+which are locked for it, with ``clk`` at 1.0 ns and ``hclk`` at 2.0 ns. In
+its recording run (commit fbcc098) and in the release run of 1.2 (commit
+f075c42) all twelve runs passed with the throughput and latency figures of
+1.1 (write-backs 2.004 a cycle, commits 2.718, filter checks 2.013,
+re-executions 1.000, peaks 3 and 3, verdict 5 cycles, flush 3), coverage
+was 98.2% of lines and 96.6% of branches, and the gate-level runs, the scan
+shift through all 16 chains and the X check passed on the grade's netlists.
+
+The mutant draw is that of 1.1, and 27 of 30 were caught against 28 of 30 at
+850 MHz. Mutant 21 (above) survives at 1.0 ns. The bench reads STATUS over
+AHB-Lite and accepts a reading that any core cycle of the ``hclk`` window
+allows. At 1.176 ns most of these windows are one core cycle wide, and four
+reads of ``+test=filters`` land on the last busy cycle and fail. At 1.0 ns
+``hclk`` is exactly two core cycles, every window is two cycles wide, and the
+busy bit's one-cycle-early fall always lies inside it. We reproduced both
+runs by hand with the mutant selected. A test would need a window of one
+core cycle at the last busy cycle, or a check of the clear's writes into
+bank 1, and it stays a listed miss while the bench is locked.
+
 What is not checked
 -------------------
 
