@@ -558,6 +558,82 @@ grade-%: grade-source
 	$(MAKE) $* $(GRADE_MAKE_ARGS)
 endif
 
+# COMPACT DERIVATIVE
+# A third implementation of the 1.1 RTL at 1.1's 850 MHz, on a smaller
+# outline (160.92 x 80.46 um) with 1.0's ports and edge order. Its source is
+# a copy of its own with the patches of eco/ and then those of compact/, and
+# it has its own settings, integration notes and build folder, with 1.1's
+# constraints. Every layout target runs in a sub-make with COMPACT_MAKE_ARGS.
+COMPACT_DIR = build/compact
+COMPACT_SOURCE = $(COMPACT_DIR)/src
+COMPACT_PATCHES = $(sort $(wildcard compact/*.patch))
+COMPACT_DESIGN = compact/design.json
+COMPACT_SETTINGS = flow/settings_compact
+COMPACT_PNR_DIR = $(COMPACT_DIR)/pnr
+COMPACT_SIGNOFF_CONFIG = signoff/saramacca_lq_compact.toml
+COMPACT_SIGNOFF_DIR ?= build/signoff/compact
+COMPACT_SIGNOFF_FLAGS ?=
+COMPACT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))')
+COMPACT_MAKE_ARGS = SETTINGS=$(COMPACT_SETTINGS) SYNTH_SETTINGS=$(COMPACT_SETTINGS) DESIGN_JSON=$(COMPACT_DESIGN) \
+  SYNTH_DIR=$(COMPACT_DIR)/synth NETLIST=$(COMPACT_DIR)/synth/$(TOP).v PNR_DIR=$(COMPACT_PNR_DIR) \
+  SCAN_NETLIST=$(COMPACT_PNR_DIR)/6_place.v \
+  DFT_DIR=$(COMPACT_DIR)/dft XCHECK_NETLIST=$(COMPACT_PNR_DIR)/final.v XCHECK_RTL_FILES="$(COMPACT_RTL_FILES)" \
+  DFT_RTL="$(COMPACT_RTL_FILES)" COMMITTED_VIEW_DIR=views/compact NOTES=doc/integration_compact.rst \
+  SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) EQ_DIR=$(COMPACT_DIR)/eqcheck
+
+.PHONY: compact-source compact-synth compact-place compact-route compact-final compact-gds compact-views
+.PHONY: compact-update-views compact-checks compact-picture compact-timing compact-ci-flow
+ifndef LAYOUT_FIXED
+compact-source: $(COMPACT_SOURCE)/patched.stamp
+
+$(COMPACT_SOURCE)/patched.stamp: $(ECO_PATCHES) $(COMPACT_PATCHES) $(ECO_SOURCES)
+	rm -rf $(COMPACT_SOURCE)
+	mkdir -p $(COMPACT_SOURCE)
+	cp -r rtl tb model $(COMPACT_SOURCE)/
+	for patch in $(ECO_PATCHES) $(COMPACT_PATCHES); do patch -s -p1 -d $(COMPACT_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+compact-synth: compact-source
+	$(MAKE) synth $(COMPACT_MAKE_ARGS)
+
+compact-place: compact-synth
+	$(MAKE) place $(COMPACT_PNR_DIR)/placed.png $(COMPACT_MAKE_ARGS)
+
+compact-route: compact-synth
+	$(MAKE) route $(COMPACT_MAKE_ARGS)
+
+compact-final: compact-synth
+	$(MAKE) final $(COMPACT_MAKE_ARGS)
+
+compact-gds: compact-synth
+	$(MAKE) gds $(COMPACT_MAKE_ARGS)
+
+compact-views: compact-gds
+	$(MAKE) views $(COMPACT_MAKE_ARGS)
+
+compact-update-views: compact-gds
+	$(MAKE) update-views $(COMPACT_MAKE_ARGS)
+
+compact-picture: compact-gds
+	$(MAKE) picture $(COMPACT_MAKE_ARGS)
+
+# Timing of a checkpoint by mode and corner: make compact-timing STAGE=8_route.
+compact-timing:
+	$(MAKE) stage-timing $(COMPACT_MAKE_ARGS)
+
+# The own checks and class tables of the derivative, after its sign-off run
+# in COMPACT_SIGNOFF_DIR
+compact-checks: compact-gds
+	$(MAKE) level-checks RUN_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RUN_DIR=$(COMPACT_SIGNOFF_DIR) $(COMPACT_MAKE_ARGS)
+
+compact-ci-flow: compact-source
+	$(MAKE) ci-flow $(COMPACT_MAKE_ARGS)
+
+# Any other target for the derivative, such as make compact-check-vt-mix
+compact-%: compact-source
+	$(MAKE) $* $(COMPACT_MAKE_ARGS)
+endif
+
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
 # jobs and a folder of its own; the own checks and the class tables of its

@@ -902,3 +902,176 @@ estimate.
 
 The grade's first layout run will check this estimate. Its figures, and
 those of later runs, stand in the run records and not here.
+
+Compact derivative
+------------------
+
+Release 1.3 is an area-recovery derivative of release 1.1. It implements the
+RTL of 1.1 again, without change, at 1.1's 850 MHz, on a smaller outline of
+160.92 x 80.46 um, 13% less die area than 1.0's 172.8 x 86.4 um. Function,
+interface, clocks, budgets, rules, constraints and the order of the pins along
+each edge are those of 1.1. The load-store unit's floorplan moves the pins
+with the new edge, so only the pin coordinates change. The derivative builds
+from its own copy of the source (``build/compact/src``), to which make
+applies the ECO's patches and then those of ``compact/``, and it has its own
+settings, build folder and integration notes. Releases 1.0, 1.1 and 1.2 stay
+as they are.
+
+Outline
+~~~~~~~
+
+The limits fix the die area at 12,940 to 12,960 um². The one 2:1 point of the
+row and site grid in that window has 294 rows of 2,960 sites with 1.0's core
+margin of 0.54 um:
+
+.. code-block:: text
+
+   core  2,960 x 0.054 = 159.84 um,  294 x 0.27 = 79.38 um   12,688 um2
+   die   159.84 + 1.08 = 160.92 um,  79.38 + 1.08 = 80.46 um  12,948 um2
+
+The first synthesis of the derivative gave the same netlist as the ECO's
+synthesis of 1.1 (37,636 cells, 5,763.4 um² of cells and 1,926.3 um² of
+macros, 7,689.8 um² in all), which fills 60.6% of the core.
+
+Pins
+~~~~
+
+The 849 south pins sit on M5 every fourth track (0.192 um) on 1.0's outline,
+which takes 163 um, more than the new core edge of 159.84 um. The kit's M5 has
+a pitch of 0.048 um, a width and a spacing of 0.024 um. Every third track
+(0.144 um) takes 122.3 um, centred on the edge from 19.4 to 141.5 um. Between
+two pins it leaves 0.12 um of space (five times the minimum) and two free M5
+tracks, so that a pin is reached from above on its own track and the wires of
+its neighbours pass beside it, as on 1.0, where every fourth track left
+three. Every second track would leave one free track, and M3 pins between the
+M5 pins would bring the pin edge down to a layer that the rows' M1 and M2
+wiring crowds. So the derivative keeps M5 and takes every third track. Global
+and detailed routing of the first layout show whether the pins are reached
+(overflow and routing violations at the south edge).
+
+The order is 1.0's, west to east as in the interface document. The 119 west
+pins keep M4 every eighth track and their order, centred on the 80.46 um edge
+(45.7 um).
+
+Macro row
+~~~~~~~~~
+
+The eight macros stay in one row of four mirrored pairs along the north edge,
+in 1.0's order, each pair centred over the mean position of the south pins of
+its interface and pushed east to clear its western neighbour. No path calls
+for another arrangement. Over the new pin positions the centres move:
+
+==========  ==============  ================  ================  ==============
+pair        interface       centre on 1.0     centre wanted     pair placed
+==========  ==============  ================  ================  ==============
+SSBF        store commit    42.0 um           47.1 um           33.8 to 60.5
+invf        invalidations   56.9 um           58.4 um           60.5 to 87.3
+address     load pipes      97.0 um           88.4 um           87.3 to 114.1
+value       cache return    155.1 um          132.0 um          114.1 to 140.9
+==========  ==============  ================  ================  ==============
+
+A pair is 26.8 um wide on the site grid. The invalidation pair is only 39
+pins wide, so its centre lies inside the SSBF pair, and the address pair's
+lies inside the invalidation pair: both abut their western neighbour, and so
+does the value pair, 4.5 um short of its centre, less than the 10.24 um
+minimum gap. The row is one block of 107 um from 33.8 to 140.9 um, with free
+full-height columns of 33 um in the west, where the register block and the
+clocks enter, and 19.5 um in the east. On 1.0 the value pair stood apart, 36
+um east of the address pair; here it sits over the cache return pins (115 to
+141 um) and 26 um nearer the write-back pins, which shortens the write-back
+wires into the value macros and the cache return's path to the compare.
+
+The macros are 28 and 33.6 um tall in a core 79.38 um high, so the band
+under the row drops from 52.8 to 46.9 um under the SSBF pair (11% lower) and
+to about 51 um under the others. The write-back and cache return buses turn
+north into the address and value pairs in less room.
+
+Density
+~~~~~~~
+
+The macros and their halos (about 2,520 um² of rows) do not shrink, so the
+free row area falls from 12,128.5 um² to about 10,160 um² (16%). Density is
+compared as the padded cell area over that free row area, since the
+whole-core utilization counts the macros and hides the jump:
+
+===============================  =================  =================
+padded cells over free rows      1.0's outline      derivative
+===============================  =================  =================
+1.0 placed (7,432 um²)           61.3%              73.1%
+1.1 routed (7,670 um²)           63.2%              75.5%
+===============================  =================  =================
+
+Placement keeps the flow's rule, a target density of the padded cell area
+over the free row area plus 0.05, about 0.78. The ceiling that the plan sets
+is 80% of padded cells over free rows after placement repair, with at most
+2 points more from the clock tree and routing repair, and no global routing
+overflow before detailed routing. A run above the ceiling or with overflow
+is not routed; its cause is read from the congestion map and the picture
+first.
+
+Global routing of 1.0 used 39% of M4, 25% of M6 and 12% of M7. The wires get
+about 7% shorter with the outline's edges, and the area 13% smaller, so the
+same wiring takes about 7% more of each layer: about 42% of M4, 27% of M6 and
+13% of M7.
+
+Power grid
+~~~~~~~~~~
+
+The same power (1.1: 60.8 mW, estimated) sits in 13% less area, 15% more per
+unit area. The derivative keeps 1.0's straps: M5 and M8 at 5.12 um and M9 at
+10.24 um. Both M5 and M8 pitches are multiples of the 0.256 um period of the
+reserved tracks, so every strap stays centred between two reserved M6 or M7
+tracks and off them, and the power-grid stage fails if a supply shape touches
+one. The logic region's drop of the hand estimate above (Power grid) grows
+with the current per unit area, from 2.8 to about 3.2 mV. A macro's drop is
+set by its 2 mW and the M8 run to the nearest M9 strap, which the 10.24 um
+M9 pitch keeps at most 5 um long over every pair. From 1.1's 2.15% on VDD the
+estimate is 2.15 x 1.15 = 2.5%, under the 3% limit for each rail, so no
+finer pitch is needed.
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+The classes that move, from 1.1's class tables (run record "ECO of release 1.1",
+release run at SS, hold at FF):
+
+===================================  ==========  =========  ====================================
+class                                1.1 (ps)    estimate   reason
+===================================  ==========  =========  ====================================
+core registers (commit head read)    +29.4       +15        the check's read of the held words
+                                                            into ``u_commit``: 7% shorter wires
+                                                            (about +4), a more crowded flop
+                                                            array and longer legalization moves
+                                                            (about -20)
+load pipes, allocation, store        +101.7      +90        write-back turn in a band 11% lower;
+commit, invalidation in                                     pins closer together
+cache return in                      +360.3      +360       the value pair now sits over the
+                                                            cache return pins
+``u_value`` writes                   +164.7      +180       value pair 26 um nearer the
+                                                            write-back pins
+``u_addr`` writes                    +180.6      +175       the pair over the write-back pins'
+                                                            centre, as on 1.0
+filter reads (SSBF, invf)            +183.7      +180       leads near the 80 ps bound as on 1.1
+hold at FF, AHB-Lite in              +1.1        +1         the input path into the held request
+                                                            register does not change
+===================================  ==========  =========  ====================================
+
+The macro leads follow the rule of the clock-tree stage (Clock tree above):
+each macro's read and write slack together set its lead within 0 to 80 ps.
+
+Clock tree and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps 1.1's LVT buffers and settings. The die is 7% shorter in each
+direction, so the tree's insertion delay should fall a little from 1.1's
+268.6 ps at SS (own check); skew was 26.0 ps. The targets are 80 ps of skew
+and at most 350 ps of insertion at every corner. Synthesis is 1.1's (RVT
+first, 2.35% SLVT), and SLVT stays under 28% of the cells (1.1: 4.13%
+routed). Hold repair works at SS and FF with 1.1's 5 ps margin in the routing
+stage and in the ECO stage that follows it. 1.1's worst hold at FF was +1.1 ps
+on ``ahb_hwdata[1]``, on the AHB-Lite write data into the held request
+register whose gated clock the ECO's five flops load; the derivative lays
+that register out anew and must end at zero or above at FF.
+
+The derivative's first layout run will check this plan. Its figures, and
+those of later runs, stand in the run records and not here.
