@@ -39,11 +39,15 @@ endif
 
 # HAND-OFF VIEWS
 # make views collects every view of the final checkpoint of 1.0 in
-# build/views, of the 1.1 ECO in build/eco/views and of the 1.0 GHz grade in
-# build/grade/views, and reads them back. The LEF and the Liberty models are
-# committed too, 1.1's under views/, 1.0's under views/1.0 and the grade's
-# under views/1ghz, and make update-views (eco-update-views, grade-update-views)
-# refreshes them and the notes' tables after a new layout.
+# build/views, of the 1.1 ECO in build/eco/views, of the 1.0 GHz grade in
+# build/grade/views and of the compact derivative in build/compact/views, and
+# reads them back. The LEF and the Liberty models are committed too, 1.1's
+# under views/, 1.0's under views/1.0, the grade's under views/1ghz and the
+# derivative's under views/compact, and make update-views (eco-update-views,
+# grade-update-views, compact-update-views) refreshes them and the notes'
+# tables after a new layout. Each configuration's LEF is checked against its
+# own notes (NOTES): the derivative's outline and pins have notes of their
+# own, the others share doc/integration.rst.
 BASE_PNR_DIR = build/pnr
 HANDOFF_DIR ?= $(dir $(PNR_DIR))views
 COMMITTED_VIEW_DIR = views/1.0
@@ -64,7 +68,7 @@ NOTES_ARGS = --every $(BLOCKED_TRACK_EVERY)
 .PHONY: views update-views handoff-sdc check-views check-notes check-views-selftest
 views: $(HANDOFF_FILES) handoff-sdc
 	$(MAKE) check-views
-	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views; fi
+	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views compact-views; fi
 
 update-views: $(HANDOFF_FILES)
 	@mkdir -p $(COMMITTED_VIEW_DIR)
@@ -637,10 +641,11 @@ endif
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
 # jobs and a folder of its own; the own checks and the class tables of its
-# parasitics follow it. make signoff builds 1.0, the ECO and the 1.0 GHz
-# grade and signs off all three, 1.0 with SIGNOFF_FLAGS, the ECO with
-# ECO_SIGNOFF_FLAGS and the grade with GRADE_SIGNOFF_FLAGS, one after the
-# other or side by side with SIGNOFF_LEVEL_JOBS=3.
+# parasitics follow it. make signoff builds 1.0, the ECO, the 1.0 GHz grade
+# and the compact derivative and signs off all four, 1.0 with SIGNOFF_FLAGS,
+# the ECO with ECO_SIGNOFF_FLAGS, the grade with GRADE_SIGNOFF_FLAGS and the
+# derivative with COMPACT_SIGNOFF_FLAGS, one after the other or side by side
+# with SIGNOFF_LEVEL_JOBS=4.
 SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_DIR ?= build/signoff/full
@@ -649,11 +654,11 @@ RUN_CONFIG ?= $(SIGNOFF_CONFIG)
 RUN_DIR ?= $(SIGNOFF_DIR)
 RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-level
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact signoff-level
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade
+	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade signoff-compact
 
 signoff-base:
 	$(MAKE) -k signoff-level eco-diff-selftest
@@ -665,6 +670,10 @@ signoff-eco:
 signoff-grade:
 	$(MAKE) signoff-level RUN_CONFIG=$(GRADE_SIGNOFF_CONFIG) RUN_DIR=$(GRADE_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(GRADE_SIGNOFF_FLAGS)" $(GRADE_MAKE_ARGS)
+
+signoff-compact:
+	$(MAKE) signoff-level RUN_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RUN_DIR=$(COMPACT_SIGNOFF_DIR) \
+	  RUN_FLAGS="$(COMPACT_SIGNOFF_FLAGS)" $(COMPACT_MAKE_ARGS)
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)
@@ -692,27 +701,34 @@ ci-flow:
 	$(MAKE) check-floorplan check-floorplan-selftest check-log-selftest
 
 # CONTINUOUS INTEGRATION
-# Two chains side by side. The first runs the function checks of the sign-off
-# on the released RTL (the ECO's patched copy), the 1.0 flow through detailed
-# placement, equivalence of that placed netlist with the 1.0 RTL, and the
-# early sign-off of the placed layout's constraints and taps. The second runs
-# the same for the 1.0 GHz grade, with lock, design and bench at 1.0 ns, and
-# leaves coverage and mutants to the first, whose RTL and bench are the same.
+# Three chains side by side. The first runs the function checks of the
+# sign-off on the released RTL (the ECO's patched copy), the 1.0 flow through
+# detailed placement, equivalence of that placed netlist with the 1.0 RTL, and
+# the early sign-off of the placed layout's constraints and taps. The second
+# runs the same for the 1.0 GHz grade, with lock, design and bench at 1.0 ns,
+# and the third for the compact derivative, with lock, design and bench on its
+# own source copy. Both leave coverage and mutants to the first, whose RTL
+# and bench are the same.
 SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
+CI_COMPACT_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-base ci-grade ci-function ci-equivalence ci-early
 .PHONY: grade-ci-function grade-ci-equivalence grade-ci-early
+.PHONY: ci-compact compact-ci-function compact-ci-equivalence compact-ci-early
 ci:
-	$(MAKE) -j 2 ci-base ci-grade
+	$(MAKE) -j 3 ci-base ci-grade ci-compact
 
 ci-base:
 	$(MAKE) -j 1 ci-function ci-flow ci-equivalence ci-early
 
 ci-grade:
 	$(MAKE) -j 1 grade-ci-function grade-ci-flow grade-ci-equivalence grade-ci-early
+
+ci-compact:
+	$(MAKE) -j 1 compact-ci-function compact-ci-flow compact-ci-equivalence compact-ci-early
 
 ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
@@ -732,3 +748,13 @@ grade-ci-equivalence:
 
 grade-ci-early:
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
+
+compact-ci-function: compact-source
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only $(CI_COMPACT_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/compact_function
+
+compact-ci-equivalence:
+	$(MAKE) equivalence $(COMPACT_MAKE_ARGS) EQ_NETLIST=$(COMPACT_PNR_DIR)/6_place.v EQ_SCAN=stitched \
+	  EQ_DIR=build/ci/compact_equivalence
+
+compact-ci-early:
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)

@@ -329,6 +329,60 @@ first layout run, and five cases were found.
        ``grade/``.
      - the ECO's frozen goals and record in the release run of 1.2
 
+Review of the compact derivative
+--------------------------------
+
+Release 1.3 implements the RTL of 1.1 again at 850 MHz on a smaller outline
+with 1.0's ports and their order. Its plan and limits were reviewed before
+they were locked and before the first layout run, against the requirements
+and the released project, and four cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The die-area cap did not follow from the 60% stated with it: 1.1's
+       synthesized area (about 7,700 um², 52.3% of 1.0's core) at 60% needs a
+       core of 12,835 um², while the planned 294-row outline holds it at
+       about 61%. A bare ceiling also left the outline free.
+     - high
+     - The limits fix the outline by a die-area window of 12,940 to
+       12,960 um² (294 rows of 2,960 sites) and state about 61%.
+     - the sign-off's goal check on ``die_area_um2``, and the floorplan
+       check of the derivative's settings
+   * - H2
+     - Density was to be compared with 1.0's whole-core 61%, which counts the
+       macros, and the band under the macro row was given as 20% lower (it
+       is 11%). The padded cells over the free rows go from about 64% to
+       about 76%.
+     - medium
+     - The plan compares the padded cell area over the free row area and
+       gives the band as 11% lower (specification, Compact derivative).
+     - the placement and global-route figures in the derivative's run record
+   * - H3
+     - ``make views`` checked every configuration's LEF against the one set
+       of integration tables, so the derivative's new pin coordinates would
+       fail 1.0, 1.1 and 1.2, or theirs would fail it, and ``make signoff``
+       would stop before any sign-off.
+     - high
+     - The derivative has integration notes of its own with their own
+       tables, and each configuration's LEF is checked against its own
+       notes.
+     - ``make check-notes`` for all four configurations in the release run
+       (``make views``)
+   * - H4
+     - With the function checks left on the ECO's configuration, CI would
+       never simulate the derivative's own source copy, patch or no patch.
+     - medium
+     - CI runs lock, design and bench on the derivative's configuration.
+     - CI
+
 Results
 -------
 
