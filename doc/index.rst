@@ -11,6 +11,7 @@ re-execution at commit instead of an address CAM. It is closed flat on ASAP7 at
    specification
    interface
    integration
+   integration_compact
    verification
    model_checking
    design_review
