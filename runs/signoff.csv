@@ -47,6 +47,30 @@ saramacca_lq_1ghz,setup_slack_ns,0.03391
 saramacca_lq_1ghz,synth_cells,38280
 saramacca_lq_1ghz,timed_endpoints,36006
 saramacca_lq_1ghz,wire_length_um,383285
+saramacca_lq_compact,bench_check_rate,2.015
+saramacca_lq_compact,bench_check_rate_random,1.357
+saramacca_lq_compact,bench_commit_peak,3
+saramacca_lq_compact,bench_commit_rate,2.721
+saramacca_lq_compact,bench_cycles,16256
+saramacca_lq_compact,bench_flush_latency,3
+saramacca_lq_compact,bench_reexec_rate,1
+saramacca_lq_compact,bench_verdict_latency,5
+saramacca_lq_compact,bench_writeback_peak,3
+saramacca_lq_compact,bench_writeback_rate,2.004
+saramacca_lq_compact,bench_writeback_rate_random,2.037
+saramacca_lq_compact,cell_area_um2,6963
+saramacca_lq_compact,core_area_um2,12688.1
+saramacca_lq_compact,die_area_um2,12947.6
+saramacca_lq_compact,excepted_endpoints,302
+saramacca_lq_compact,exceptions,16
+saramacca_lq_compact,hold_slack_ns,0.004426
+saramacca_lq_compact,max_delays_ns,1.176
+saramacca_lq_compact,period_ns,1.176
+saramacca_lq_compact,power_mw,60.7514
+saramacca_lq_compact,setup_slack_ns,0.03205
+saramacca_lq_compact,synth_cells,37628
+saramacca_lq_compact,timed_endpoints,36006
+saramacca_lq_compact,wire_length_um,362744
 saramacca_lq_eco,bench_check_rate,2.015
 saramacca_lq_eco,bench_check_rate_random,1.357
 saramacca_lq_eco,bench_commit_peak,3
