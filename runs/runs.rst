@@ -193,6 +193,19 @@ outline.
      - 44,731
      - 6,921
      - :doc:`grade_1ghz`
+   * - compact-A
+     - dc8d053
+     - GDS, whole sign-off of the compact derivative with ``--record``
+       (SIGNOFF PASS)
+     - +32.0
+     - 0
+     - +926.2
+     - +4.4
+     - none
+     - 0, 0 router markers
+     - 44,857
+     - 6,963
+     - :doc:`compact`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -209,7 +222,10 @@ database; ECO-A to ECO-F are its stage's runs, and ECO-F is release 1.1
 RTL at a 1.0 ns core clock; grade-A to grade-D are its runs, and grade-D is
 release 1.2 (record :doc:`grade_1ghz`). The grade's rows give setup at SS
 with the grade's constraints, and the flow's own figures where the sign-off
-did not time the run.
+did not time the run. The compact derivative of release 1.3 is a layout of its own of
+the 1.1 RTL at 850 MHz on a smaller outline (160.92 x 80.46 um) with 1.0's
+ports and pin order; compact-A is its one run and release 1.3 (record
+:doc:`compact`).
 
 Bench and model runs that decided something:
 
