@@ -242,6 +242,54 @@ Every class above holds for the grade with these differences:
   1.0 ns every STATUS read window of the locked testbench is two core
   cycles wide, so the early end of busy always lies inside it.
 
+Release 1.3: the compact derivative
+-----------------------------------
+
+The derivative implements the RTL of 1.1 again at 850 MHz on a fixed outline
+of 160.92 x 80.46 um, 13.3% less die area, with 1.1's constraints and 1.0's
+ports and pin order, and with settings and a sign-off configuration of its
+own (run record "The compact derivative"). Its whole sign-off passes with
+nothing pending, and the frozen check shows 1.0's ports and their order on
+each edge kept. One layout run closed it, with the flow, rules, clock tree
+and pipeline of 1.1 unchanged:
+
+- The 849 south pins moved from every fourth to every third M5 track, which
+  takes 122.3 um of the shorter edge. Global routing had no overflow after
+  its own passes, its tightest area (118%) lay at the pin edge, and detailed
+  routing ended with no violation.
+- The macro pairs, placed over the new pin positions by the same rule, abut
+  in one block from 33.8 to 140.9 um; the value pair now sits over the cache
+  return pins.
+- Padded cells cover 75.1% of the free rows routed (1.1: 63.2% of its
+  larger rows), under the plan's ceiling of 82%, and global routing used
+  42.8% of M4, 28.4% of M6 and 14.0% of M7 against a plan of about 42, 27
+  and 13%.
+- The power grid keeps 1.1's straps, and the drop on the worse rail is 2.51%
+  (est.) against 1.1's 2.15% and the plan's 2.5%.
+
+Every class above holds for the derivative with these differences:
+
+- Setup at SS is +32.0 ps, on ``hresetn`` into the core clock's reset
+  synchronizer (1.1: +38.8 ps there); the core registers have +33.3 ps
+  (1.1: +29.4) and shift +926.2 ps.
+- Hold is +17.7 / +8.3 / +4.4 ps at SS / TT / FF, the worst on the AHB-Lite
+  write data into the held request register (1.1: +1.1 ps at FF).
+- Skew is 24.0 ps and insertion 258.2 ps at SS in the own check.
+- The writes into the address, SSBF and value macros lost 39 to 69 ps of
+  setup against 1.1 and keep more than 125 ps, because the clock-tree stage
+  set larger leads for most macros (address 88, invalidation filters 90,
+  value 19 to 29 ps), whose reads had less slack before the leads were set.
+  Five leads lie 8 to 10 ps above the 80 ps to which the stage bounds the
+  wanted lead.
+- Wire length fell from 392,679 to 362,744 um, and power on the workload at
+  TT stays 60.8 mW (est.).
+
+Open for the derivative, besides the items of 1.1: the five leads above 80
+ps, which the stage does not hold to the bound once it has chosen the
+nearest candidate; and the floorplan and utilization checks' upper bound of
+71% of the core for cells and macros, against which the routed derivative
+stands at 70.4%, so a layout with more repair cells would fail it.
+
 Next step
 ---------
 

@@ -1,6 +1,70 @@
 Saramacca-LQ release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a compact derivative of release 1.1: the RTL of 1.1
+implemented again at 850 MHz on a fixed 2:1 outline of 160.92 x 80.46 um
+(12,948 um²), 13.3% less die area than 1.0's 172.8 x 86.4 um (14,930 um²),
+so that each of the processor's 64 load queues saves 1,982 um². Function,
+interface, clocks, budgets, constraints, rules and the order of the pins on
+each edge are those of 1.1; the south pins sit every third M5 track in place
+of every fourth, so only their coordinates change. Releases 1.0, 1.1 and 1.2
+are unchanged and still rebuild to the same final DEF files. The derivative
+has a sign-off configuration of its own with its locked limits, which holds
+its ports and their order to 1.0's final DEF.
+
+Delivered
+~~~~~~~~~
+
+- Its settings (``flow/settings_compact``): the outline of 294 rows of 2,960
+  sites, south pins every third M5 track, and a buffer again on any input
+  that timing repair leaves with logic on it; everything else is 1.1's.
+- Its own source copy and patch folder (``compact/``, no patch needed),
+  build folder and make targets (``make compact-*``), and its sign-off
+  configuration.
+- Its hand-off views, with the LEF and the Liberty models committed in
+  ``views/compact``, and integration notes of its own whose pin, track, layer
+  and strap tables are written from its LEF and checked against it.
+- The derivative in the specification (outline, pins, macro row, density,
+  power grid, timing estimate, clock and thresholds), the review rows H1 to
+  H4 and the run record of the derivative.
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             1.3, the compact derivative (est. = rests on
+                                 the macros' typical view)
+===============================  ==============================================
+outline                          160.92 x 80.46 um, 12,948 um² (1.1: 14,930)
+clock                            1.176 ns (``clk``), 2.0 ns (``hclk``)
+setup WNS, func SS / TT / FF     +32.0 / +72.5 / +93.3 ps, TNS 0
+setup WNS, shift SS              +926.2 ps
+hold WNS, SS / TT / FF           +17.7 / +8.3 / +4.4 ps
+clock skew, insertion at SS      24.0 ps, 258.2 ps
+SLVT                             2.92% of cells
+static IR drop                   2.51% (est.)
+power, workload at TT            60.8 mW, macros 53.7 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+cells                            37,628 synthesized, 44,857 placed
+utilization                      70.9% routed, padded cells 75.1% of free rows
+coverage                         98.2% lines, 96.6% branches
+mutants                          28 of 30, 20 of 20
+===============================  ==============================================
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- The derivative is a new layout: its LEF, netlist, SPEF, scan chains and
+  Liberty models are its own.
+- ``make views`` checks each configuration's LEF against its own notes, and
+  ``make signoff`` builds and signs off four configurations.
+- CI adds a third chain for the derivative: lock, design and bench on its
+  source copy, its flow through placement with the floorplan checks, the
+  equivalence of its placed netlist and its early sign-off.
+
 Release 1.2
 -----------
 

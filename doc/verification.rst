@@ -527,6 +527,23 @@ runs by hand with the mutant selected. A test would need a window of one
 core cycle at the last busy cycle, or a check of the clear's writes into
 bank 1, and it stays a listed miss while the bench is locked.
 
+Compact derivative
+------------------
+
+The compact derivative of release 1.3 runs the bench, model and inputs of
+1.1 unchanged, which are locked for it, at 1.1's clocks, on its own source
+copy (``build/compact/src``: the ECO's patches, and none of its own). Its
+function is 1.1's and only the layout differs, so the bench judges the same
+RTL; CI runs its lock, design and bench checks on that copy, so that a patch
+of the derivative's own would be simulated. In its recording run (commit
+dc8d053) all twelve runs passed with the figures of 1.1 (write-backs 2.004 a
+cycle, commits 2.721, filter checks 2.015, re-executions 1.000, peaks 3 and
+3, verdict 5 cycles, flush 3), coverage was 98.2% of lines and 96.6% of
+branches, the mutant draw of 1.1 caught 28 of 30 and 20 of 20 with
+mutants 17 and 26 surviving as for 1.1, and the gate-level runs, the scan
+shift through all 16 chains and the X check passed on the derivative's
+netlists.
+
 What is not checked
 -------------------
 
