@@ -146,10 +146,16 @@ define notes_selftest
 endef
 
 # FLOORPLAN CHECK
-.PHONY: check-floorplan check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-final check-floorplan-selftest
 check-floorplan: $(PNR_DIR)/6_place.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/6_place.def --settings $(SETTINGS) \
 	  --interface doc/interface.rst --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The same rules on the final layout, part of the own checks
+check-floorplan-final: $(PNR_DIR)/final.stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings $(SETTINGS) \
+	  --interface doc/interface.rst --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) | grep -v "chain [0-9]*:"; \
+	  exit $${PIPESTATUS[0]}
 
 check-floorplan-selftest:
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/missing.def --settings $(SETTINGS) \
@@ -179,7 +185,7 @@ LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: checks check-clock check-utilization check-vt-mix check-rules
 .PHONY: checks-selftest check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest
-checks: check-clock check-utilization check-vt-mix check-rules check-handoff-sdc
+checks: check-clock check-utilization check-vt-mix check-rules check-handoff-sdc check-floorplan-final
 checks-selftest: check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest \
   check-views-selftest check-handoff-sdc-selftest timing-classes-selftest
 
