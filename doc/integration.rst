@@ -384,7 +384,11 @@ flops to chains 1, 10 and 15 (see the ECO note). The views of the 1.0 GHz
 grade are collected in ``build/grade/views`` and serve the faster bin. The
 grade is a layout of its own with the pins, outline and supply straps of
 1.0. Its LEF from the release run of 1.2 is the same as 1.0's, while its
-netlist, SPEF, scan chains and Liberty models are its own.
+netlist, SPEF, scan chains and Liberty models are its own. The compact
+derivative of release 1.3 has another outline and other pin coordinates, so
+its views, pins, tracks and straps are given in integration notes of its
+own (*Saramacca-LQ compact derivative: integration notes*), whose tables are
+checked against its own LEF.
 
 ============  ===========================  =================================================
 view          file                         contents

@@ -153,6 +153,10 @@ The own checks that followed passed:
 - thresholds: RVT 90.95%, LVT 6.13%, SLVT 2.92% of 44,857 logic cells;
 - rules: padding 0, reserved tracks 0 (315 on M6, 629 on M7), clock trunk 0;
 - scan shift through all 16 chains (2,336 steps each) and the X check;
+- floorplan: the floorplan check passed on the placed layout in CI and,
+  by hand with the derivative's settings, on the final layout (outline,
+  aspect ratio, 849 south and 119 west pins on their edges in order, macro
+  row, layers, chains); it is part of the own checks from commit 79ea2aa;
 - hand-off constraints: both modes within 1 ps of the flow's at SS, TT and
   FF, the files standing alone;
 - class tables (below).
