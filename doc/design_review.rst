@@ -513,3 +513,25 @@ Results
      - The grade's patches live in ``grade/`` and its copy in
        ``build/grade/src``. In the release run of 1.2 the ECO's frozen goals
        stood at 81, 6, 0 and 139, and its record check passed.
+   * - H1
+     - In the release run of 1.3 (commit 79ea2aa) the derivative's goal
+       check passed 10 of 10 with a die area of 12,948 um² (160.92 x
+       80.46 um, in the window), and the floorplan check held the outline,
+       its 2:1 aspect and the settings' 294 rows of 2,960 sites on the placed
+       layout in CI and on the final layout in the own checks.
+   * - H2
+     - The derivative's run record gives the padded cells over the free rows
+       (10,279.4 um²) as 70.1% at the start of placement, 72.5% after its
+       repair and 75.1% routed, under the plan's ceiling, and global routing
+       with no overflow before detailed routing (M4 42.8%, M6 28.4%, M7
+       14.0%). The SSBF pair's lower edge lies 44.8 um above the core's south
+       edge.
+   * - H3
+     - In the release run ``make views`` checked 1.0's, 1.1's and the grade's
+       LEF against the integration notes and the derivative's LEF against
+       its own notes, and all four passed. Against the shared notes the
+       derivative's LEF gives 5 misses, one for each written table.
+   * - H4
+     - CI runs ``signoff run --only lock,design,bench`` on the derivative's
+       configuration, whose design description names its own source copy;
+       on a clean clone the bench passed 16 of 16 there.
