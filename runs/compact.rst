@@ -161,6 +161,36 @@ The own checks that followed passed:
   FF, the files standing alone;
 - class tables (below).
 
+Release run
+-----------
+
+Release 1.3 was built from a clean clone of commit 79ea2aa beside the locked
+limits, with an empty build folder and eight layout threads: ``make signoff
+SIGNOFF_LEVEL_JOBS=4 SIGNOFF_FULL_JOBS=4 ECO_SIGNOFF_FLAGS=--release
+GRADE_SIGNOFF_FLAGS=--release COMPACT_SIGNOFF_FLAGS=--release`` and then
+``make views``, exit 0 after 6,617 s (110 minutes). The four builds with
+their views took about 32 minutes, the four sign-off runs side by side about
+66 and the own checks and ``make views`` about 12. The final DEF files of 1.0, the ECO, the grade and the
+derivative are the same files as route-R's, ECO-F's, grade-D's and
+compact-A's (sha-256 150d1792, fceeafde, 1e134adb and fdff548c).
+
+::
+
+   saramacca_lq          PASS  record  26 of 26   SIGNOFF PASS saramacca_lq: 30 passed; not applicable: frozen, antenna, levels, faults
+   saramacca_lq_eco      PASS  record  26 of 26   SIGNOFF PASS saramacca_lq_eco: 31 passed; not applicable: antenna, levels, faults
+   saramacca_lq_1ghz     PASS  record  26 of 26   SIGNOFF PASS saramacca_lq_1ghz: 31 passed; not applicable: antenna, levels, faults
+   saramacca_lq_compact  PASS  lock     3 of 3
+                         PASS  frozen   2 of 2
+                         PASS  rebuilt  4 of 4
+                         PASS  record  26 of 26   SIGNOFF PASS saramacca_lq_compact: 31 passed; not applicable: antenna, levels, faults
+
+The derivative's figures and class tables equal those of its recording run.
+The own checks of all four passed, the floorplan check on each final layout
+among them (utilization 60.5% for 1.0, 60.6% for the ECO, 60.7% for the
+grade and 70.4% for the derivative), and ``make views`` checked the LEF of
+1.0, the ECO and the grade against the integration notes and the
+derivative's against its own notes.
+
 Timing by class
 ---------------
 
@@ -260,8 +290,8 @@ most leads, since the macros' reads had less slack than on 1.1 before the
 lead was set (the address and filter reads 122 to 157 ps at the tree stage),
 and a lead moves time from the paths into a macro to the paths out of it.
 The invalidation filters' writes gained 31 and 126 ps. Every macro write keeps more than 125 ps of setup and 42 ps of hold at
-FF. The clock-gate enables lost 56 ps and keep +70.9 ps. The full tables are
-those of the release run below.
+FF. The clock-gate enables lost 56 ps and keep +70.9 ps. The full tables, from
+the release run, close this record.
 
 Leads, thresholds, cells and power
 ----------------------------------
@@ -309,3 +339,8 @@ of 8 ps; extraction added about 2 ps. The hold into these macros at FF is at
 least 42 ps and their reads keep more than 150 ps of setup, so no class
 suffers from it. The stage does not hold the kept lead to the bound itself,
 which is listed as open.
+
+Class tables of the release run
+-------------------------------
+
+.. include:: timing_classes_compact_1_3.inc
