@@ -13,7 +13,15 @@ each edge are those of 1.1; the south pins sit every third M5 track in place
 of every fourth, so only their coordinates change. Releases 1.0, 1.1 and 1.2
 are unchanged and still rebuild to the same final DEF files. The derivative
 has a sign-off configuration of its own with its locked limits, which holds
-its ports and their order to 1.0's final DEF.
+its ports and their order to 1.0's final DEF. It was cut from commit
+79ea2aa. The release run rebuilt 1.0 from a clean checkout of that commit
+with an empty build folder and eight layout threads, applied the ECO, built
+the grade and the derivative, and ran ``make signoff SIGNOFF_LEVEL_JOBS=4
+SIGNOFF_FULL_JOBS=4 ECO_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release
+COMPACT_SIGNOFF_FLAGS=--release`` and ``make views`` in 110 minutes. The
+derivative's, the grade's and the ECO's sign-offs with ``--release`` end in
+SIGNOFF PASS with nothing pending, 1.0's in SIGNOFF PASS within its record,
+and the final DEF files of 1.0, 1.1 and 1.2 are the same files as before.
 
 Delivered
 ~~~~~~~~~
