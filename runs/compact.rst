@@ -107,9 +107,13 @@ detailed route                    -1.1 / +5.1     +9.2 / +3.7
 route repair, ECO stage, final    +10.1 / +5.1    +11.8 / +3.7    no ECO repair
 ================================  ==============  ==============  ==============
 
-The repair after global routing started from -3.5 ps on the arbiter's path
-alone, which the sign-off times at +53.6 ps, so the run went on to detailed
-routing. The ECO stage moved six clock-tree buffers whose nets ran below the
+After global routing and its repair the flow's worst setup was -3.5 ps,
+on the arbiter's path alone, which the sign-off times at +53.6 ps, and the
+route stage's own limits (setup above -20 ps, hold above -5 ps, no overflow)
+let it go on to detailed routing. compact-A ran from the floorplan to GDS in
+one make call, so the placement and global-route figures above were read
+after the run, not between its stages; they met the plan, and no later run
+was needed. The ECO stage moved six clock-tree buffers whose nets ran below the
 trunk layers and routed 60 nets again, with no violation after it. The flow
 took 4.5 minutes from the floorplan to GDS.
 
