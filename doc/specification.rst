@@ -1075,3 +1075,166 @@ that register out anew and must end at zero or above at FF.
 
 The derivative's first layout run will check this plan. Its figures, and
 those of later runs, stand in the run records and not here.
+
+Spare base
+----------
+
+Release 1.4 is a new base of release 1.1 for metal-only fixes. It implements
+the RTL of 1.1 again, without change, at 850 MHz on 1.0's outline, pins,
+macro row and power grid, and spreads groups of spare cells over the rows, so
+that a later logic fix can be made by changing metal and via layers alone.
+Its LEF footprint is 1.1's, and chip integration can swap it in. Function,
+interface, clocks, budgets, rules and constraints are those of 1.1, and the
+limits are 1.1's. The base builds from its own copy of the source
+(``build/spare/src``, the ECO's patches and then those of ``spare/``) with
+its own settings (``flow/settings_spare``) and build folder (``build/spare``),
+so that nothing it adds reaches releases 1.0 to 1.3.
+
+Outline, pins, macros and power grid are 1.0's. A change to any of them
+needs a reason from a layout run.
+
+Spare cells
+~~~~~~~~~~~
+
+Every group holds one mix of twelve spare cells and one tie cell:
+
+==================  =====  ==================================================
+cell                count  reason
+==================  =====  ==================================================
+``SDFHx1``          2      a register fix; the scan flop keeps a used spare
+                           in its chain, at the drive of most flops
+``AOI22xp5``        1      an and-or term of two pairs, the commonest
+                           complex gate of the control logic
+``OAI22xp5``        1      its dual, so that either polarity is one cell
+``INVx2``           2      polarity fixes; x2 drives a fix's detour wire
+``BUFx4``           1      a long new connection or a fanout of a fix
+``NAND2xp5``        2      two-input terms
+``NOR2xp33``        2      two-input terms of the other polarity
+``XNOR2xp5``        1      a compare bit, as in the stamp and address compares
+``TIELOx1``         1      ties every spare gate input and every spare D low
+==================  =====  ==================================================
+
+All are LVT. A metal-only fix cannot change an implant, and a spare on a path
+near its limit must not be slower than the RVT cell that it replaces, which
+LVT gives at equal drive (a ``NAND2xp5`` at SS with 4.1 fF: 48.7 ps in LVT,
+60.2 ps in RVT, from the kit's tables). The drives are the smallest that
+drive 20 um of wire, so the groups stay small.
+
+Each group is one row segment of 6.1 um with the rules' padding of one site
+on each side of the flops and five-pin gates inside it, and its cells take
+1.53 um² of row. The tie net holds 21 gate inputs and 2 D pins; gate outputs
+stay open.
+
+The groups are placed after global placement and before the scan chains are
+stitched, on legal sites at planned points, and are set FIXED at once. Their
+positions go to a report at that step (``reports/spares.txt``). Spare gates
+and tie cells are dont_touch, so repair neither removes nor resizes them, and
+so are the tie nets. Spare flops are not dont_touch, so that the clock-tree
+stage takes them as sinks. A spare is named ``spare.gNN.CELL_K`` (group, cell,
+number). The dots make the netlist writer escape the name, as it does for
+every flattened name of the synthesis, so the scan scripts find a spare by the
+same escaped name and the lookup stays as it is.
+
+The group count follows from a distance bound: every placed cell of the
+function must lie within 20 um (Manhattan, from its centre to the group's
+box) of a complete group. The points are taken in this order:
+
+- A grid of six rows over the core, every other row shifted by half a column,
+  with six and seven points a row. Its points lie 28.6 um apart in a row and
+  14.2 um apart in height, so a point covers about 14.3 um around it, and
+  a point without a free segment within 10 um (inside a macro) is dropped.
+- One point in each channel between the macros of a pair, where repair
+  buffers may land after global placement, unless a group already lies
+  within 10 um.
+- The placed centre of each unit where fixes are most likely: commit,
+  re-execution, arbiter, filter clear, and the register block's core and
+  AHB-Lite sides.
+- A point at the farthest cell while any lies beyond 17 um, 3 um less than
+  the bound for the cells that legalization and repair move later. At
+  insertion, only the core's corners and the south edge need these.
+
+A trial insertion on the grade's placement gave 50 groups (650 cells, about
+77 um² of cells), the first layout run gives the count of the base. That
+is about 0.5% of 1.0's free row area (12,130 um²) and 1.4% of the placed
+cells.
+
+Spare flops take the clock of their area on its root net: a group at the
+unit centre takes the clock of most of the unit's registers, so the AHB-Lite
+side's group takes hclk, and any other group the clock of most registers
+within 10 um. The clock-tree stage then makes them sinks of that clock's
+tree. Their scan enables go on the scan enable, their D on the tie net, and
+the stitching, which runs right after insertion, puts them into the chains
+of their clock by location, as any other flop. Chain lengths, the scan shift
+run and the chain report include them.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check's utilization counts the spares. 1.0, 1.1 and the grade
+end at 60.5 to 60.7% of the core against the check's bound of 62%; the spares
+add about 0.5 points, so the repair cells must stay near the grade's count
+(8,888 um² of cells and macros). The bound stays.
+
+Margins for metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix adds detour wire and a spare's delay on the path that it
+changes, and it cannot resize the cells around it. The typical fix corrects
+the function of one gate with a spare of the same kind 20 um away: the old
+gate stays, its output net moves to the spare, and its inputs are joined to
+the spare's. At SS, from the kit's tables and the layout's wire model
+(32.3 ohm and 0.173 fF per um):
+
+=====================================================  =========
+change                                                 SS (ps)
+=====================================================  =========
+spare ``NAND2xp5`` LVT driving the old load (1.5 fF)   +20.3
+plus 20 um (55.5 ps), less the old RVT gate (35.2 ps)
+driver ahead of it, an ``INVx2`` RVT, 3.5 fF more       +14.1
+(33.5 ps against 19.4 ps)
+two 20 um wires (0.65 kohm, 3.5 fF each)                +3.0
+total                                                   +37.4
+=====================================================  =========
+
+So the base keeps 40 ps of setup at SS. The fix lengthens the path that it
+changes, so its own hold improves. A spare in LVT is faster than the RVT gate
+that it replaces at the same load by up to 3 ps at FF, and the new wires add
+capacitance to the nets that they pass. So the base keeps 5 ps of hold at FF.
+Both margins are goals of the base's own configuration, on the sign-off's
+worst setup at SS and worst hold at FF (1.1: +29.4 and +1.1 ps).
+
+Timing, clock and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base synthesizes with the grade's settings: LVT flops for their shorter
+clock-to-output and setup, leakage without a price and no ``FAx1`` on the
+stamp compares. The tree takes the grade's SLVT buffers. The layout's repair
+aims at 40 ps of setup and 10 ps of hold, the goals plus the flow timer's
+usual gap to the sign-off on hold. From 1.1's and the grade's class tables:
+
+===================================  ==========  =========  ====================================
+class                                1.1 (ps)    estimate   reason
+===================================  ==========  =========  ====================================
+core registers                       +29.4       +150       the grade met 1.0 ns with the same
+                                                            netlist settings (+36.1)
+hresetn into clk                     +38.8       +48        set by the constraints; the first
+                                                            synchronizer flop in LVT has 10 ps
+                                                            less setup (23.0 against 33.2 ps)
+input to output (arbiter)            +51.2       +50        set by the port budgets
+hold at FF                           +1.1        +5         repair at 10 ps
+===================================  ==========  =========  ====================================
+
+The hresetn class holds no logic that a fix could change, but the goal is on
+the sign-off's worst figure and it must clear the goal too.
+
+The targets are 80 ps of skew and at most 350 ps of insertion at every
+corner. Each macro's clock lead must lie within the 0 to 80 ps that the
+clock-tree stage sets. In the compact derivative the stage kept five leads 8
+to 10 ps above that bound, because it took the nearest of its candidate tree
+buffers. With the base's own setting ``MACRO_CLOCK_LEAD_BOUND``, a candidate
+outside the bound ranks behind every candidate inside it, a tap left outside
+gets four times the trials, and the stage stops if one stays outside. The
+other configurations do not set it and build as before.
+
+The base's first layout run will check this plan. Its figures, and those of
+later runs, stand in the run records and not here.
