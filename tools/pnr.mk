@@ -44,6 +44,8 @@ export MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_TOLERANCE MACRO_CLOCK_LEAD_MIN MACRO_CL
 export CLOCK_STRAP_CLEARANCE
 export SETUP_MARGIN HOLD_MARGIN RCX_RULES FILL_CELLS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT ECO_ROUNDS ECO_HOLD_CELL ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export TRUNK_ACCESS_UM
+export SPARE_CELLS SPARE_TIE SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNITS SPARE_SEARCH SPARE_CLOCK_RADIUS SPARE_DISTANCE SPARE_COVER_MARGIN
+export MACRO_CLOCK_LEAD_BOUND
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(abspath $(PNR_DIR))
 export REPORTS_DIR := $(abspath $(PNR_REPORT_DIR))
@@ -79,7 +81,7 @@ $(eval $(call pnr_stage,2_rules,rules,,RULES,$(PNR_DIR)/1_floorplan.stamp))
 $(eval $(call pnr_stage,3_pins,pins,,PINS,$(PNR_DIR)/2_rules.stamp))
 $(eval $(call pnr_stage,4_macros,macros,,MACROS,$(PNR_DIR)/3_pins.stamp))
 $(eval $(call pnr_stage,5_pdn,pdn,,PDN,$(PNR_DIR)/4_macros.stamp))
-$(eval $(call pnr_stage,6_place,place,flow/scan.tcl flow/repair.tcl $(SDC_FUNC),PLACE,$(PNR_DIR)/5_pdn.stamp))
+$(eval $(call pnr_stage,6_place,place,flow/scan.tcl flow/spares.tcl flow/repair.tcl $(SDC_FUNC),PLACE,$(PNR_DIR)/5_pdn.stamp))
 $(eval $(call pnr_stage,7_cts,cts,flow/repair.tcl $(SDC_FUNC),CTS,$(PNR_DIR)/6_place.stamp,$(HOLD_ENV)))
 $(eval $(call pnr_stage,8_route,route,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$(comma)ROUTE,$(PNR_DIR)/7_cts.stamp,$(ROUTE_ENV)))
 $(eval $(call pnr_stage,9_eco,eco,flow/repair.tcl $(ROUTE_HOOK) $(SDC_FUNC),CTS$(comma)ROUTE$(comma)ECO,$(PNR_DIR)/8_route.stamp,$(ROUTE_ENV)))
