@@ -513,7 +513,7 @@ GRADE_MAKE_ARGS = SETTINGS=$(GRADE_SETTINGS) SYNTH_SETTINGS=$(GRADE_SETTINGS) DE
   SDC_FUNC=constraints/saramacca_lq_1ghz_func.sdc SDC_SHIFT=constraints/saramacca_lq_1ghz_shift.sdc \
   DFT_DIR=$(GRADE_DIR)/dft XCHECK_NETLIST=$(GRADE_PNR_DIR)/final.v XCHECK_RTL_FILES="$(GRADE_RTL_FILES)" \
   DFT_RTL="$(GRADE_RTL_FILES)" COMMITTED_VIEW_DIR=views/1ghz SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
-  EQ_DIR=$(GRADE_DIR)/eqcheck
+  EQ_DIR=$(GRADE_DIR)/equivalence
 
 .PHONY: grade-source grade-synth grade-place grade-route grade-final grade-gds grade-views grade-update-views
 .PHONY: grade-checks grade-picture grade-timing grade-ci-flow
@@ -589,7 +589,7 @@ COMPACT_MAKE_ARGS = SETTINGS=$(COMPACT_SETTINGS) SYNTH_SETTINGS=$(COMPACT_SETTIN
   SCAN_NETLIST=$(COMPACT_PNR_DIR)/6_place.v \
   DFT_DIR=$(COMPACT_DIR)/dft XCHECK_NETLIST=$(COMPACT_PNR_DIR)/final.v XCHECK_RTL_FILES="$(COMPACT_RTL_FILES)" \
   DFT_RTL="$(COMPACT_RTL_FILES)" COMMITTED_VIEW_DIR=views/compact NOTES=doc/integration_compact.rst \
-  SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) EQ_DIR=$(COMPACT_DIR)/eqcheck
+  SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) EQ_DIR=$(COMPACT_DIR)/equivalence
 
 .PHONY: compact-source compact-synth compact-place compact-route compact-final compact-gds compact-views
 .PHONY: compact-update-views compact-checks compact-picture compact-timing compact-ci-flow
@@ -642,6 +642,82 @@ compact-ci-flow: compact-source
 # Any other target for the derivative, such as make compact-check-vt-mix
 compact-%: compact-source
 	$(MAKE) $* $(COMPACT_MAKE_ARGS)
+endif
+
+# SPARE BASE
+# A fourth implementation of the 1.1 RTL at 850 MHz, on 1.0's outline and
+# pins, with groups of spare cells for metal-only fixes. Its source is a copy
+# of its own with the patches of eco/ and then those of spare/, and it has its
+# own settings and build folder, with 1.1's constraints and integration notes.
+# Every layout target runs in a sub-make with SPARE_MAKE_ARGS.
+SPARE_DIR = build/spare
+SPARE_SOURCE = $(SPARE_DIR)/src
+SPARE_PATCHES = $(sort $(wildcard spare/*.patch))
+SPARE_DESIGN = spare/design.json
+SPARE_SETTINGS = flow/settings_spare
+SPARE_PNR_DIR = $(SPARE_DIR)/pnr
+SPARE_SIGNOFF_CONFIG = signoff/saramacca_lq_spare.toml
+SPARE_SIGNOFF_DIR ?= build/signoff/spare
+SPARE_SIGNOFF_FLAGS ?=
+SPARE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SPARE_DESIGN)"))["files"]))')
+SPARE_MAKE_ARGS = SETTINGS=$(SPARE_SETTINGS) SYNTH_SETTINGS=$(SPARE_SETTINGS) DESIGN_JSON=$(SPARE_DESIGN) \
+  SYNTH_DIR=$(SPARE_DIR)/synth NETLIST=$(SPARE_DIR)/synth/$(TOP).v PNR_DIR=$(SPARE_PNR_DIR) \
+  SCAN_NETLIST=$(SPARE_PNR_DIR)/6_place.v \
+  DFT_DIR=$(SPARE_DIR)/dft XCHECK_NETLIST=$(SPARE_PNR_DIR)/final.v XCHECK_RTL_FILES="$(SPARE_RTL_FILES)" \
+  DFT_RTL="$(SPARE_RTL_FILES)" COMMITTED_VIEW_DIR=views/spare \
+  SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) EQ_DIR=$(SPARE_DIR)/equivalence
+
+.PHONY: spare-source spare-synth spare-place spare-route spare-final spare-gds spare-views
+.PHONY: spare-update-views spare-checks spare-picture spare-timing spare-ci-flow
+ifndef LAYOUT_FIXED
+spare-source: $(SPARE_SOURCE)/patched.stamp
+
+$(SPARE_SOURCE)/patched.stamp: $(ECO_PATCHES) $(SPARE_PATCHES) $(ECO_SOURCES)
+	rm -rf $(SPARE_SOURCE)
+	mkdir -p $(SPARE_SOURCE)
+	cp -r rtl tb model $(SPARE_SOURCE)/
+	for patch in $(ECO_PATCHES) $(SPARE_PATCHES); do patch -s -p1 -d $(SPARE_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+spare-synth: spare-source
+	$(MAKE) synth $(SPARE_MAKE_ARGS)
+
+spare-place: spare-synth
+	$(MAKE) place $(SPARE_PNR_DIR)/placed.png $(SPARE_MAKE_ARGS)
+
+spare-route: spare-synth
+	$(MAKE) route $(SPARE_MAKE_ARGS)
+
+spare-final: spare-synth
+	$(MAKE) final $(SPARE_MAKE_ARGS)
+
+spare-gds: spare-synth
+	$(MAKE) gds $(SPARE_MAKE_ARGS)
+
+spare-views: spare-gds
+	$(MAKE) views $(SPARE_MAKE_ARGS)
+
+spare-update-views: spare-gds
+	$(MAKE) update-views $(SPARE_MAKE_ARGS)
+
+spare-picture: spare-gds
+	$(MAKE) picture $(SPARE_MAKE_ARGS)
+
+# Timing of a checkpoint by mode and corner: make spare-timing STAGE=8_route.
+spare-timing:
+	$(MAKE) stage-timing $(SPARE_MAKE_ARGS)
+
+# The own checks and class tables of the base, after its sign-off run in
+# SPARE_SIGNOFF_DIR
+spare-checks: spare-gds
+	$(MAKE) level-checks RUN_CONFIG=$(SPARE_SIGNOFF_CONFIG) RUN_DIR=$(SPARE_SIGNOFF_DIR) $(SPARE_MAKE_ARGS)
+
+spare-ci-flow: spare-source
+	$(MAKE) ci-flow $(SPARE_MAKE_ARGS)
+
+# Any other target for the base, such as make spare-check-spares
+spare-%: spare-source
+	$(MAKE) $* $(SPARE_MAKE_ARGS)
 endif
 
 # SIGN-OFF

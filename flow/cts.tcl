@@ -219,6 +219,26 @@ proc ranked_drivers {drivers wanted x y} {
   return $result
 }
 
+# With MACRO_CLOCK_LEAD_BOUND set, a lead outside MACRO_CLOCK_LEAD_MIN to
+# MACRO_CLOCK_LEAD_MAX counts as worse than any lead inside it, and a tap left
+# outside gets four times the trials and then stops the stage. Without it the
+# nearest candidate is kept wherever its lead lies.
+proc lead_error {lead wanted_lead} {
+  set error [expr {abs($lead - $wanted_lead)}]
+  if {[info exists ::env(MACRO_CLOCK_LEAD_BOUND)] && $::env(MACRO_CLOCK_LEAD_BOUND) eq "1" &&
+      ($lead < $::env(MACRO_CLOCK_LEAD_MIN) || $lead > $::env(MACRO_CLOCK_LEAD_MAX))} {
+    set error [expr {$error + 1000.0}]
+  }
+  return $error
+}
+
+proc lead_trials {error} {
+  if {$error >= 1000.0} {
+    return [expr {4 * $::env(MACRO_TAP_TRIALS)}]
+  }
+  return $::env(MACRO_TAP_TRIALS)
+}
+
 # Moves each tap in turn to the best of the MACRO_TAP_TRIALS tree buffers
 # that the source arrivals suggest, each timed in place. The tree's levels lie
 # 20 to 30 ps apart, and a tap's load moves the arrival of a shared source,
@@ -231,7 +251,7 @@ proc settle_taps {wanted label} {
     dict for {tap entry} $taps {
       set source [tap_source $tap]
       set wanted_lead [dict get $wanted $tap]
-      set best_error [expr {abs([tap_lead $tap] - $wanted_lead)}]
+      set best_error [lead_error [tap_lead $tap] $wanted_lead]
       if {$best_error <= $::env(MACRO_CLOCK_LEAD_TOLERANCE)} continue
       incr off
 
@@ -240,11 +260,11 @@ proc settle_taps {wanted label} {
       set guess [expr {$source_arrival + [tap_lead $tap] - $wanted_lead}]
       lassign [iterm_centre [$tap findITerm A]] x y
       set best $source
-      foreach candidate [lrange [ranked_drivers $drivers $guess $x $y] 0 [expr {$::env(MACRO_TAP_TRIALS) - 1}]] {
+      foreach candidate [lrange [ranked_drivers $drivers $guess $x $y] 0 [expr {[lead_trials $best_error] - 1}]] {
         if {$candidate eq $source} continue
         move_tap $tap $candidate
         estimate_parasitics -placement
-        set error [expr {abs([tap_lead $tap] - $wanted_lead)}]
+        set error [lead_error [tap_lead $tap] $wanted_lead]
         if {$error < $best_error} {
           set best $candidate
           set best_error $error
@@ -258,6 +278,9 @@ proc settle_taps {wanted label} {
   dict for {tap entry} $taps {
     puts [format "cts: %s %s lead %.1f ps, wanted %.1f ps, source %s" $label [$tap getName] \
       [tap_lead $tap] [dict get $wanted $tap] [[[tap_source $tap] getInst] getName]]
+    if {[lead_error [tap_lead $tap] [dict get $wanted $tap]] >= 1000.0} {
+      fail "[$tap getName] lead [format %.1f [tap_lead $tap]] ps outside $::env(MACRO_CLOCK_LEAD_MIN) to $::env(MACRO_CLOCK_LEAD_MAX) ps"
+    }
   }
 }
 

@@ -40,6 +40,15 @@ puts [format "place: cells %.1f um2, padded %.1f um2, rows %.1f um2, density %.3
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $density
 
+# SPARE CELLS
+# Inserted ahead of the chains, which then take the spare flops, and fixed at
+# once, so that nothing that follows moves them.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+  source $::env(FLOW_DIR)/spares.tcl
+  insert_spares $::env(REPORTS_DIR)/spares.txt
+  spare_distance $::env(REPORTS_DIR)/spares.txt
+}
+
 # SCAN CHAINS
 # Stitched by location after global placement, so that chains follow the
 # placement; the placer then sees the new nets in its incremental pass.
