@@ -40,14 +40,16 @@ endif
 # HAND-OFF VIEWS
 # make views collects every view of the final checkpoint of 1.0 in
 # build/views, of the 1.1 ECO in build/eco/views, of the 1.0 GHz grade in
-# build/grade/views and of the compact derivative in build/compact/views, and
-# reads them back. The LEF and the Liberty models are committed too, 1.1's
-# under views/, 1.0's under views/1.0, the grade's under views/1ghz and the
-# derivative's under views/compact, and make update-views (eco-update-views,
-# grade-update-views, compact-update-views) refreshes them and the notes'
-# tables after a new layout. Each configuration's LEF is checked against its
-# own notes (NOTES): the derivative's outline and pins have notes of their
-# own, the others share doc/integration.rst.
+# build/grade/views, of the compact derivative in build/compact/views and of
+# the spare base in build/spare/views, and reads them back. The LEF and the
+# Liberty models are committed too, 1.1's under views/, 1.0's under
+# views/1.0, the grade's under views/1ghz, the derivative's under
+# views/compact and the base's under views/spare, and make update-views
+# (eco-update-views, grade-update-views, compact-update-views,
+# spare-update-views) refreshes them and the notes' tables after a new
+# layout. Each configuration's LEF is checked against its own notes (NOTES):
+# the derivative's outline and pins have notes of their own, the others share
+# doc/integration.rst.
 BASE_PNR_DIR = build/pnr
 HANDOFF_DIR ?= $(dir $(PNR_DIR))views
 COMMITTED_VIEW_DIR = views/1.0
@@ -68,7 +70,7 @@ NOTES_ARGS = --every $(BLOCKED_TRACK_EVERY)
 .PHONY: views update-views handoff-sdc check-views check-notes check-views-selftest
 views: $(HANDOFF_FILES) handoff-sdc
 	$(MAKE) check-views
-	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views compact-views; fi
+	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views compact-views spare-views; fi
 
 update-views: $(HANDOFF_FILES)
 	@mkdir -p $(COMMITTED_VIEW_DIR)
@@ -185,9 +187,10 @@ LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: checks check-clock check-utilization check-vt-mix check-rules
 .PHONY: checks-selftest check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest
-checks: check-clock check-utilization check-vt-mix check-rules check-handoff-sdc check-floorplan-final
+SPARE_CHECKS = $(if $(SPARE_CELLS),check-spares)
+checks: check-clock check-utilization check-vt-mix check-rules check-handoff-sdc check-floorplan-final $(SPARE_CHECKS)
 checks-selftest: check-clock-selftest check-utilization-selftest check-vt-mix-selftest check-rules-selftest \
-  check-views-selftest check-handoff-sdc-selftest timing-classes-selftest
+  check-views-selftest check-handoff-sdc-selftest timing-classes-selftest $(addsuffix -selftest,$(SPARE_CHECKS))
 
 $(PNR_REPORT_DIR)/clock_%.rpt: $(PNR_DIR)/final.stamp scripts/clock_report.tcl
 	@rm -f $@
@@ -700,8 +703,13 @@ spare-views: spare-gds
 spare-update-views: spare-gds
 	$(MAKE) update-views $(SPARE_MAKE_ARGS)
 
+# The routed picture shows the spare groups over the lower metal layers, from
+# the GDS and the insertion report.
 spare-picture: spare-gds
-	$(MAKE) picture $(SPARE_MAKE_ARGS)
+	$(MAKE) picture $(SPARE_PNR_DIR)/spares.png $(SPARE_MAKE_ARGS)
+
+$(SPARE_PNR_DIR)/spares.png: $(SPARE_PNR_DIR)/final.gds scripts/picture_spares.py
+	$(PYTHON_GDS) scripts/picture_spares.py --gds $< --report $(SPARE_PNR_DIR)/reports/spares.txt --out $@
 
 # Timing of a checkpoint by mode and corner: make spare-timing STAGE=8_route.
 spare-timing:
@@ -723,11 +731,12 @@ endif
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
 # jobs and a folder of its own; the own checks and the class tables of its
-# parasitics follow it. make signoff builds 1.0, the ECO, the 1.0 GHz grade
-# and the compact derivative and signs off all four, 1.0 with SIGNOFF_FLAGS,
-# the ECO with ECO_SIGNOFF_FLAGS, the grade with GRADE_SIGNOFF_FLAGS and the
-# derivative with COMPACT_SIGNOFF_FLAGS, one after the other or side by side
-# with SIGNOFF_LEVEL_JOBS=4.
+# parasitics follow it. make signoff builds 1.0, the ECO, the 1.0 GHz grade,
+# the compact derivative and the spare base and signs off all five, 1.0 with
+# SIGNOFF_FLAGS, the ECO with ECO_SIGNOFF_FLAGS, the grade with
+# GRADE_SIGNOFF_FLAGS, the derivative with COMPACT_SIGNOFF_FLAGS and the base
+# with SPARE_SIGNOFF_FLAGS, one after the other or side by side with
+# SIGNOFF_LEVEL_JOBS=5.
 SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_DIR ?= build/signoff/full
@@ -736,11 +745,11 @@ RUN_CONFIG ?= $(SIGNOFF_CONFIG)
 RUN_DIR ?= $(SIGNOFF_DIR)
 RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact signoff-level
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact signoff-spare signoff-level
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade signoff-compact
+	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade signoff-compact signoff-spare
 
 signoff-base:
 	$(MAKE) -k signoff-level eco-diff-selftest
@@ -756,6 +765,10 @@ signoff-grade:
 signoff-compact:
 	$(MAKE) signoff-level RUN_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RUN_DIR=$(COMPACT_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(COMPACT_SIGNOFF_FLAGS)" $(COMPACT_MAKE_ARGS)
+
+signoff-spare:
+	$(MAKE) signoff-level RUN_CONFIG=$(SPARE_SIGNOFF_CONFIG) RUN_DIR=$(SPARE_SIGNOFF_DIR) \
+	  RUN_FLAGS="$(SPARE_SIGNOFF_FLAGS)" $(SPARE_MAKE_ARGS)
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)
@@ -780,28 +793,38 @@ level-checks:
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-selftest check-log-selftest
+	$(MAKE) check-floorplan check-floorplan-selftest check-log-selftest \
+	  $(if $(SPARE_CELLS),check-spares-placed check-spares-selftest)
 
 # CONTINUOUS INTEGRATION
-# Three chains side by side. The first runs the function checks of the
+# Four chains side by side. The first runs the function checks of the
 # sign-off on the released RTL (the ECO's patched copy), the 1.0 flow through
 # detailed placement, equivalence of that placed netlist with the 1.0 RTL, and
 # the early sign-off of the placed layout's constraints and taps. The second
 # runs the same for the 1.0 GHz grade, with lock, design and bench at 1.0 ns,
-# and the third for the compact derivative, with lock, design and bench on its
-# own source copy. Both leave coverage and mutants to the first, whose RTL
-# and bench are the same.
+# the third for the compact derivative and the fourth for the spare base, each
+# with lock, design and bench on its own source copy; the base's placed
+# layout also gets the spare check. The last three leave coverage and mutants
+# to the first, whose RTL and bench are the same. Each chain runs one step at
+# a time, and the ci command line alone gives every chain a budget of
+# CI_PNR_THREADS layout threads and CI_SIGNOFF_JOBS sign-off jobs, so that
+# four chains fit the machine's 15 cores while the defaults, and with them
+# the eight layout threads of the release runs, stay as they are.
 SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
+CI_PNR_THREADS ?= 4
+CI_SIGNOFF_JOBS ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
 CI_COMPACT_FUNCTION_CHECKS ?= lock,design,bench
+CI_SPARE_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-base ci-grade ci-function ci-equivalence ci-early
 .PHONY: grade-ci-function grade-ci-equivalence grade-ci-early
 .PHONY: ci-compact compact-ci-function compact-ci-equivalence compact-ci-early
+.PHONY: ci-spare spare-ci-function spare-ci-equivalence spare-ci-early
 ci:
-	$(MAKE) -j 3 ci-base ci-grade ci-compact
+	$(MAKE) -j 4 ci-base ci-grade ci-compact ci-spare PNR_THREADS=$(CI_PNR_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
 ci-base:
 	$(MAKE) -j 1 ci-function ci-flow ci-equivalence ci-early
@@ -811,6 +834,9 @@ ci-grade:
 
 ci-compact:
 	$(MAKE) -j 1 compact-ci-function compact-ci-flow compact-ci-equivalence compact-ci-early
+
+ci-spare:
+	$(MAKE) -j 1 spare-ci-function spare-ci-flow spare-ci-equivalence spare-ci-early
 
 ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
@@ -840,3 +866,13 @@ compact-ci-equivalence:
 
 compact-ci-early:
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
+
+spare-ci-function: spare-source
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only $(CI_SPARE_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/spare_function
+
+spare-ci-equivalence:
+	$(MAKE) equivalence $(SPARE_MAKE_ARGS) EQ_NETLIST=$(SPARE_PNR_DIR)/6_place.v EQ_SCAN=stitched \
+	  EQ_DIR=build/ci/spare_equivalence
+
+spare-ci-early:
+	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)

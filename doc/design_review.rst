@@ -383,6 +383,66 @@ and the released project, and four cases were found.
      - CI runs lock, design and bench on the derivative's configuration.
      - CI
 
+Review of the spare base
+------------------------
+
+Release 1.4 lays out the RTL of 1.1 again at 850 MHz on 1.0's outline and
+pins with spare cells for metal-only fixes. Its plan was reviewed before the
+first layout run, against the requirements and the released project, and
+four cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Spares created after global placement and legalized with the rest
+       either miss the scan chains (created after stitching, so the
+       floorplan check's rule on scan flops outside every chain fails) or
+       drift in the incremental placement that follows stitching (created
+       before it and not fixed). In both cases their positions would no
+       longer be those written at insertion.
+     - high
+     - The spares are created after global placement and before stitching,
+       on legal sites with the rules' padding, set FIXED at once, and their
+       positions are written at that step.
+     - the spare check (positions against the insertion report) and the
+       floorplan check, in CI on the placed layout and in the release run on
+       the final layout
+   * - S2
+     - A spare check that wanted every spare input on a tie net would fail a
+       correct layout on the spare flops' clock, scan enable and scan input,
+       which are wired by design (about 240 pins).
+     - medium
+     - Gate inputs and flop D pins are checked on the group's tie net; the
+       flops' clock, scan enable and chain are checked apart.
+     - the spare check, and its failure on bad inputs
+   * - S3
+     - The scan shift selftest finds a chain's first cell by its escaped
+       name. A spare with a plain name at the head of chain 15 (the fabric
+       clock's chain, ordered from the south) would stop the selftest, and
+       with it the base's own checks in ``make signoff``.
+     - medium
+     - Spares are named ``spare.gNN.CELL_K``. The dots make the netlist
+       writer escape the name as it does for every flattened name of the
+       synthesis, so the lookup finds a spare as it is and stays unchanged
+       (specification, Spare base).
+     - the base's scan shift selftest in the release run
+   * - S4
+     - Pinning the layout threads does not stop four CI chains from
+       oversubscribing 15 cores (eight sign-off jobs in each chain), and
+       lowering the layout's default would move the release run off the
+       eight threads at which every recorded final DEF was built.
+     - medium
+     - The ci command line gives every chain four layout threads and four
+       sign-off jobs; the defaults stay at eight for the release run.
+     - CI's measured time, and the release run's unchanged final DEF files
+
 Results
 -------
 
