@@ -671,7 +671,7 @@ SPARE_MAKE_ARGS = SETTINGS=$(SPARE_SETTINGS) SYNTH_SETTINGS=$(SPARE_SETTINGS) DE
   SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) EQ_DIR=$(SPARE_DIR)/equivalence
 
 .PHONY: spare-source spare-synth spare-place spare-route spare-final spare-gds spare-views
-.PHONY: spare-update-views spare-checks spare-picture spare-timing spare-ci-flow
+.PHONY: spare-update-views spare-checks spare-picture spare-timing spare-ci-flow spare-groups
 ifndef LAYOUT_FIXED
 spare-source: $(SPARE_SOURCE)/patched.stamp
 
@@ -710,6 +710,14 @@ spare-picture: spare-gds
 
 $(SPARE_PNR_DIR)/spares.png: $(SPARE_PNR_DIR)/final.gds scripts/picture_spares.py
 	$(PYTHON_GDS) scripts/picture_spares.py --gds $< --report $(SPARE_PNR_DIR)/reports/spares.txt --out $@
+
+# The table of spare groups in the specification, from the insertion report of
+# the layout run named in SPARE_RUN
+SPARE_RUN ?=
+spare-groups:
+	@test -n "$(SPARE_RUN)" || { echo "spare-groups: name the layout run in SPARE_RUN"; exit 1; }
+	$(PYTHON) scripts/spare_table.py --report $(SPARE_PNR_DIR)/reports/spares.txt --run "$(SPARE_RUN)" \
+	  > doc/spare_groups.inc.new && mv doc/spare_groups.inc.new doc/spare_groups.inc
 
 # Timing of a checkpoint by mode and corner: make spare-timing STAGE=8_route.
 spare-timing:

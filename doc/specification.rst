@@ -1238,3 +1238,36 @@ other configurations do not set it and build as before.
 
 The base's first layout run will check this plan. Its figures, and those of
 later runs, stand in the run records and not here.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix on the spare base changes metal and via layers alone: the signal
+routing layers M2 to M7 and the vias V1 to V7 between them. No cell is
+placed, moved, removed or resized, the power grid stays, and so do the
+reserved M6 and M7 tracks and the clock trunk layers. Every fix is planned on
+the final layout of the release that it patches, against the groups below.
+
+Each group holds the mix of the table above (Spare cells) in one row segment,
+from left to right: the two flops, ``AOI22xp5``, ``OAI22xp5``, two
+``INVx2``, ``BUFx4``, two ``NAND2xp5``, two ``NOR2xp33``, ``XNOR2xp5`` and
+the tie cell. Its tie net ``spare.gNN.tie`` holds every gate input and every
+flop D of the group, and gate outputs are unconnected.
+
+- A spare gate is used by cutting its inputs from the tie net and joining
+  them to the fix's signals, and by joining its output to the loads. Inputs
+  that the fix does not need stay on the tie net.
+- A spare flop is used by cutting its D from the tie net. Its clock is
+  already a sink of the tree of its area, its scan enable is on the scan
+  enable tree and its QN is a link of a scan chain, so a fix that takes QN
+  adds a load to that link and leaves the chain and the scan shift as they
+  are.
+- An unused spare keeps its tie. The tie nets are dont_touch in the layout,
+  and a fix that empties a tie net of every pin but the tie cell's leaves it
+  as it is.
+
+A fix leaves 40 ps of setup at SS and 5 ps of hold at FF for its own detour
+and spare (Margins for metal-only fixes). The groups of the release layout
+are listed here with their clocks:
+
+.. include:: spare_groups.inc
