@@ -173,6 +173,45 @@ check-floorplan-selftest:
 	  fi; \
 	done
 
+# SPARE CELL CHECK
+# Only configurations with spare groups have the insertion report, such as
+# the spare base (make spare-check-spares).
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --report $(PNR_REPORT_DIR)/spares.txt --settings $(SETTINGS) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --clocks $(CLOCK_PORTS) --scan-enable $(SCAN_ENABLE_PORT)
+SPARE_SELFTEST_DIR = $(PNR_DIR)/spare_selftest
+
+.PHONY: check-spares check-spares-placed check-spares-selftest
+check-spares: $(PNR_DIR)/final.stamp
+	$(SPARE_CHECK) --def $(PNR_DIR)/final.def
+
+check-spares-placed: $(PNR_DIR)/6_place.stamp
+	$(SPARE_CHECK) --def $(PNR_DIR)/6_place.def
+
+# Bad copies of the placed DEF: one spare a site to the east, a gate input on
+# the next group's tie net, a spare removed with its connections, and no DEF.
+# Each must fail on its own kind of miss, so that a crash is no pass.
+check-spares-selftest: $(PNR_DIR)/6_place.stamp
+	@rm -rf $(SPARE_SELFTEST_DIR)
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@awk '/^ROW / && !step {step = $$(NF - 2)} \
+	  !moved && $$2 ~ /^spare\./ && / FIXED / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += step; moved = 1; break}} 1' \
+	  $(PNR_DIR)/6_place.def > $(SPARE_SELFTEST_DIR)/moved.def
+	@sed -e 's/ ( spare\.g00\.NAND2xp5_1 A )//' -e 's/^\( *- spare\.g01\.tie \)/\1( spare.g00.NAND2xp5_1 A ) /' \
+	  $(PNR_DIR)/6_place.def > $(SPARE_SELFTEST_DIR)/off_tie.def
+	@sed -e '/^ *- spare\.g00\.XNOR2xp5_1 /d' -e 's/ ( spare\.g00\.XNOR2xp5_1 [A-Z0-9]* )//g' \
+	  $(PNR_DIR)/6_place.def > $(SPARE_SELFTEST_DIR)/removed.def
+	@for case in moved=places: off_tie=ties: removed=mix: missing=cannot; do \
+	  name=$${case%%=*}; miss=$${case#*=}; \
+	  if $(SPARE_CHECK) --def $(SPARE_SELFTEST_DIR)/$$name.def > $(SPARE_SELFTEST_DIR)/$$name.log; then \
+	    echo "selftest: $$name.def passed the spare check but must fail"; exit 1; \
+	  elif ! grep -q "$$miss" $(SPARE_SELFTEST_DIR)/$$name.log; then \
+	    cat $(SPARE_SELFTEST_DIR)/$$name.log; \
+	    echo "selftest: $$name.def failed the spare check without '$$miss'"; exit 1; \
+	  else \
+	    echo "selftest: $$name.def failed the spare check as expected"; \
+	  fi; \
+	done
+
 # OWN CHECKS OF THE ROUTED BLOCK
 # Each check fails when it cannot run, and each has a selftest on a bad input
 # from tests/cases that must fail.
