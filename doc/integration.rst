@@ -388,7 +388,12 @@ netlist, SPEF, scan chains and Liberty models are its own. The compact
 derivative of release 1.3 has another outline and other pin coordinates, so
 its views, pins, tracks and straps are given in integration notes of its
 own (*Saramacca-LQ compact derivative: integration notes*), whose tables are
-checked against its own LEF.
+checked against its own LEF. The spare base of release 1.4 is a layout of its
+own on 1.0's outline, pins and supply straps, with groups of spare cells for
+metal-only fixes. Its views are collected in ``build/spare/views``, its LEF
+holds the same pins, outline and obstructions as 1.1's and is checked against
+these notes unchanged, and its netlist, SPEF, scan chains (with the spare
+flops) and Liberty models are its own.
 
 ============  ===========================  =================================================
 view          file                         contents

@@ -544,6 +544,21 @@ mutants 17 and 26 surviving as for 1.1, and the gate-level runs, the scan
 shift through all 16 chains and the X check passed on the derivative's
 netlists.
 
+Spare base
+----------
+
+The spare base of release 1.4 runs the bench, model and inputs of 1.1
+unchanged, which are locked for it, at 1.1's clocks, on its own source copy
+(``build/spare/src``: the ECO's patches, and none of its own). Its function
+is 1.1's. The spares add cells that the RTL does not hold: gates with tied
+inputs and open outputs, and scan flops whose D is tied low and whose output
+feeds only the next scan input. With the scan enable held low they drive no
+function, so the equivalence of the placed netlist with the RTL holds with
+them, and the scan shift through all 16 chains carries them as links. The
+spare check (``make check-spares``) holds their structure to the insertion
+report, and fails on a spare moved by one site, a gate input taken off its
+tie net, a spare removed and a missing layout.
+
 What is not checked
 -------------------
 
