@@ -49,6 +49,15 @@ proc scan_master_for {table master} {
   return $best
 }
 
+proc keep_out_of_scan {name} {
+  foreach pattern $::env(SCAN_KEEP) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_scan_flops {enable_port} {
   set table [scan_master_table]
   set enable [port_net $enable_port]
@@ -61,6 +70,12 @@ proc swap_scan_flops {enable_port} {
     set pins [signal_pin_names $master]
     if {$pins ni {{CLK D QN} {CLK D Q}}} {
       lappend kept "[$inst getName] ([$master getName])"
+      continue
+    }
+
+    # Flops that SCAN_KEEP names stay plain flops, out of the chains.
+    if {[info exists ::env(SCAN_KEEP)] && [keep_out_of_scan [$inst getName]]} {
+      lappend kept "[$inst getName] ([$master getName]), named in SCAN_KEEP"
       continue
     }
     set scan_master [scan_master_for $table $master]
@@ -121,24 +136,48 @@ proc output_net {inst pin} {
 }
 
 # The first stage of a synchronizer is a flop whose D comes straight from a
-# register of another clock domain, or straight from a reset port.
+# register of another clock domain, or straight from a reset port. With
+# SCAN_SYNC_DEPTH set, the search also passes up to that many gates ahead of
+# D, since a synchronous reset puts an AND gate in front of a first stage.
 proc first_stage {inst domains} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in $::env(RESET_PORTS)} {
-      return 1
+  set depth 0
+  if {[info exists ::env(SCAN_SYNC_DEPTH)] && $::env(SCAN_SYNC_DEPTH) ne ""} {
+    set depth $::env(SCAN_SYNC_DEPTH)
+  }
+  set domain [dict get $domains [$inst getName]]
+  set nets [list $net]
+  for {set level 0} {$level <= $depth && [llength $nets] > 0} {incr level} {
+    set ahead {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $::env(RESET_PORTS)} {
+          return 1
+        }
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} continue
+      set gate [$driver getInst]
+      set source [$gate getName]
+      if {[dict exists $domains $source]} {
+        if {[dict get $domains $source] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      if {[[$gate getMaster] isSequential]} continue
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend ahead [$iterm getNet]
+        }
+      }
     }
+    set nets $ahead
   }
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set source [[$driver getInst] getName]
-  return [expr {[dict exists $domains $source] &&
-                [dict get $domains $source] ne [dict get $domains [$inst getName]]}]
+  return 0
 }
 
 # Flops of one domain are cut into vertical strips of equal count, and each

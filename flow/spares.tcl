@@ -138,22 +138,10 @@ proc spare_points {rows registers} {
     lappend points [list channel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Centres of the units, from the global placement, each group on the clock
-  # of most of its unit's registers
+  # Each unit's group takes the clock of most of the unit's registers and
+  # stands at their placed centre, so that its flops join a leaf of that
+  # clock's tree among them.
   foreach unit $::env(SPARE_UNITS) {
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach inst [[block] getInsts] {
-      if {![string match "$unit.*" [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-    if {$count == 0} {
-      fail "spares: no cell of unit $unit"
-    }
     set clocks {}
     foreach entry $registers {
       lassign $entry clock_name x y name
@@ -161,7 +149,21 @@ proc spare_points {rows registers} {
         dict incr clocks $clock_name
       }
     }
+    if {[dict size $clocks] == 0} {
+      fail "spares: no register of unit $unit"
+    }
     set clock_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $clocks] 0]
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach entry $registers {
+      lassign $entry register_clock x y name
+      if {[string match "$unit.*" $name] && $register_clock eq $clock_name} {
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
     lappend points [list $unit [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock_name]
   }
   return $points
