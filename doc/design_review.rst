@@ -595,3 +595,34 @@ Results
      - CI runs ``signoff run --only lock,design,bench`` on the derivative's
        configuration, whose design description names its own source copy;
        on a clean clone the bench passed 16 of 16 there.
+   * - S1
+     - The spares were created after global placement and before stitching,
+       fixed at once, and their positions written then. The spare check
+       found all 637 at their reported places, FIXED, in the placed layout
+       of every layout run and in CI, and in the final layout of spare-C in
+       its own checks; the floorplan check found every scan flop in a
+       chain, the 98 spare flops among them.
+   * - S2
+     - The spare check holds the 490 gate inputs' and the 98 D pins' nets to
+       their group's tie net, traces each spare flop's clock to its planned
+       port, its scan enable to ``scan_en`` and its scan input and output to
+       the chain, and failed on a gate input moved to the next group's tie
+       net, a spare moved by one site, a spare removed and a missing DEF.
+   * - S3
+     - The netlist writer escapes every spare's name (``\spare.g00.SDFHx1_1``).
+       In spare-C, chain 5 begins with ``spare.g46.SDFHx1_1`` and chain 15
+       with a register of the AHB-Lite side. The base's scan shift selftest
+       (chains 3 and 4 crossed, chain 15 bypassed) failed both bad netlists
+       as expected in its own checks, and a run of it with chain 5 bypassed
+       (``make spare-scan-shift-selftest SCAN_SELFTEST_SKIP=5``, on the
+       placed netlist) found the spare at the head by its escaped name and
+       failed chain 5 as expected. The scan shift through all 16 chains
+       passed on the final netlist.
+   * - S4
+     - CI passed with four chains, four layout threads and four sign-off jobs
+       each, on a clean clone of commit d9d94a3 in 881 s beside the builds of
+       the release run, and of commit 83a9817 in 1,124 s beside the base's
+       layout runs. The release run, at the default of eight layout threads,
+       rebuilt the final DEF files of 1.0, the ECO, the grade and the
+       derivative unchanged (sha-256 150d1792, fceeafde, 1e134adb, fdff548c)
+       and the base's as spare-C's (665474b5).

@@ -1146,7 +1146,8 @@ box) of a complete group. The points are taken in this order:
 - One point in each channel between the macros of a pair, where repair
   buffers may land after global placement, unless a group already lies
   within 10 um.
-- The placed centre of each unit where fixes are most likely: commit,
+- The placed centre of the registers of each unit where fixes are most
+  likely, counting only those on the clock of most of them: commit,
   re-execution, arbiter, filter clear, and the register block's core and
   AHB-Lite sides.
 - A point at the farthest cell while any lies beyond 17 um, 3 um less than
@@ -1154,9 +1155,9 @@ box) of a complete group. The points are taken in this order:
   insertion, only the core's corners and the south edge need these.
 
 A trial insertion on the grade's placement gave 50 groups (650 cells, about
-77 um² of cells), the first layout run gives the count of the base. That
-is about 0.5% of 1.0's free row area (12,130 um²) and 1.4% of the placed
-cells.
+77 um² of cells), about 0.6% of 1.0's free row area (12,130 um²) and 1.4% of
+the placed cells. The base's layout runs took 49 groups (run record "The
+spare base").
 
 Spare flops take the clock of their area on its root net: a group at the
 unit centre takes the clock of most of the unit's registers, so the AHB-Lite
@@ -1166,6 +1167,19 @@ tree. Their scan enables go on the scan enable, their D on the tie net, and
 the stitching, which runs right after insertion, puts them into the chains
 of their clock by location, as any other flop. Chain lengths, the scan shift
 run and the chain report include them.
+
+Scan
+~~~~
+
+The base keeps 1.0's sixteen chains, stitched by location after the spares
+are in place, and two rules of its own (from its first layout run, run
+record "The spare base"). A chain must not end on a synchronizer's first
+stage, and the stitching looks for one up to two gates ahead of D, because
+a synchronous reset puts an AND gate in front of the request synchronizer's
+first stage. The fabric reset's first synchronizer stage stays a plain flop
+out of the chains, as the core reset synchronizer's two flops are, because
+``hresetn`` reaches it 1,000 ps after the mean fabric clock arrival under a
+1,176 ps bound and a plain flop's setup is 11 ps shorter.
 
 Utilization
 ~~~~~~~~~~~
@@ -1210,7 +1224,8 @@ The base synthesizes with the grade's settings: LVT flops for their shorter
 clock-to-output and setup, leakage without a price and no ``FAx1`` on the
 stamp compares. The tree takes the grade's SLVT buffers. The layout's repair
 aims at 40 ps of setup and 10 ps of hold, the goals plus the flow timer's
-usual gap to the sign-off on hold. From 1.1's and the grade's class tables:
+usual gap to the sign-off on hold (15 ps of hold from the third layout run
+on, run record "The spare base"). From 1.1's and the grade's class tables:
 
 ===================================  ==========  =========  ====================================
 class                                1.1 (ps)    estimate   reason
