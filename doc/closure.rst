@@ -242,6 +242,42 @@ Every class above holds for the grade with these differences:
   1.0 ns every STATUS read window of the locked testbench is two core
   cycles wide, so the early end of busy always lies inside it.
 
+Release 1.4: the spare base
+---------------------------
+
+The base implements the RTL of 1.1 again at 850 MHz on 1.0's outline, pins,
+macro row and power grid, with 1.1's constraints and limits and settings and
+a sign-off configuration of its own, and with 49 groups of spare cells for
+metal-only fixes (run record "The spare base"). Three layout runs closed it:
+
+- spare-A put 637 spares in place, in the chains and on the tree, but the
+  new chain lengths ended chain 3 on the request synchronizer's first
+  stage, which the stitching rule missed behind its synchronous reset gate,
+  and the ``hresetn`` class had +31.9 ps against the 40 ps setup goal.
+- spare-B looked two gates ahead of D for the chain-end rule, kept the fabric
+  reset's first stage a plain flop and put the fabric clock's spare group
+  among the fabric registers, which took the fabric clock's insertion from
+  104 to 60 ps at SS; setup rose to +51.8 ps, but one input path into the
+  write-back links had +3.3 ps of hold at FF against the 5 ps goal.
+- spare-C repaired hold at 15 ps in the tree and route stages and met every
+  target: setup +51.3 ps at SS, hold +10.9 ps at FF.
+
+The release run of commit d9d94a3 rebuilt spare-C's final DEF and signed it
+off with ``--release`` (SIGNOFF PASS, 31 passed, goals 12 of 12, record 26
+of 26), beside 1.0 to 1.3, whose final DEF files it rebuilt unchanged.
+
+Every class above holds for the base with these differences:
+
+- Setup at SS is +51.3 ps, on the arbiter's input-to-output path; the core
+  registers have +69.8 ps and ``hresetn`` into the core clock +80.2 ps.
+- Hold is +37.8 / +22.7 / +10.9 ps at SS / TT / FF, the worst at FF on a
+  scan link into the re-execution slots.
+- Skew is 26.8 ps and insertion 222.1 ps at SS in the own check, and each
+  macro's clock pin leads the mean register arrival by 5.4 to 43.1 ps at SS,
+  inside the tree stage's bound, which the base's setting holds.
+- The cells and macros fill 61.8% of the core against the utilization
+  check's bound of 62%, and the drop on the worse rail is 2.15% (est.).
+
 Release 1.3: the compact derivative
 -----------------------------------
 

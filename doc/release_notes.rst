@@ -1,6 +1,92 @@
 Saramacca-LQ release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base of release 1.1 for metal-only fixes: the RTL of
+1.1 laid out again at 850 MHz on 1.0's outline, pins, macro row and power
+grid, so that its LEF footprint is 1.1's and chip integration can swap it
+in, with 49 groups of spare cells spread over the rows and 40 ps of setup at
+SS and 5 ps of hold at FF kept for a later fix. Function, interface, clocks,
+budgets, constraints, rules and limits are those of 1.1. Releases 1.0 to 1.3
+are unchanged. The base has a sign-off configuration of its own, which
+includes 1.1's locked limits, holds its ports, pins, pin order and outline to
+1.0's final DEF and holds the fix margins as goals. The release run built
+all five configurations from a clean clone of commit d9d94a3 with an empty
+build folder and eight layout threads, and the sign-off passed the base with
+``--release`` (``SIGNOFF PASS saramacca_lq_spare: 31 passed``; lock, rebuilt,
+frozen, goals 12 of 12 and record 26 of 26), beside 1.0, the ECO, the grade
+and the derivative, whose final DEF files came out the same files as in
+their releases (run record "The spare base", Release run).
+
+Delivered
+~~~~~~~~~
+
+- Spare insertion after global placement and before the scan chains are
+  stitched (``flow/spares.tcl``): groups of two ``SDFHx1``, ``AOI22xp5``,
+  ``OAI22xp5``, two ``INVx2``, ``BUFx4``, two ``NAND2xp5``, two
+  ``NOR2xp33`` and ``XNOR2xp5``, all LVT, with one ``TIELOx1`` whose net
+  holds every gate input and D, fixed at once on legal sites, at points from a
+  staggered grid, the macro channels, the centres of the commit,
+  re-execution, arbiter, filter clear and register units, and the farthest
+  cells; the spare flops on the tree of their clock and in the chains.
+- Its settings (``flow/settings_spare``): the grade's synthesis settings and
+  SLVT tree, repair at 40 ps of setup and 15 ps of hold, the spare mix and
+  grid, the lead bound of the tree stage (``MACRO_CLOCK_LEAD_BOUND``), the
+  chain-end rule through two gates (``SCAN_SYNC_DEPTH``) and the fabric
+  reset's first synchronizer stage out of the chains (``SCAN_KEEP``); none of
+  them reaches the other configurations.
+- The spare check (``make check-spares``, in the base's own checks and, on
+  the placed layout, in CI) with its selftest on four bad inputs.
+- Its own source copy, build folder, make targets (``make spare-*``),
+  sign-off configuration and hand-off views, with the LEF and the Liberty
+  models committed in ``views/spare``; its LEF is checked against 1.1's
+  integration notes unchanged.
+- The base and metal-only fixes in the specification, with the table of
+  spare groups (``make spare-groups``), the review rows S1 to S4 and the run
+  record of the base.
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             1.4, the spare base (est. = rests on the
+                                 macros' typical view)
+===============================  ==============================================
+outline                          172.8 x 86.4 um, 14,930 um², 1.1's pins
+spare cells                      49 groups, 637 cells, 75.0 um²; every cell
+                                 within 17.5 um of a group (bound 20 um)
+clock                            1.176 ns (``clk``), 2.0 ns (``hclk``)
+setup WNS, func SS / TT / FF     +51.3 / +78.6 / +93.3 ps, TNS 0 (goal 40 ps)
+setup WNS, shift SS              +756.5 ps
+hold WNS, SS / TT / FF           +37.8 / +22.7 / +10.9 ps (goal 5 ps at FF)
+clock skew, insertion at SS      26.8 ps, 222.1 ps
+macro clock leads at SS          5.4 to 43.1 ps (bound 0 to 80 ps)
+SLVT                             4.04% of cells
+static IR drop                   2.15% (est.)
+power, workload at TT            61.4 mW, macros 53.7 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+cells                            37,255 synthesized, 46,147 placed
+utilization                      61.8% of the core (bound 62%)
+coverage                         98.2% lines, 96.6% branches
+mutants                          28 of 30, 20 of 20
+===============================  ==============================================
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- The base is a new layout: its netlist, SPEF, scan chains (with 98 spare
+  flops) and Liberty models are its own, its LEF has 1.1's pins and outline.
+- ``make signoff`` builds and signs off five configurations, and CI adds a
+  fourth chain for the base; the ci target gives each chain four layout
+  threads and four sign-off jobs, while the defaults stay at eight.
+- The equivalence build folders of the grade, the derivative and the base
+  are named ``equivalence``.
+- The tree stage can hold each macro's clock lead within its bound, and the
+  chain stitching can keep a synchronizer's first stage behind its reset
+  gate off a chain's end, each behind a setting that only the base sets.
+
 Release 1.3
 -----------
 

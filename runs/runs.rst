@@ -206,6 +206,44 @@ outline.
      - 44,857
      - 6,963
      - :doc:`compact`
+   * - spare-A
+     - 6df35de
+     - GDS, sign-off stopped after its crossing check failed (a chain ended
+       on a synchronizer's first stage)
+     - +31.9
+     - 0
+     - not read
+     - +7.9
+     - none
+     - 0, 0 router markers
+     - not read
+     - not read
+     - :doc:`spare`
+   * - spare-B
+     - 9680ae7
+     - GDS, crossing and slack checks of the sign-off alone
+     - +51.8
+     - 0
+     - not read
+     - +3.3
+     - none
+     - 0 router markers
+     - not read
+     - not read
+     - :doc:`spare`
+   * - spare-C
+     - 93aec1a
+     - GDS, whole sign-off of the spare base with ``--record`` on 3d892f1
+       (SIGNOFF PASS)
+     - +51.3
+     - 0
+     - +756.5
+     - +10.9
+     - none
+     - 0, 0 router markers
+     - 46,147
+     - 7,093
+     - :doc:`spare`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -225,7 +263,10 @@ with the grade's constraints, and the flow's own figures where the sign-off
 did not time the run. The compact derivative of release 1.3 is a layout of its own of
 the 1.1 RTL at 850 MHz on a smaller outline (160.92 x 80.46 um) with 1.0's
 ports and pin order; compact-A is its one run and release 1.3 (record
-:doc:`compact`).
+:doc:`compact`). The spare base of release 1.4 is a layout of its own of the
+1.1 RTL at 850 MHz on 1.0's outline and pins with groups of spare cells;
+spare-A to spare-C are its runs, and spare-C is release 1.4 (record
+:doc:`spare`). Its rows give hold at FF.
 
 Bench and model runs that decided something:
 
