@@ -52,20 +52,20 @@ No exception lies inside one clock, so none needs a proof of its own.
 =====================================================  ======  ==========================================================
 exception                                              modes   reason, and what holds it
 =====================================================  ======  ==========================================================
-``set_max_delay 1176`` from ``clk`` to ``hclk``         both    answers of the register handshake cross as a toggle
+``set_max_delay 1176`` from ``clk`` to ``hclk``        both    answers of the register handshake cross as a toggle
                                                                through three flops with held data. The sign-off's
                                                                crossings check proves the structure, and the bench
                                                                checks every register access
-``set_max_delay 1176`` from ``hclk`` to ``clk``         both    requests, and ``hresetn`` into its synchronizer, cross
+``set_max_delay 1176`` from ``hclk`` to ``clk``        both    requests, and ``hresetn`` into its synchronizer, cross
                                                                the same way (same checks)
 ``set_false_path -hold`` between ``clk`` and ``hclk``  both    the clocks are asynchronous, so hold has no edge pair
-``set_max_delay 1176`` from ``rst_n``                   both    the core reset reaches only the asynchronous clear of
+``set_max_delay 1176`` from ``rst_n``                  both    the core reset reaches only the asynchronous clear of
                                                                its synchronizer and the first stage of the fabric-side
                                                                synchronizer (crossings check, reset scheme)
-``set_false_path -hold`` from ``rst_n``                 both    a late edge is absorbed by the synchronizers' second
+``set_false_path -hold`` from ``rst_n``                both    a late edge is absorbed by the synchronizers' second
                                                                stage
-``set_max_delay 1176`` from ``hresetn``                 shift   both resets are held high while the chains shift
-``set_false_path -hold`` from ``hresetn``               shift   as for ``rst_n``
+``set_max_delay 1176`` from ``hresetn``                shift   both resets are held high while the chains shift
+``set_false_path -hold`` from ``hresetn``              shift   as for ``rst_n``
 =====================================================  ======  ==========================================================
 
 Clock tree
