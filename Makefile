@@ -853,16 +853,14 @@ ci-flow:
 # with lock, design and bench on its own source copy; the base's placed
 # layout also gets the spare check. The last three leave coverage and mutants
 # to the first, whose RTL and bench are the same. Each chain runs one step at
-# a time, but the first chain's function checks, the longest step, run beside
-# its flow as a stream of their own. The ci command line alone gives each of
-# the five streams a budget of CI_PNR_THREADS layout threads and
-# CI_SIGNOFF_JOBS sign-off jobs, so that they fit the machine's 15 cores
-# while the defaults, and with them the eight layout threads of the release
-# runs, stay as they are.
+# a time, and the ci command line alone gives every chain a budget of
+# CI_PNR_THREADS layout threads and CI_SIGNOFF_JOBS sign-off jobs, so that
+# four chains fit the machine's 15 cores while the defaults, and with them
+# the eight layout threads of the release runs, stay as they are.
 SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
-CI_PNR_THREADS ?= 3
-CI_SIGNOFF_JOBS ?= 3
+CI_PNR_THREADS ?= 4
+CI_SIGNOFF_JOBS ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
 CI_COMPACT_FUNCTION_CHECKS ?= lock,design,bench
@@ -873,10 +871,10 @@ CI_SPARE_FUNCTION_CHECKS ?= lock,design,bench
 .PHONY: ci-compact compact-ci-function compact-ci-equivalence compact-ci-early
 .PHONY: ci-spare spare-ci-function spare-ci-equivalence spare-ci-early
 ci:
-	$(MAKE) -j 5 ci-function ci-base ci-grade ci-compact ci-spare PNR_THREADS=$(CI_PNR_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) -j 4 ci-base ci-grade ci-compact ci-spare PNR_THREADS=$(CI_PNR_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
 ci-base:
-	$(MAKE) -j 1 ci-flow ci-equivalence ci-early
+	$(MAKE) -j 1 ci-function ci-flow ci-equivalence ci-early
 
 ci-grade:
 	$(MAKE) -j 1 grade-ci-function grade-ci-flow grade-ci-equivalence grade-ci-early
