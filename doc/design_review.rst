@@ -620,9 +620,13 @@ Results
        passed on the final netlist.
    * - S4
      - CI passed with four chains, four layout threads and four sign-off jobs
-       each, on a clean clone of commit d9d94a3 in 881 s beside the builds of
-       the release run, and of commit 83a9817 in 1,124 s beside the base's
-       layout runs. The release run, at the default of eight layout threads,
+       each, on a clean clone of commit e6069a9 in 1,423 s with no other job
+       on the machine, above the 20-minute aim, and, on another machine of
+       the same kind, of commit d9d94a3 in 881 s beside the builds of a
+       release run and of commit 83a9817 in 1,124 s beside the base's layout
+       runs. A fifth stream for the first chain's function checks, with three
+       threads and jobs for each stream, took 1,406 s (commit b0a3e7f) and
+       was dropped. The release run, at the default of eight layout threads,
        rebuilt the final DEF files of 1.0, the ECO, the grade and the
        derivative unchanged (sha-256 150d1792, fceeafde, 1e134adb, fdff548c)
        and the base's as spare-C's (665474b5).

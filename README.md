@@ -126,6 +126,9 @@ Open, none of which the sign-off judges as failing:
   setting the stage keeps the nearest of its candidate tree buffers, and the
   derivative was left so (no class suffers; the hold into those macros is at
   least 42 ps at FF); the base holds its leads within the bound;
+- CI takes 23.7 minutes alone on this machine, above its 20-minute aim
+  (commit e6069a9); the four chains' early sign-offs keep the 15 cores busy
+  for its last 8 minutes;
 - the base's cells and macros fill 61.8% of its core routed, against the
   utilization check's bound of 62%, so a base with about 30 um² more of
   repair cells would fail that check;
@@ -182,7 +185,12 @@ The last three leave coverage and mutants to the first, whose RTL and bench
 are theirs. Each chain runs one step at a time, and the ci target gives each
 chain four layout threads and four sign-off jobs (`CI_PNR_THREADS`,
 `CI_SIGNOFF_JOBS`) on its command line alone, so that the four chains fit the
-machine's 15 cores and every default stays as it is. CI passed on a clean clone of commit d9d94a3 with an empty HOME in 881 s (14.7 minutes), beside the layout builds of a release run.
+machine's 15 cores and every default stays as it is. CI passed on a clean clone of commit e6069a9 with an
+empty HOME in 1,423 s (23.7 minutes) with no other job on the machine, above
+the 20-minute aim: the four early sign-offs that end the chains take 8
+minutes of it side by side. A trial with the first chain's function checks
+as a fifth stream beside its flow, three threads and jobs each, took 1,406 s
+(commit b0a3e7f) and was dropped.
 
 `make signoff` rebuilds 1.0 from a clean checkout to GDS, applies the ECO of
 1.1 (`make eco`: patched copy, its synthesis, the netlist difference, the ECO
