@@ -775,6 +775,41 @@ spare-%: spare-source
 	$(MAKE) $* $(SPARE_MAKE_ARGS)
 endif
 
+# METAL-ONLY FIX
+# Release 1.5 is a metal-only fix on the spare base's routed database: the
+# patches of eco/metal/ go onto a copy of the 1.1 source (the patches of
+# eco/), which is synthesized with the base's settings. The changed cones are
+# mapped onto the spare masters, each mapped cell is assigned to a spare
+# instance, and the fix stage rewires those spares and routes the changed
+# nets on M2 to M5 with every other net held. No cell is placed or moved.
+METAL_DIR = build/metal
+METAL_SOURCE = $(METAL_DIR)/src
+METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
+METAL_DESIGN = eco/metal/design.json
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+METAL_NETLIST = $(METAL_SYNTH_DIR)/$(TOP).v
+METAL_PNR_DIR = $(METAL_DIR)/pnr
+METAL_SIGNOFF_CONFIG = signoff/saramacca_lq_metal.toml
+METAL_SIGNOFF_DIR ?= build/signoff/metal
+METAL_SIGNOFF_FLAGS ?=
+METAL_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
+
+.PHONY: metal-source metal-synth
+ifndef LAYOUT_FIXED
+metal-source: $(METAL_SOURCE)/patched.stamp
+
+$(METAL_SOURCE)/patched.stamp: $(ECO_PATCHES) $(METAL_PATCHES) $(ECO_SOURCES)
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb model $(METAL_SOURCE)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# The fix's RTL, synthesized with the base's synthesis settings
+metal-synth: metal-source
+	$(MAKE) synth SETTINGS=$(SPARE_SETTINGS) SYNTH_SETTINGS=$(SPARE_SETTINGS) DESIGN_JSON=$(METAL_DESIGN) SYNTH_DIR=$(METAL_SYNTH_DIR)
+endif
+
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
 # jobs and a folder of its own; the own checks and the class tables of its
