@@ -443,6 +443,83 @@ four cases were found.
        sign-off jobs; the defaults stay at eight for the release run.
      - CI's measured time, and the release run's unchanged final DEF files
 
+Review of the metal-only fix
+----------------------------
+
+Release 1.5 makes a metal-only fix on the spare base's routed layout: a
+control bit, CTRL.URGENT_STALL, which makes the head re-execution request
+urgent while commit is held back. Its plan was reviewed before the first fix
+run, against the requirements and the released project, and five cases were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The netlist difference comes in the library's full set of masters
+       (``AO32x1``, ``OR5x1``, ``AND4x1``, ``OR2x2``, ``AO21x1``, a tie-high
+       cell, port buffers), most of which have no spare of their type. A
+       port buffer on ``ahb_hwdata[2]`` would add a cell, and a spare flop
+       on the held request's clock gate would add a sink to the clock tree.
+     - high
+     - The changed cones are mapped again onto the spare masters before
+       anything is counted. Registers become ungated spare flops, with
+       enable and reset as gates in front of D, the port buffer is a spare
+       ``BUFx4``, constants come from the tie net, and the goals are set
+       from the mapped list.
+     - the frozen goals and the spare check with the assignment, in the
+       fix's release run
+   * - T2
+     - The locked registers run writes CTRL with bit 2 set and compares all
+       32 bits, and the model's self-test expects 0x1F1 after a write of
+       0xFFFF_FFFD. On the fix both read 0x1F5, so 1.1's twelve runs cannot
+       pass unchanged.
+     - medium
+     - The fix's bench and model patches track bit 2 of every CTRL write,
+       a write cut by a fabric reset included, and the registers run
+       clears the bit before its traffic part.
+     - the fix's bench runs and the model's self-test
+   * - T3
+     - A term on a full queue (16 busy slots) misses the stall that the bit
+       is for. The ready rule keeps two slots in reserve besides the loads
+       in flight, so ``rob_commit_ready`` is low at 15 busy slots with
+       nothing in flight, and the head then waits out URGENT_WAIT.
+     - medium
+     - The term follows ``rob_commit_ready`` low in the cycle before, one
+       existing register net.
+     - ``+test=stall``, with stalls that end at 15 busy slots and below
+   * - T4
+     - A change in 1.1's style (``{ahb_hwdata[8:4], ahb_hwdata[2:0]}``)
+       renumbers the held request and its captured copy. Five fabric-clock
+       registers would change against two fabric-clock spare flops, and
+       equivalence would pair same-named registers that then hold other
+       bits.
+     - medium
+     - The new bit takes new register names (``request_data[7]``,
+       ``access_data[7]``, ``ctrl_urgent_stall``), and every register of
+       1.4 keeps its name and its function.
+     - the netlist difference (three new registers) and the equivalence
+       checks
+   * - T5
+     - A plan that raised CI's aim to 30 minutes would contradict the
+       requirements' 20 minutes, while CI already takes about 24.
+     - medium
+     - The aim stays at 20 minutes with the excess listed. The fix's lock,
+       design and bench take the place of the base's in its chain, since
+       the base's repeat the first chain's on the same source.
+     - CI's measured time
+
+Two further points went into the plan: the hold at FF of ``ahb_hwdata[2]``
+into its spare flop and the new load on the ``rob_commit_ready`` register's
+net are estimated before the first fix run, and the fix is routed on M2 to
+M5 so that the frozen comparison can hold M6 and M7 whole.
+
 Results
 -------
 
