@@ -70,7 +70,7 @@ NOTES_ARGS = --every $(BLOCKED_TRACK_EVERY)
 .PHONY: views update-views handoff-sdc check-views check-notes check-views-selftest
 views: $(HANDOFF_FILES) handoff-sdc
 	$(MAKE) check-views
-	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views compact-views spare-views; fi
+	@if [ "$(PNR_DIR)" = "$(BASE_PNR_DIR)" ]; then $(MAKE) eco-views grade-views compact-views spare-views metal-views; fi
 
 update-views: $(HANDOFF_FILES)
 	@mkdir -p $(COMMITTED_VIEW_DIR)
@@ -177,21 +177,89 @@ check-floorplan-selftest:
 
 # SPARE CELL CHECK
 # Only configurations with spare groups have the insertion report, such as
-# the spare base (make spare-check-spares).
-SPARE_CHECK = $(PYTHON) scripts/check_spares.py --report $(PNR_REPORT_DIR)/spares.txt --settings $(SETTINGS) \
+# the spare base (make spare-check-spares). A metal-only fix names the base's
+# report and its own assignment (SPARE_MAPPING), whose used spares must then
+# be connected as it says and every other spare as the base left it.
+SPARE_REPORT ?= $(PNR_REPORT_DIR)/spares.txt
+SPARE_MAPPING ?=
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --report $(SPARE_REPORT) --settings $(SETTINGS) \
   --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --clocks $(CLOCK_PORTS) --scan-enable $(SCAN_ENABLE_PORT)
 SPARE_SELFTEST_DIR = $(PNR_DIR)/spare_selftest
+SPARE_ASSIGNMENT_SELFTEST_DIR = $(PNR_DIR)/assignment_selftest
 
-.PHONY: check-spares check-spares-placed check-spares-selftest
+.PHONY: check-spares check-spares-placed check-spares-selftest check-spares-assignment check-spares-assignment-selftest
 check-spares: $(PNR_DIR)/final.stamp
-	$(SPARE_CHECK) --def $(PNR_DIR)/final.def
+	$(SPARE_CHECK) --def $(PNR_DIR)/final.def $(if $(SPARE_MAPPING),--mapping $(SPARE_MAPPING))
 
 check-spares-placed: $(PNR_DIR)/6_place.stamp
 	$(SPARE_CHECK) --def $(PNR_DIR)/6_place.def
 
+# The assignment on the placed layout that it was made for
+check-spares-assignment: $(PNR_DIR)/6_place.stamp
+	$(SPARE_CHECK) --def $(PNR_DIR)/6_place.def --mapping $(SPARE_MAPPING) --unused
+
+# $(1) folder, $(2) case, $(3) DEF, $(4) mapping, $(5) further options, $(6) the miss it must report
+define spare_selftest_case
+	@if $(SPARE_CHECK) --def $(3) --mapping $(4) $(5) > $(1)/$(2).log; then \
+	  echo "selftest: $(2) passed the spare check but must fail"; exit 1; \
+	elif ! grep -q "$(6)" $(1)/$(2).log; then \
+	  cat $(1)/$(2).log; \
+	  echo "selftest: $(2) failed the spare check without '$(6)'"; exit 1; \
+	else \
+	  echo "selftest: $(2) failed the spare check as expected"; \
+	fi
+endef
+
+# Bad assignments for the placed layout: its first flop in place of an
+# unused one of the other clock and a used gate of the wrong master, and a
+# copy of the placed DEF with that flop's D on the next group's tie net.
+SPARE_ASSIGNMENT_FLOP = $(shell awk '$$1 == "use" && $$3 ~ /^SDFH/ {print $$2; exit}' $(SPARE_MAPPING))
+SPARE_NEXT_TIE = group=$$(echo $(1) | sed 's/^spare\.g\([0-9]*\)\..*/\1/'); \
+  tie=spare.g$$(printf "%02d" $$((10\#$$group + 1))).tie; grep -q "^ *- $$tie " $(2) || tie=spare.g00.tie
+
+check-spares-assignment-selftest: $(PNR_DIR)/6_place.stamp
+	@rm -rf $(SPARE_ASSIGNMENT_SELFTEST_DIR)
+	@mkdir -p $(SPARE_ASSIGNMENT_SELFTEST_DIR)
+	@test -n "$(SPARE_ASSIGNMENT_FLOP)" || { echo "selftest: $(SPARE_MAPPING) uses no spare flop"; exit 1; }
+	@group=$$(echo $(SPARE_ASSIGNMENT_FLOP) | sed 's/^spare\.g\([0-9]*\)\..*/\1/'); \
+	clock=$$(awk -v group=$$group '$$1 == "group" && $$2 == group {print $$6}' $(SPARE_REPORT)); \
+	for other in $$(awk -v clock=$$clock '$$1 == "group" && $$6 != clock {print "spare.g" $$2 ".SDFHx1_1"; print "spare.g" $$2 ".SDFHx1_2"}' $(SPARE_REPORT)); do \
+	  grep -q " $$other " $(SPARE_MAPPING) || break; \
+	done; \
+	sed "s/ $(SPARE_ASSIGNMENT_FLOP) / $$other /" $(SPARE_MAPPING) > $(SPARE_ASSIGNMENT_SELFTEST_DIR)/wrong_clock.txt
+	@awk '!done && $$1 == "use" && $$3 !~ /^SDFH/ {$$3 = ($$3 ~ /^NAND2/ ? "NOR2xp33_ASAP7_75t_L" : "NAND2xp5_ASAP7_75t_L"); done = 1} 1' \
+	  $(SPARE_MAPPING) > $(SPARE_ASSIGNMENT_SELFTEST_DIR)/wrong_master.txt
+	@$(call SPARE_NEXT_TIE,$(SPARE_ASSIGNMENT_FLOP),$(PNR_DIR)/6_place.def); \
+	sed -e "s/ ( $(SPARE_ASSIGNMENT_FLOP) D )//" -e "s/^\( *- $$tie \)/\1( $(SPARE_ASSIGNMENT_FLOP) D ) /" \
+	  $(PNR_DIR)/6_place.def > $(SPARE_ASSIGNMENT_SELFTEST_DIR)/flop_used.def
+	$(call spare_selftest_case,$(SPARE_ASSIGNMENT_SELFTEST_DIR),wrong_clock,$(PNR_DIR)/6_place.def,$(SPARE_ASSIGNMENT_SELFTEST_DIR)/wrong_clock.txt,--unused,MISS mapping: .* is on)
+	$(call spare_selftest_case,$(SPARE_ASSIGNMENT_SELFTEST_DIR),wrong_master,$(PNR_DIR)/6_place.def,$(SPARE_ASSIGNMENT_SELFTEST_DIR)/wrong_master.txt,--unused,MISS mapping: .* in the report)
+	$(call spare_selftest_case,$(SPARE_ASSIGNMENT_SELFTEST_DIR),flop_used,$(SPARE_ASSIGNMENT_SELFTEST_DIR)/flop_used.def,$(SPARE_MAPPING),--unused,so the spare is not unused)
+
 # Bad copies of the placed DEF: one spare a site to the east, a gate input on
 # the next group's tie net, a spare removed with its connections, and no DEF.
-# Each must fail on its own kind of miss, so that a crash is no pass.
+# Each must fail on its own kind of miss, so that a crash is no pass. With an
+# assignment, bad copies of the final DEF: the first used flop left on its tie
+# net, an unused gate input on the next group's tie net, the base's own final
+# DEF with every used spare on its tie, and a missing assignment.
+ifneq ($(SPARE_MAPPING),)
+check-spares-selftest: $(PNR_DIR)/final.stamp
+	@rm -rf $(SPARE_SELFTEST_DIR)
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@test -n "$(SPARE_ASSIGNMENT_FLOP)" || { echo "selftest: $(SPARE_MAPPING) uses no spare flop"; exit 1; }
+	@tie=$$(echo $(SPARE_ASSIGNMENT_FLOP) | cut -d . -f 1,2).tie; \
+	sed -e "s/ ( $(SPARE_ASSIGNMENT_FLOP) D )//" -e "s/^\( *- $$tie \)/\1( $(SPARE_ASSIGNMENT_FLOP) D ) /" \
+	  $(PNR_DIR)/final.def > $(SPARE_SELFTEST_DIR)/on_tie.def
+	@unused=$$(awk '$$1 == "spare" && $$3 ~ /^NAND2/ {print $$2}' $(SPARE_REPORT) | while read name; do \
+	  grep -q " $$name " $(SPARE_MAPPING) || { echo $$name; break; }; done); \
+	$(call SPARE_NEXT_TIE,$$unused,$(PNR_DIR)/final.def); \
+	sed -e "s/ ( $$unused A )//" -e "s/^\( *- $$tie \)/\1( $$unused A ) /" \
+	  $(PNR_DIR)/final.def > $(SPARE_SELFTEST_DIR)/disturbed.def
+	$(call spare_selftest_case,$(SPARE_SELFTEST_DIR),on_tie,$(SPARE_SELFTEST_DIR)/on_tie.def,$(SPARE_MAPPING),,MISS mapping: .* the mapping gives)
+	$(call spare_selftest_case,$(SPARE_SELFTEST_DIR),disturbed,$(SPARE_SELFTEST_DIR)/disturbed.def,$(SPARE_MAPPING),,MISS ties:)
+	$(call spare_selftest_case,$(SPARE_SELFTEST_DIR),base,$(SPARE_PNR_DIR)/final.def,$(SPARE_MAPPING),,MISS mapping: .* the mapping gives)
+	$(call spare_selftest_case,$(SPARE_SELFTEST_DIR),missing,$(PNR_DIR)/final.def,tests/cases/missing.txt,,cannot read mapping)
+else
 check-spares-selftest: $(PNR_DIR)/6_place.stamp
 	@rm -rf $(SPARE_SELFTEST_DIR)
 	@mkdir -p $(SPARE_SELFTEST_DIR)
@@ -213,6 +281,7 @@ check-spares-selftest: $(PNR_DIR)/6_place.stamp
 	    echo "selftest: $$name.def failed the spare check as expected"; \
 	  fi; \
 	done
+endif
 
 # OWN CHECKS OF THE ROUTED BLOCK
 # Each check fails when it cannot run, and each has a selftest on a bad input
@@ -793,8 +862,20 @@ METAL_SIGNOFF_CONFIG = signoff/saramacca_lq_metal.toml
 METAL_SIGNOFF_DIR ?= build/signoff/metal
 METAL_SIGNOFF_FLAGS ?=
 METAL_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
+METAL_SPARES = eco/metal/spares.txt
+METAL_LAYERS = M2-M5
 
-.PHONY: metal-source metal-synth
+# The sub-make of the fix's views and checks takes its checkpoints as they are
+# (LAYOUT_FIXED), with the base's settings and insertion report, and holds the
+# spares to the assignment.
+METAL_MAKE_ARGS = SETTINGS=$(SPARE_SETTINGS) SYNTH_SETTINGS=$(SPARE_SETTINGS) DESIGN_JSON=$(METAL_DESIGN) \
+  SYNTH_DIR=$(METAL_SYNTH_DIR) NETLIST=$(METAL_PNR_DIR)/final.v PNR_DIR=$(METAL_PNR_DIR) LAYOUT_FIXED=1 \
+  DFT_DIR=$(METAL_DIR)/dft XCHECK_NETLIST=$(METAL_PNR_DIR)/final.v XCHECK_RTL_FILES="$(METAL_RTL_FILES)" \
+  DFT_RTL="$(METAL_RTL_FILES)" COMMITTED_VIEW_DIR=views/metal SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) \
+  EQ_DIR=$(METAL_DIR)/equivalence SPARE_REPORT=$(SPARE_PNR_DIR)/reports/spares.txt SPARE_MAPPING=$(METAL_SPARES)
+
+.PHONY: metal-source metal-synth metal-layout metal-final metal-gds metal-views metal-update-views
+.PHONY: metal-picture metal-checks metal-timing metal-check-assignment
 ifndef LAYOUT_FIXED
 metal-source: $(METAL_SOURCE)/patched.stamp
 
@@ -808,17 +889,202 @@ $(METAL_SOURCE)/patched.stamp: $(ECO_PATCHES) $(METAL_PATCHES) $(ECO_SOURCES)
 # The fix's RTL, synthesized with the base's synthesis settings
 metal-synth: metal-source
 	$(MAKE) synth SETTINGS=$(SPARE_SETTINGS) SYNTH_SETTINGS=$(SPARE_SETTINGS) DESIGN_JSON=$(METAL_DESIGN) SYNTH_DIR=$(METAL_SYNTH_DIR)
+
+# The changed cones on the spare masters, each cell assigned to a spare of the
+# base, into the committed assignment. The base must be built (make spare-gds).
+METAL_MAP_DIR = $(METAL_DIR)/map
+METAL_MAP = $(PYTHON) scripts/metal_map.py --base $(SPARE_PNR_DIR)/final.v --base-def $(SPARE_PNR_DIR)/final.def \
+  --spares $(SPARE_PNR_DIR)/reports/spares.txt --liberty $(LIB_FILES_SS) $(MACRO_LIBS) --lef $(CELL_LEFS) $(ECO_DIFF_ARGS)
+
+.PHONY: metal-map metal-map-check metal-map-selftest
+metal-map: metal-synth
+	@mkdir -p $(METAL_MAP_DIR)
+	$(METAL_MAP) --fix $(METAL_NETLIST) --target metal-map --out $(METAL_SPARES) --prove $(METAL_MAP_DIR)/proof \
+	  --report $(METAL_MAP_DIR)/report.txt
+
+# The committed assignment must give the fix's synthesis on the base. A copy
+# with two inputs of the read-back gate swapped must fail, as must a missing one.
+metal-map-check: metal-synth
+	@mkdir -p $(METAL_MAP_DIR)
+	$(METAL_MAP) --fix $(METAL_NETLIST) --check $(METAL_SPARES) --prove $(METAL_MAP_DIR)/proof \
+	  --report $(METAL_MAP_DIR)/check.txt
+
+metal-map-selftest: metal-synth
+	@mkdir -p $(METAL_MAP_DIR)/selftest
+	sed '/# read_back$$/s/ A1=\([^ ]*\) B1=\([^ ]*\)/ A1=\2 B1=\1/' $(METAL_SPARES) > $(METAL_MAP_DIR)/selftest/swapped.txt
+	! cmp -s $(METAL_SPARES) $(METAL_MAP_DIR)/selftest/swapped.txt
+	@for case in $(METAL_MAP_DIR)/selftest/swapped.txt $(METAL_MAP_DIR)/selftest/missing.txt; do \
+	  if $(METAL_MAP) --fix $(METAL_NETLIST) --check $$case --report $(METAL_MAP_DIR)/selftest/report.txt \
+	    > $(METAL_MAP_DIR)/selftest/case.log 2>&1; then \
+	    echo "selftest: $$case passed the assignment check but must fail"; exit 1; \
+	  else \
+	    tail -n 1 $(METAL_MAP_DIR)/selftest/case.log; echo "selftest: $$case failed the assignment check as expected"; \
+	  fi; \
+	done
+
+# Estimate before the fix: the base's netlist and SPEF with the assignment
+# applied, new wiring as Manhattan stars, timed at SS and FF beside the base.
+METAL_ESTIMATE_DIR = $(METAL_MAP_DIR)/estimate
+.PHONY: metal-estimate
+metal-estimate:
+	@mkdir -p $(METAL_ESTIMATE_DIR)
+	@rm -f $(METAL_ESTIMATE_DIR)/base_* $(METAL_ESTIMATE_DIR)/fix_*
+	$(PYTHON) scripts/metal_views.py --base $(SPARE_PNR_DIR)/final.v --spef $(SPARE_PNR_DIR)/final.spef \
+	  --base-def $(SPARE_PNR_DIR)/final.def --lef $(CELL_LEFS) --liberty $(LIB_FILES_SS) $(MACRO_LIBS) \
+	  --assignment $(METAL_SPARES) --netlist-out $(METAL_ESTIMATE_DIR)/fix.v --spef-out $(METAL_ESTIMATE_DIR)/fix.spef \
+	  --paths-out $(METAL_ESTIMATE_DIR)/paths.txt
+	@for run in "base $(SPARE_PNR_DIR)/final.v $(SPARE_PNR_DIR)/final.spef" \
+	  "fix $(METAL_ESTIMATE_DIR)/fix.v $(METAL_ESTIMATE_DIR)/fix.spef"; do for corner in SS FF; do \
+	  set -- $$run; libs="$(LIB_FILES_SS)"; [ $$corner = FF ] && libs="$(LIB_FILES_FF)"; \
+	  LIB_FILES="$$libs" MACRO_LIBS="$(MACRO_LIBS)" NETLIST_FILE=$$2 SPEF_FILE=$$3 SDC_FILE=$(SDC_FUNC) \
+	    PATHS=$(METAL_ESTIMATE_DIR)/paths.txt CORNER=$$corner REPORT=$(METAL_ESTIMATE_DIR)/$$1_$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/metal_estimate.tcl > $(METAL_ESTIMATE_DIR)/$$1_$$corner.log 2>&1 & \
+	  done; done; wait
+	@for report in base_SS fix_SS base_FF fix_FF; do \
+	  grep -q "^limit violations" $(METAL_ESTIMATE_DIR)/$$report.txt 2>/dev/null \
+	    || { tail -n 5 $(METAL_ESTIMATE_DIR)/$$report.log; exit 1; }; \
+	  head -n 3 $(METAL_ESTIMATE_DIR)/$$report.txt | tr '\n' ' '; grep "^limit" $(METAL_ESTIMATE_DIR)/$$report.txt; done
+
+# The fix's stages run in a sub-make with the base's settings, which also
+# rebuilds the base if it is out of date.
+metal-layout: spare-synth
+	$(MAKE) $(METAL_PNR_DIR)/9_eco.stamp $(SPARE_MAKE_ARGS)
+
+metal-final: spare-synth
+	$(MAKE) $(METAL_PNR_DIR)/final.stamp $(SPARE_MAKE_ARGS)
+
+metal-gds: spare-synth
+	$(MAKE) $(METAL_PNR_DIR)/final.gds $(SPARE_MAKE_ARGS)
+
+# The rewiring of the spares on the base's final database, the dead branches
+# of the nets that lost a pin cut off in its DEF, a scratch session from that
+# DEF that routes the nets that gained one on METAL_LAYERS with every other
+# net held, the splice of their wiring into it, and the spliced DEF read back
+# as the fix's checkpoint. The scan chains are the base's.
+METAL_RESULTS = $(abspath $(METAL_PNR_DIR))
+METAL_ENV = TIMING_CORNERS="$(HOLD_CORNERS)" RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_RESULTS)/reports \
+  METAL_START=$(SPARE_PNR_DIR)/final.odb METAL_SPARES=$(METAL_SPARES) METAL_LAYERS=$(METAL_LAYERS) \
+  METAL_PROTECTED=$(METAL_PNR_DIR)/9_eco_protected.txt METAL_REWIRED_DEF=$(METAL_PNR_DIR)/9_eco_rewired.def \
+  METAL_TERMINALS=$(METAL_PNR_DIR)/9_eco_terminals.txt METAL_PRUNED_NETS=$(METAL_PNR_DIR)/reports/metal_pruned_nets.txt \
+  ECO_PLACED_DEF=$(METAL_PNR_DIR)/9_eco_placed.def \
+  ECO_PROPERTIES=$(METAL_PNR_DIR)/9_eco_properties.txt ECO_TOUCHED_NETS=$(METAL_PNR_DIR)/reports/eco_touched_nets.txt \
+  ECO_ROUTED_DEF=$(METAL_PNR_DIR)/9_eco_scratch.def ECO_SPLICED_DEF=$(METAL_PNR_DIR)/9_eco_spliced.def
+METAL_STEPS = $(PNR_RUN) flow/metal_fix.tcl \
+  && $(PYTHON) scripts/prune_def.py --def $(METAL_PNR_DIR)/9_eco_rewired.def --terminals $(METAL_PNR_DIR)/9_eco_terminals.txt \
+    --tech $(TECH_LEF) --layers $(METAL_LAYERS) --out $(METAL_PNR_DIR)/9_eco_placed.def \
+  && $(PNR_RUN) flow/metal_route.tcl \
+  && : > $(METAL_PNR_DIR)/reports/eco_freed_nets.txt \
+  && $(PYTHON) scripts/splice_def.py --placed $(METAL_PNR_DIR)/9_eco_placed.def --routed $(METAL_PNR_DIR)/9_eco_scratch.def \
+    --nets $(METAL_PNR_DIR)/reports/eco_touched_nets.txt --freed $(METAL_PNR_DIR)/reports/eco_freed_nets.txt \
+    --rerouted $(METAL_PNR_DIR)/reports/eco_rerouted_nets.txt --out $(METAL_PNR_DIR)/9_eco_spliced.def \
+  && $(PNR_RUN) flow/metal_merge.tcl \
+  && cp $(SPARE_PNR_DIR)/reports/scan_chains.txt $(METAL_PNR_DIR)/reports/scan_chains.txt
+
+$(METAL_PNR_DIR)/9_eco.stamp: $(SPARE_PNR_DIR)/final.stamp FORCE
+	@mkdir -p $(METAL_PNR_DIR)/logs $(METAL_PNR_DIR)/reports
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(METAL_PNR_DIR)/logs/9_eco.log \
+	  --inputs flow/metal_fix.tcl flow/metal_route.tcl flow/metal_merge.tcl scripts/prune_def.py scripts/splice_def.py \
+	    flow/stage.tcl flow/kit.tcl flow/repair.tcl flow/scan.tcl $(SDC_FUNC) $(METAL_SPARES) \
+	    $(SPARE_PNR_DIR)/final.odb $(SPARE_PNR_DIR)/reports/scan_chains.txt \
+	  --settings $(SPARE_SETTINGS):KIT,CTS,ROUTE --env PNR_THREADS \
+	  --outputs $(METAL_PNR_DIR)/9_eco.odb $(METAL_PNR_DIR)/9_eco.def \
+	  -- env $(METAL_ENV) $(SHELL) -c '$(METAL_STEPS)'
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage eco $(METAL_PNR_DIR)/logs/9_eco.log
+	@grep "^metal\(_route\)\?: \|^splice_def: \|^prune_def: " $(METAL_PNR_DIR)/logs/9_eco.log | grep -v " from \|dont_touch"
+
+$(METAL_PNR_DIR)/final.stamp: $(METAL_PNR_DIR)/9_eco.stamp FORCE
+	$(PYTHON) scripts/stamp.py --stamp $@ --log $(METAL_PNR_DIR)/logs/final.log \
+	  --inputs flow/finish.tcl flow/stage.tcl flow/kit.tcl flow/repair.tcl $(SDC_FUNC) $< \
+	  --settings $(SPARE_SETTINGS):KIT,CTS,ROUTE --env PNR_THREADS \
+	  --outputs $(METAL_PNR_DIR)/final.odb $(METAL_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.v $(METAL_PNR_DIR)/final.spef \
+	  -- $(HOLD_ENV) RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_RESULTS)/reports $(PNR_RUN) flow/finish.tcl
+	@$(PYTHON) scripts/check_log.py --rules tools/pnr_log_rules --stage finish $(METAL_PNR_DIR)/logs/final.log
+
+$(METAL_PNR_DIR)/final.gds: $(METAL_PNR_DIR)/final.stamp scripts/merge_gds.py
+	$(PYTHON_GDS) scripts/merge_gds.py --def $(METAL_PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(METAL_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(METAL_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(METAL_PNR_DIR)/logs/gds.log
+
+metal-views: metal-gds
+	$(MAKE) views $(METAL_MAKE_ARGS)
+
+metal-update-views: metal-gds
+	$(MAKE) update-views $(METAL_MAKE_ARGS)
+
+# The routed picture, and one with the spare groups, the used spares and the
+# new nets marked
+metal-picture: metal-gds
+	$(MAKE) $(METAL_PNR_DIR)/routed.png $(METAL_MAKE_ARGS)
+	$(PYTHON_GDS) scripts/picture_spares.py --gds $(METAL_PNR_DIR)/final.gds --report $(SPARE_PNR_DIR)/reports/spares.txt \
+	  --mapping $(METAL_SPARES) --def $(METAL_PNR_DIR)/final.def --out $(METAL_PNR_DIR)/spares.png
+
+# Timing of the fix by mode and corner, from its routed checkpoint
+metal-timing:
+	$(MAKE) stage-timing STAGE=9_eco $(METAL_MAKE_ARGS)
+
+# The own checks and class tables of the fix, after its sign-off run in
+# METAL_SIGNOFF_DIR
+metal-checks: metal-gds
+	$(MAKE) level-checks RUN_CONFIG=$(METAL_SIGNOFF_CONFIG) RUN_DIR=$(METAL_SIGNOFF_DIR) $(METAL_MAKE_ARGS)
+
+# The assignment against the base's placed layout, before any fix: the spares
+# that it names exist, are unused, of their master and on the clock of their
+# logic. Part of CI.
+metal-check-assignment: spare-synth
+	$(MAKE) check-spares-assignment check-spares-assignment-selftest $(SPARE_MAKE_ARGS) SPARE_MAPPING=$(METAL_SPARES)
+
+# Any other target for the fix's finished layout, such as make metal-check-spares
+metal-%: metal-source
+	$(MAKE) $* $(METAL_MAKE_ARGS)
+endif
+
+# METAL-ONLY FIX: BENCH AND MUTANTS OF THE STALL TERM
+# The bench include names its files from the project's root, so the fix's
+# bench, its model replay and the model's self-test run in a tree of their own
+# with the fix's source and the test cases. Each mutant of the URGENT_STALL
+# term in tests/cases must make the stall run fail, and the self-test gives
+# the check a patch that changes only a comment, which it must report.
+METAL_BENCH_DIR = $(METAL_DIR)/bench
+METAL_MUTANT_DIR = $(METAL_DIR)/mutants
+METAL_MUTANTS = $(addprefix tests/cases/,metal_stall_removed.patch metal_stall_inverted.patch metal_stall_unqualified.patch)
+
+.PHONY: metal-bench metal-mutants metal-mutants-selftest
+ifndef LAYOUT_FIXED
+metal-bench: metal-source
+	rm -rf $(METAL_BENCH_DIR)/tree
+	mkdir -p $(METAL_BENCH_DIR)/tree/tests
+	cp -rp $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb $(METAL_SOURCE)/model $(METAL_BENCH_DIR)/tree/
+	cp -r tests/cases $(METAL_BENCH_DIR)/tree/tests/
+	$(MAKE) -C $(METAL_BENCH_DIR)/tree -f tb/bench.mk bench model-check BENCH_DIR=$(abspath $(METAL_BENCH_DIR))/obj
+
+metal-mutants: metal-source
+	@for mutant in $(METAL_MUTANTS); do \
+	  bash scripts/metal_mutant.sh $(METAL_SOURCE) $$mutant $(METAL_MUTANT_DIR)/$$(basename $$mutant .patch) || exit 1; \
+	done
+
+metal-mutants-selftest: metal-source
+	@mkdir -p $(METAL_MUTANT_DIR)
+	@if bash scripts/metal_mutant.sh $(METAL_SOURCE) tests/cases/metal_comment_only.patch $(METAL_MUTANT_DIR)/comment_only \
+	    > $(METAL_MUTANT_DIR)/comment_only.log 2>&1; then \
+	  echo "selftest: metal_comment_only.patch passed the mutant check but must fail"; exit 1; \
+	elif grep -q "the mutant is not caught" $(METAL_MUTANT_DIR)/comment_only.log; then \
+	  echo "selftest: metal_comment_only.patch failed the mutant check as expected"; \
+	else \
+	  cat $(METAL_MUTANT_DIR)/comment_only.log; \
+	  echo "selftest: metal_comment_only.patch failed the mutant check without 'the mutant is not caught'"; exit 1; \
+	fi
 endif
 
 # SIGN-OFF
 # A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
 # jobs and a folder of its own; the own checks and the class tables of its
 # parasitics follow it. make signoff builds 1.0, the ECO, the 1.0 GHz grade,
-# the compact derivative and the spare base and signs off all five, 1.0 with
-# SIGNOFF_FLAGS, the ECO with ECO_SIGNOFF_FLAGS, the grade with
-# GRADE_SIGNOFF_FLAGS, the derivative with COMPACT_SIGNOFF_FLAGS and the base
-# with SPARE_SIGNOFF_FLAGS, one after the other or side by side with
-# SIGNOFF_LEVEL_JOBS=5.
+# the compact derivative, the spare base and the metal-only fix and signs off
+# all six, 1.0 with SIGNOFF_FLAGS, the ECO with ECO_SIGNOFF_FLAGS, the grade
+# with GRADE_SIGNOFF_FLAGS, the derivative with COMPACT_SIGNOFF_FLAGS, the
+# base with SPARE_SIGNOFF_FLAGS and the fix with METAL_SIGNOFF_FLAGS, one
+# after the other or side by side with SIGNOFF_LEVEL_JOBS=6.
 SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_DIR ?= build/signoff/full
@@ -827,11 +1093,11 @@ RUN_CONFIG ?= $(SIGNOFF_CONFIG)
 RUN_DIR ?= $(SIGNOFF_DIR)
 RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact signoff-spare signoff-level
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact signoff-spare signoff-metal signoff-level
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
-	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade signoff-compact signoff-spare
+	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade signoff-compact signoff-spare signoff-metal
 
 signoff-base:
 	$(MAKE) -k signoff-level eco-diff-selftest
@@ -851,6 +1117,10 @@ signoff-compact:
 signoff-spare:
 	$(MAKE) signoff-level RUN_CONFIG=$(SPARE_SIGNOFF_CONFIG) RUN_DIR=$(SPARE_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(SPARE_SIGNOFF_FLAGS)" $(SPARE_MAKE_ARGS)
+
+signoff-metal:
+	$(MAKE) signoff-level RUN_CONFIG=$(METAL_SIGNOFF_CONFIG) RUN_DIR=$(METAL_SIGNOFF_DIR) \
+	  RUN_FLAGS="$(METAL_SIGNOFF_FLAGS)" $(METAL_MAKE_ARGS)
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)
@@ -884,10 +1154,12 @@ ci-flow:
 # detailed placement, equivalence of that placed netlist with the 1.0 RTL, and
 # the early sign-off of the placed layout's constraints and taps. The second
 # runs the same for the 1.0 GHz grade, with lock, design and bench at 1.0 ns,
-# the third for the compact derivative and the fourth for the spare base, each
-# with lock, design and bench on its own source copy; the base's placed
-# layout also gets the spare check. The last three leave coverage and mutants
-# to the first, whose RTL and bench are the same. Each chain runs one step at
+# the third for the compact derivative, each with lock, design and bench on
+# its own source copy, and the fourth for the spare base, with lock, design
+# and bench of the metal-only fix on the fix's source; the base's placed
+# layout also gets the spare check and the check of the fix's assignment.
+# The last three leave coverage and mutants to the first, whose RTL and bench
+# are the same but for the fix's bit. Each chain runs one step at
 # a time, and the ci command line alone gives every chain a budget of
 # CI_PNR_THREADS layout threads and CI_SIGNOFF_JOBS sign-off jobs, so that
 # four chains fit the machine's 15 cores while the defaults, and with them
@@ -918,7 +1190,7 @@ ci-compact:
 	$(MAKE) -j 1 compact-ci-function compact-ci-flow compact-ci-equivalence compact-ci-early
 
 ci-spare:
-	$(MAKE) -j 1 spare-ci-function spare-ci-flow spare-ci-equivalence spare-ci-early
+	$(MAKE) -j 1 spare-ci-function spare-ci-flow metal-check-assignment spare-ci-equivalence spare-ci-early
 
 ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
@@ -949,8 +1221,11 @@ compact-ci-equivalence:
 compact-ci-early:
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
 
-spare-ci-function: spare-source
-	signoff run $(SPARE_SIGNOFF_CONFIG) --only $(CI_SPARE_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/spare_function
+# The base holds no patch of its own, so its chain runs the function checks of
+# the metal-only fix on the fix's source in place of the base's, which would
+# repeat the first chain's.
+spare-ci-function: metal-source
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(CI_SPARE_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/metal_function
 
 spare-ci-equivalence:
 	$(MAKE) equivalence $(SPARE_MAKE_ARGS) EQ_NETLIST=$(SPARE_PNR_DIR)/6_place.v EQ_SCAN=stitched \

@@ -14,6 +14,8 @@ GROUP_LINE = re.compile(r"^group (\d+) source (\S+) clock (\S+) point (-?[\d.]+)
                         r"box (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 SPARE_LINE = re.compile(r"^spare (spare\.g(\d+)\.\S+) (\S+) (-?[\d.]+) (-?[\d.]+) (\S+)$")
 TRACE_LIMIT = 64
+CONE_LIMIT = 4000
+NEW_NET_PREFIX = "metal_"
 LISTED_MISSES = 10
 
 
@@ -270,6 +272,53 @@ def read_report(path):
     return groups
 
 
+class Mapping:
+    def __init__(self):
+        self.uses = {}
+        self.moves = []
+
+    def new_nets(self):
+        nets = {net for _, pins in self.uses.values() for _, net in pins}
+        nets |= {net for _, _, net in self.moves}
+        return {net for net in nets if net.startswith(NEW_NET_PREFIX)}
+
+
+def read_mapping(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        stop(f"cannot read mapping {path}: {error}")
+    mapping = Mapping()
+    moved = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "use" and len(words) >= 4:
+            spare, master = words[1], words[2]
+            if spare in mapping.uses:
+                stop(f"{path}:{number}: {spare} is used twice")
+            pins = []
+            for item in words[3:]:
+                pin, equals, net = item.partition("=")
+                if not equals or not pin or not net or "=" in net:
+                    stop(f"{path}:{number}: unparsed pin '{item}'")
+                if pin in (name for name, _ in pins):
+                    stop(f"{path}:{number}: {spare}/{pin} is listed twice")
+                pins.append((pin, net))
+            mapping.uses[spare] = (master, pins)
+        elif words[0] == "move" and len(words) == 4:
+            if (words[1], words[2]) in moved:
+                stop(f"{path}:{number}: {words[1]}/{words[2]} is moved twice")
+            moved.add((words[1], words[2]))
+            mapping.moves.append(tuple(words[1:]))
+        else:
+            stop(f"{path}:{number}: unparsed line '{line}'")
+    if not mapping.uses:
+        stop(f"{path} uses no spare")
+    return mapping
+
+
 # CHECKS
 
 def check_mix(design, groups, mix):
@@ -312,7 +361,7 @@ def check_mix(design, groups, mix):
     return summary, misses
 
 
-def check_ties(design, groups, tie_master):
+def check_ties(design, groups, tie_master, expected):
     misses = []
     gates = 0
     flops = 0
@@ -330,7 +379,8 @@ def check_ties(design, groups, tie_master):
             continue
         if design.drivers(tie_net) != [(tie, outputs[0])]:
             misses.append(f"tie net {tie_net} has drivers {design.drivers(tie_net)}")
-        foreign = [f"{owner}/{pin}" for owner, pin in design.nets[tie_net] if owner not in names]
+        foreign = [f"{owner}/{pin}" for owner, pin in design.nets[tie_net]
+                   if owner not in names and expected.get((owner, pin)) != tie_net]
         if foreign:
             misses.append(f"tie net {tie_net} of group {group.number:02d} also reaches {', '.join(foreign[:4])}")
 
@@ -339,18 +389,25 @@ def check_ties(design, groups, tie_master):
             pins = design.connections.get(name, {})
             if master.is_scan_flop():
                 flops += 1
+                if (name, "D") in expected:
+                    continue
                 if pins.get("D") != tie_net:
                     misses.append(f"{name}/D is on {pins.get('D')}, not on the tie net {tie_net}")
                 continue
             gates += 1
             for pin in master.inputs:
-                if pins.get(pin) != tie_net:
+                if (name, pin) not in expected and pins.get(pin) != tie_net:
                     misses.append(f"{name}/{pin} is on {pins.get(pin)}, not on the tie net {tie_net}")
             for pin in master.outputs:
+                if (name, pin) in expected:
+                    continue
                 net = pins.get(pin)
                 if net is not None and len(design.nets[net]) > 1:
                     misses.append(f"{name}/{pin} drives {net} with {len(design.nets[net]) - 1} other pins")
-    summary = f"{gates} gates and {flops} flop D pins on their own tie net, outputs of gates open"
+    used = len({owner for owner, _ in expected if owner.startswith("spare.")})
+    summary = f"{gates} gates and {flops} flops, {used} of them used, on their own tie net but for the mapped pins"
+    if not expected:
+        summary = f"{gates} gates and {flops} flop D pins on their own tie net, outputs of gates open"
     return summary, misses
 
 
@@ -459,11 +516,13 @@ def check_places(design, groups):
     return summary, misses
 
 
-def check_distance(design, groups, bound):
+def check_distance(design, groups, bound, used_groups):
     misses = []
-    boxes = [group.box for group in groups.values() if group.complete]
+    boxes = [group.box for group in groups.values() if group.complete and group.number not in used_groups]
+    kind = "unused complete groups" if used_groups else "groups"
+    each = "unused complete group" if used_groups else "complete group"
     if not boxes:
-        return "no complete group", ["no complete group to measure from"]
+        return f"no {each}", [f"no {each} to measure from"]
     scale = design.scale
     worst = (-1.0, None, 0.0, 0.0)
     count = 0
@@ -484,14 +543,178 @@ def check_distance(design, groups, bound):
         if nearest > worst[0]:
             worst = (nearest, name, centre_x, centre_y)
         if nearest > bound + 1e-6:
-            misses.append(f"{name} at ({centre_x:.3f}, {centre_y:.3f}) is {nearest:.3f} um from every complete group")
+            misses.append(f"{name} at ({centre_x:.3f}, {centre_y:.3f}) is {nearest:.3f} um from every {each}")
         count += 1
     if worst[1] is None:
         return "no function cell", ["no function cell found"]
     distance, name, centre_x, centre_y = worst
-    summary = (f"{count} function cells within {bound:g} um of {len(boxes)} groups, farthest {name} "
+    summary = (f"{count} function cells within {bound:g} um of {len(boxes)} {kind}, farthest {name} "
                f"at ({centre_x:.3f}, {centre_y:.3f}), {distance:.3f} um")
     return summary, misses
+
+
+def resolve(design, net):
+    # A port net goes by its port's name in the mapping.
+    if net in design.pins:
+        return design.pins[net][0]
+    return net
+
+
+def register_clock(design, owner):
+    master = design.master(owner)
+    for pin in ("CLK", "clk"):
+        if pin in master.inputs:
+            source, _, reason = trace_back(design, design.connections[owner].get(pin), follow_gates=True)
+            if source is not None and source[0] == "PIN":
+                return source[1]
+            return reason or f"{source[0]}/{source[1]}"
+    return None
+
+
+def cone_clocks(design, mapping, net, unused):
+    # Clocks of the function's registers and macros that the logic in front of
+    # a pin reads, through the mapped spare gates and the base's logic up to the
+    # first register. Spare flops are left out: they are the fix's own
+    # registers, a used flop's own loop among them. Before the fix the mapped
+    # gates are known from the mapping alone, their other inputs stay tied.
+    mapped_inputs = {}
+    outputs = {}
+    if unused:
+        for spare, (_, pins) in mapping.uses.items():
+            if spare not in design.components:
+                continue
+            master = design.master(spare)
+            if master.is_scan_flop():
+                continue
+            mapped_inputs[spare] = [net for pin, net in pins if pin in master.inputs]
+            for pin, output in pins:
+                if pin in master.outputs:
+                    outputs[output] = spare
+    clocks = set()
+    pending = [net]
+    seen = set()
+    cells = 0
+    while pending:
+        net = pending.pop()
+        net = resolve(design, net) if net in design.pins else net
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        if net in outputs:
+            owner = outputs[net]
+        else:
+            drivers = design.drivers(net) if net in design.nets else []
+            if len(drivers) != 1 or drivers[0][0] == "PIN":
+                continue
+            owner = drivers[0][0]
+        master = design.master(owner)
+        if "CLK" in master.inputs or "clk" in master.inputs:
+            if not owner.startswith("spare."):
+                clocks.add(register_clock(design, owner))
+            continue
+        cells += 1
+        if cells > CONE_LIMIT:
+            return None
+        if owner in mapped_inputs:
+            pending += mapped_inputs[owner]
+        else:
+            pending += [design.connections[owner].get(pin) for pin in master.inputs]
+    return clocks
+
+
+def check_mapping(design, groups, mapping, unused):
+    misses = []
+    listed = {name: (group, master) for group in groups.values() for name, _, master, *_rest in group.spares}
+    used_groups = set()
+    flops = []
+    for spare, (master_name, pins) in mapping.uses.items():
+        if spare not in listed:
+            misses.append(f"{spare} is no spare of the report")
+            continue
+        group, report_master = listed[spare]
+        used_groups.add(group.number)
+        if report_master != master_name:
+            misses.append(f"{spare} is {report_master} in the report, the mapping gives {master_name}")
+        if spare not in design.components:
+            misses.append(f"{spare} is not in the DEF")
+            continue
+        if design.components[spare][0] != master_name:
+            misses.append(f"{spare} is {design.components[spare][0]} in the DEF, the mapping gives {master_name}")
+            continue
+        master = design.master(spare)
+        connections = design.connections.get(spare, {})
+        tie_net = f"spare.g{group.number:02d}.tie"
+        for pin, net in pins:
+            if pin not in master.inputs and pin not in master.outputs:
+                misses.append(f"{spare} has no pin {pin}")
+                continue
+            wanted = resolve(design, net)
+            current = connections.get(pin)
+            new = net.startswith(NEW_NET_PREFIX)
+            if master.is_scan_flop() and pin != "D":
+                # Clock, scan enable and the scan link stay as the base left them.
+                if current != wanted:
+                    misses.append(f"{spare}/{pin} is on {current}, the mapping names {net}, and a flop keeps its {pin}")
+                continue
+            if not unused:
+                if current != wanted:
+                    misses.append(f"{spare}/{pin} is on {current}, the mapping gives {net}")
+                continue
+            if pin in master.inputs and current != tie_net:
+                misses.append(f"{spare}/{pin} is on {current}, not on {tie_net}, so the spare is not unused")
+            if pin in master.outputs and current is not None and len(design.nets[current]) > 1:
+                misses.append(f"{spare}/{pin} drives {current} already, so the spare is not unused")
+            if new and net in design.nets:
+                misses.append(f"the new net {net} of {spare}/{pin} is in the layout already")
+            if not new and wanted not in design.nets:
+                misses.append(f"{spare}/{pin} names {net}, which the layout lacks")
+        if master.is_scan_flop():
+            flops.append((spare, group, dict(pins).get("D")))
+
+    for inst, pin, net in mapping.moves:
+        if inst.startswith("spare."):
+            misses.append(f"{inst} is a spare, which only a use may name")
+            continue
+        if inst not in design.components:
+            misses.append(f"{inst} is not in the DEF")
+            continue
+        if pin not in design.master(inst).inputs:
+            misses.append(f"{inst} has no input {pin}")
+            continue
+        wanted = resolve(design, net)
+        current = design.connections.get(inst, {}).get(pin)
+        if not unused and current != wanted:
+            misses.append(f"{inst}/{pin} is on {current}, the mapping gives {net}")
+        if unused and not net.startswith(NEW_NET_PREFIX) and wanted not in design.nets:
+            misses.append(f"{inst}/{pin} moves to {net}, which the layout lacks")
+
+    new_nets = mapping.new_nets()
+    if not unused:
+        for net in sorted(new_nets):
+            if net not in design.nets:
+                misses.append(f"the new net {net} is not in the layout")
+                continue
+            drivers = design.drivers(net)
+            if len(drivers) != 1 or len(design.nets[net]) < 2:
+                misses.append(f"the new net {net} has {len(drivers)} drivers and {len(design.nets[net]) - len(drivers)} loads")
+
+    for spare, group, net in flops:
+        if net is None:
+            misses.append(f"{spare} is used without its D")
+            continue
+        clocks = cone_clocks(design, mapping, net, unused)
+        if clocks is None:
+            misses.append(f"the logic in front of {spare}/D is wider than {CONE_LIMIT} cells")
+        elif not clocks:
+            misses.append(f"the logic in front of {spare}/D reads no register, so its clock cannot be told")
+        elif clocks != {group.clock}:
+            misses.append(f"{spare} is on {group.clock}, the logic in front of its D reads registers of "
+                          f"{', '.join(sorted(clocks))}")
+
+    stage = "before the fix, all unused" if unused else "connected as mapped"
+    summary = (f"{len(mapping.uses)} spares in {len(used_groups)} groups ({len(flops)} flops), "
+               f"{len(mapping.moves)} moved pins and {len(new_nets)} new nets, {stage}")
+    return summary, misses, used_groups
 
 
 def main():
@@ -502,7 +725,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--scan-enable", required=True)
+    parser.add_argument("--mapping", help="assignment of a metal-only fix, whose used spares the DEF must connect")
+    parser.add_argument("--unused", action="store_true",
+                        help="the DEF is a layout before the fix: every spare of the mapping must still be unused")
     args = parser.parse_args()
+    if args.unused and not args.mapping:
+        stop("--unused needs --mapping")
 
     settings = read_settings(args.settings)
     cells = setting(settings, "SPARE_CELLS").split()
@@ -515,19 +743,34 @@ def main():
         if master not in masters:
             stop(f"spare master {master} is in no LEF")
     groups = read_report(args.report)
+    mapping = read_mapping(args.mapping) if args.mapping else None
     design = read_def(args.def_file, masters)
     if not any(name.startswith("spare.") for name in design.components):
         stop(f"{args.def_file} has no spare cell")
     if args.scan_enable not in design.pins:
         stop(f"{args.def_file} has no port {args.scan_enable}")
 
-    checks = [
-        ("mix", check_mix(design, groups, mix)),
-        ("ties", check_ties(design, groups, tie_master)),
+    expected = {}
+    used_groups = set()
+    checks = [("mix", check_mix(design, groups, mix))]
+    if mapping:
+        summary, misses, used_groups = check_mapping(design, groups, mapping, args.unused)
+        if not args.unused:
+            expected = {(spare, pin): resolve(design, net) for spare, (_, pins) in mapping.uses.items()
+                        for pin, net in pins}
+            expected.update({(inst, pin): resolve(design, net) for inst, pin, net in mapping.moves})
+    checks += [
+        ("ties", check_ties(design, groups, tie_master, expected)),
         ("flops", check_flops(design, groups, args.clocks, args.scan_enable)),
         ("places", check_places(design, groups)),
-        ("distance", check_distance(design, groups, bound)),
     ]
+    if mapping:
+        checks.append(("mapping", (summary, misses)))
+    # With an assignment the bound is reported for the next fix and not held:
+    # the groups that a fix uses no longer count.
+    distance = check_distance(design, groups, bound, used_groups)
+    if not mapping:
+        checks.append(("distance", distance))
     failed = []
     for label, (summary, misses) in checks:
         print(f"check_spares: {label:8s} {summary}, {len(misses)} miss{'' if len(misses) == 1 else 'es'}")
@@ -537,6 +780,13 @@ def main():
             print(f"check_spares: MISS {label}: {len(misses) - LISTED_MISSES} more")
         if misses:
             failed.append(label)
+    if mapping:
+        summary, misses = distance
+        print(f"check_spares: distance {summary}, {len(misses)} beyond the bound (reported, not held)")
+        for line in misses[:LISTED_MISSES]:
+            print(f"check_spares: NOTE distance: {line}")
+        if len(misses) > LISTED_MISSES:
+            print(f"check_spares: NOTE distance: {len(misses) - LISTED_MISSES} more")
 
     name = os.path.basename(args.def_file)
     if failed:
