@@ -524,18 +524,38 @@ request is urgent. ``dc_rx_valid`` is high when the queue has a request that
 can be sent and either it is urgent or ``lp2_req_valid`` is low.
 ``dc_rx_valid`` and ``lp2_req_valid`` with ``lp2_req_grant`` are never high
 together. A request that can be sent is sent no later than URGENT_WAIT + 1
-cycles after it became sendable at the head of the queue, and never as urgent
-before it has waited URGENT_WAIT cycles. A request that a squash removes at
-the edge where it would turn urgent does not turn urgent, and its count of
-waited cycles starts again. The queue sees that a request has become
-sendable up to four cycles late after a held verdict, a store commit or a
-squash, because it learns of them through its own registers. A squash holds
-the next request back by one cycle even when it removes no queued request.
+cycles after it became sendable at the head of the queue, and with
+URGENT_STALL clear never as urgent before it has waited URGENT_WAIT cycles.
+A request that a squash removes at the edge where it would turn urgent does
+not turn urgent, and its count of waited cycles starts again. The queue sees
+that a request has become sendable up to four cycles late after a held
+verdict, a store commit or a squash, because it learns of them through its own
+registers. A squash holds the next request back by one cycle even when it
+removes no queued request.
 
 A new URGENT_WAIT applies from the cycle after the write takes effect (see
 Registers). A request that is already waiting keeps the count of cycles it
 has waited. If that count has reached the new value, it turns urgent after
 its next waiting cycle, otherwise once the count reaches the new value.
+
+Release 1.5 adds a second rule, which CTRL[2] (URGENT_STALL) enables. With
+the bit set in cycle t, a head request that waits in cycle t (it can be sent,
+``lp2_req_valid`` is high and it is not sent) while ``rob_commit_ready`` is
+low is urgent in cycle t + 1, whatever its count of waited cycles. It is then
+sent in cycle t + 1 with ``lp2_req_grant`` low, unless a squash removes it at
+that edge. The rule sets the same urgent flag as the count, so a cycle in
+which the request is sent clears it, and ``dc_rx_valid`` still depends on
+``lp2_req_valid`` alone within the cycle. While ``rob_commit_ready`` stays low
+and load pipe 2 asks in every cycle, the queue therefore sends a read in every
+second cycle for as long as its next request can be sent. CNT_URGENT counts
+the reads sent as urgent by either rule. With URGENT_STALL clear the port
+behaves as in release 1.1, cycle for cycle.
+
+The bit lets software keep a long URGENT_WAIT for ordinary traffic and still
+drain the re-execution queue at once when commit is held back. Because the
+ready rule keeps two slots in reserve, commit is held back at 15 busy slots
+with no flagged load in flight and at fewer with loads in flight, so the rule
+follows ``rob_commit_ready`` and not a full queue.
 
 The cache answers each request exactly once, no earlier than two cycles after
 it, in any order. The block selects the doubleword by paddr[3] (bits [63:0]
@@ -576,7 +596,7 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
      - CTRL
      - RW
      - 0x0000_0100
-     - [0] FILTER_BYPASS: hold every flagged load; [1] CLEAR: write 1 to start a clear of both filters, reads 0; [8:4] URGENT_WAIT: cycles that the head re-execution request waits before it takes the read port from load pipe 2, 1 to 31, reset 16, a write of 0 loads 16
+     - control fields, in the table below
    * - 0x08
      - STATUS
      - RO
@@ -638,6 +658,45 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
      - 0
      - cache reads sent as urgent
 
+.. list-table:: CTRL fields
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0
+     - FILTER_BYPASS
+     - RW
+     - 0
+     - hold every flagged load
+   * - 1
+     - CLEAR
+     - W
+     - 0
+     - write 1 to start a clear of both filters; reads 0
+   * - 2
+     - URGENT_STALL
+     - RW
+     - 0
+     - release 1.5: the head re-execution request is also urgent after a cycle in which it waited with ``rob_commit_ready`` low (see Re-execution and the cache port); reads 0 and ignores writes in releases 1.0 to 1.4
+   * - 3
+     - 
+     - RO
+     - 0
+     - reserved
+   * - 8:4
+     - URGENT_WAIT
+     - RW
+     - 16
+     - cycles that the head re-execution request waits before it takes the read port from load pipe 2, 1 to 31; a write of 0 loads 16
+   * - 31:9
+     - 
+     - RO
+     - 0
+     - reserved
+
 Outside the last data cycle of a read that ends with OKAY, ``ahb_hrdata``
 keeps its value: the data of the last such read, or zero after a fabric reset.
 
@@ -653,11 +712,16 @@ and the slave's ready register before the transfer ends. A synchronizer that
 resolves late only moves the access later and the end of the transfer later
 still.
 
-A CTRL write sets FILTER_BYPASS and URGENT_WAIT together. URGENT_WAIT takes
-the written value from 1 to 31 as it is, and a written 0 loads 16, so that
-software that writes zeros in bits 8:4 when it sets FILTER_BYPASS or CLEAR
-keeps the wait of 16 cycles. A read returns the value in use. Bits 3:2 and
-31:9 read 0 and ignore writes.
+A CTRL write sets FILTER_BYPASS, URGENT_STALL and URGENT_WAIT together.
+URGENT_WAIT takes the written value from 1 to 31 as it is, and a written 0
+loads 16, so that software that writes zeros in bits 8:4 when it sets
+FILTER_BYPASS or CLEAR keeps the wait of 16 cycles. A read returns the value
+in use. Bit 3 and bits 31:9 read 0 and ignore writes.
+
+Releases 1.0 to 1.4 ignore writes to CTRL[2]. From release 1.5 on, software
+that writes ones to reserved bits (0xFFFF_FFFD, for example, which reads back
+as 0x0000_01F5) sets URGENT_STALL, and it must write bit 2 as 0 to keep the
+arbitration of release 1.1.
 
 Counters count modulo 2^32. A write to a counter sets it to zero, whatever the
 data. An event in the cycle of that write is lost. Writes to ID, STATUS and SSN
@@ -680,7 +744,7 @@ A core reset (``rst_n`` low) alone:
 
 - empties the queue, the re-execution queue and the write buffers, and
   returns ``ssn_now``, ``ssn_committed`` and the counters to zero and CTRL to
-  its reset value (URGENT_WAIT 16),
+  its reset value (URGENT_WAIT 16, FILTER_BYPASS and URGENT_STALL 0),
 - drops every pending verdict, result and cache request, and every response
   that arrives during it,
 - holds ``alloc_ready``, ``wbN_ready``, ``stc_ready`` and

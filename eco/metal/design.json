@@ -76,8 +76,7 @@
       "+test=resets",
       "+test=registers",
       "+test=corners",
-      "+test=urgency",
-      "+test=stall"
+      "+test=urgency +stall"
     ]
   },
   "spec": "doc/interface.rst",
