@@ -1118,9 +1118,15 @@ signoff-spare:
 	$(MAKE) signoff-level RUN_CONFIG=$(SPARE_SIGNOFF_CONFIG) RUN_DIR=$(SPARE_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(SPARE_SIGNOFF_FLAGS)" $(SPARE_MAKE_ARGS)
 
+# The fix's own checks beside those of every layout: the assignment against
+# both netlists, all thirteen bench runs with the model's replays, and the
+# mutants of the stall term, each with its selftest.
 signoff-metal:
+	status=0; \
 	$(MAKE) signoff-level RUN_CONFIG=$(METAL_SIGNOFF_CONFIG) RUN_DIR=$(METAL_SIGNOFF_DIR) \
-	  RUN_FLAGS="$(METAL_SIGNOFF_FLAGS)" $(METAL_MAKE_ARGS)
+	  RUN_FLAGS="$(METAL_SIGNOFF_FLAGS)" $(METAL_MAKE_ARGS) || status=1; \
+	$(MAKE) -k metal-map-check metal-map-selftest metal-bench metal-mutants metal-mutants-selftest || status=1; \
+	exit $$status
 
 signoff-level:
 	@mkdir -p $(PNR_LOG_DIR)
