@@ -493,7 +493,9 @@ found.
      - medium
      - The term follows ``rob_commit_ready`` low in the cycle before, one
        existing register net.
-     - ``+test=stall``, with stalls that end at 15 busy slots and below
+     - the stall test (``+test=stall`` in ``make metal-bench``, and after
+       the urgency test in the sign-off's ``+test=urgency +stall``), with
+       stalls that end at 15 busy slots and below
    * - T4
      - A change in 1.1's style (``{ahb_hwdata[8:4], ahb_hwdata[2:0]}``)
        renumbers the held request and its captured copy. Five fabric-clock

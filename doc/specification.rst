@@ -1498,3 +1498,22 @@ gates lie on it. The new load on ``net1635`` (one pin at 1.3 um) takes
 ``NAND2xp5`` and ``INVxp33``) drive those nets, and leave more than 320 ps.
 No pin of the fix exceeds the slew, capacitance or fanout limits in the
 estimate. The sign-off run of the fix replaces these figures.
+
+Routing and frozen layers
+"""""""""""""""""""""""""
+
+The fix stage routes the 26 nets that gain a pin on M2 to M5 with every
+other net held as fixed metal, and cuts the wiring of the 8 nets that only
+lose a pin (the two old sources and the six tie nets) back to the pins that
+they keep, on M2 to M5 alone. The sign-off's frozen comparison holds M6 to
+M9 and the vias V5 to V8 whole. M1 cannot be held: every pin of a cell is on
+M1, so each V1 via that the router lands on a pin, and each that the cut
+removes, adds or removes a via landing there, although no M1 wire changes.
+The first fix run showed this (run record "The metal-only fix"), and the
+comparison was set to the layers above M5.
+
+The old wait-done branch of ``_13138_`` to the moved pin ran on M6 from
+x = 85.6 to 115.7 um. To keep M6 and V5 whole, only its part near the pin is
+cut, and about 30 um of unloaded M4 to M6 wire stays on that net. It loads
+the net's driver with its capacitance and has no other effect (the net's
+paths keep +328 ps of setup and +142 ps of hold).

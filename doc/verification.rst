@@ -559,6 +559,57 @@ spare check (``make check-spares``) holds their structure to the insertion
 report, and fails on a spare moved by one site, a gate input taken off its
 tie net, a spare removed and a missing layout.
 
+Metal-only fix
+--------------
+
+Release 1.5 adds CTRL[2] URGENT_STALL to 1.1's function as a metal-only fix
+on the spare base. Its model, bench and test changes are patches of their
+own in ``eco/metal/``, applied after the ECO's to the fix's source copy
+(``build/metal/src``), so that the locked files of 1.1 stay as they are.
+
+- The model stores bit 2 on every CTRL write, returns it on a CTRL read,
+  clears it at a core reset, and makes the head request urgent after a
+  waiting cycle with ``rob_commit_ready`` low while the bit is set. Its
+  self-test expects 0x1F5 after a write of 0xFFFF_FFFD.
+- The bench tracks bit 2 of every CTRL write that its AHB-Lite monitor sees,
+  a write cut by a fabric reset included, and its CTRL reads expect it. The
+  urgent checker fails a read sent as urgent that neither rule allows, and a
+  read that the stall rule makes due but that is not sent. The registers
+  run clears the bit before its traffic part, and the traffic runs keep it
+  clear.
+- The stall test runs one program of 400 loads (70% flagged) twice from the
+  same random state, first with the bit clear and then set, with
+  FILTER_BYPASS holding every flagged load, load pipe 2 requesting every
+  cycle and URGENT_WAIT at 31. It then writes the bit 30 times in crowded
+  traffic with squashes, cuts 23 CTRL writes by a fabric reset, and checks
+  that a core reset clears the bit. It fails unless the bit shortens the
+  commit stalls, the stall rule sends urgent reads only with the bit set,
+  and stalls end at 16 busy slots, at 15 with nothing in flight and at
+  fewer with loads in flight.
+
+The sign-off takes at most twelve runs, so the stall test runs after the
+urgency test in ``+test=urgency +stall``, from a core reset; ``+test=urgency``
+alone is 1.1's run. ``make metal-bench`` runs all thirteen apart with the
+model's replays. In the combined run the stall test gave 8,576 commit-stall
+cycles with the bit clear against 499 with it set, and 284 urgent reads by
+the stall rule (FIGURE lines ``stall_*``).
+
+The sign-off's mutant draw on the fix's source put no mutant on the new term
+(28 of 30 and 20 of 20 caught, mutants 17 and 26 surviving as in 1.1), so
+``make metal-mutants`` applies three mutants of the term to a copy of the
+source (the term removed, ``rob_commit_ready`` inverted, the bit ignored)
+and needs the stall run to fail on each. All three are caught, and its
+selftest gives it a patch that changes only a comment, which the check
+reports as not caught. Further one-off probes on scratch copies (read-back
+of bit 2 missing, write data bit 2 not captured, the bit's core reset lost)
+were caught too; the lost reset only by the stall test's core-reset step.
+
+Weaknesses of the stall test: it classes a stall by the bench's bounds on
+the busy slots, so only 46 of the 129 stalls with the bit set are classed;
+commit takes at most two loads a cycle in it, so no flush verdict falls
+while the bit is set; and a squash in the cycle in which the stall rule
+fires is reached only by random squashes.
+
 What is not checked
 -------------------
 

@@ -95,6 +95,38 @@ saramacca_lq_eco,setup_slack_ns,0.029396
 saramacca_lq_eco,synth_cells,37628
 saramacca_lq_eco,timed_endpoints,36006
 saramacca_lq_eco,wire_length_um,392679
+saramacca_lq_metal,bench_check_rate,2.015
+saramacca_lq_metal,bench_check_rate_random,1.357
+saramacca_lq_metal,bench_commit_peak,3
+saramacca_lq_metal,bench_commit_rate,2.721
+saramacca_lq_metal,bench_cycles,16256
+saramacca_lq_metal,bench_flush_latency,3
+saramacca_lq_metal,bench_reexec_rate,1
+saramacca_lq_metal,bench_stall_commit_stalled_clear,8576
+saramacca_lq_metal,bench_stall_commit_stalled_set,499
+saramacca_lq_metal,bench_stall_program_clear,9320
+saramacca_lq_metal,bench_stall_program_set,1006
+saramacca_lq_metal,bench_stall_stretches_15,16
+saramacca_lq_metal,bench_stall_stretches_16,10
+saramacca_lq_metal,bench_stall_stretches_in_flight,20
+saramacca_lq_metal,bench_stall_urgent_reads,284
+saramacca_lq_metal,bench_verdict_latency,5
+saramacca_lq_metal,bench_writeback_peak,3
+saramacca_lq_metal,bench_writeback_rate,2.004
+saramacca_lq_metal,bench_writeback_rate_random,2.037
+saramacca_lq_metal,cell_area_um2,7092.88
+saramacca_lq_metal,core_area_um2,14651.2
+saramacca_lq_metal,die_area_um2,14929.9
+saramacca_lq_metal,excepted_endpoints,306
+saramacca_lq_metal,exceptions,16
+saramacca_lq_metal,hold_slack_ns,0.010933
+saramacca_lq_metal,max_delays_ns,1.176
+saramacca_lq_metal,period_ns,1.176
+saramacca_lq_metal,power_mw,61.3515
+saramacca_lq_metal,setup_slack_ns,0.051323
+saramacca_lq_metal,synth_cells,37131
+saramacca_lq_metal,timed_endpoints,36206
+saramacca_lq_metal,wire_length_um,398367
 saramacca_lq_spare,bench_check_rate,2.015
 saramacca_lq_spare,bench_check_rate_random,1.357
 saramacca_lq_spare,bench_commit_peak,3
