@@ -1118,10 +1118,11 @@ signoff-spare:
 	$(MAKE) signoff-level RUN_CONFIG=$(SPARE_SIGNOFF_CONFIG) RUN_DIR=$(SPARE_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(SPARE_SIGNOFF_FLAGS)" $(SPARE_MAKE_ARGS)
 
-# The fix's own checks beside those of every layout: the assignment against
-# both netlists, all thirteen bench runs with the model's replays, and the
-# mutants of the stall term, each with its selftest.
-signoff-metal:
+# The fix's source copy and synthesis, which its sign-off reads, and its own
+# checks beside those of every layout: the assignment against both netlists,
+# all thirteen bench runs with the model's replays, and the mutants of the
+# stall term, each with its selftest.
+signoff-metal: metal-synth
 	status=0; \
 	$(MAKE) signoff-level RUN_CONFIG=$(METAL_SIGNOFF_CONFIG) RUN_DIR=$(METAL_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(METAL_SIGNOFF_FLAGS)" $(METAL_MAKE_ARGS) || status=1; \
