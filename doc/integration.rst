@@ -480,7 +480,10 @@ load SS, TT and FF in one session and take the register whose early and late
 arrivals, and the spread between them, lie nearest those of the flow's pin at
 each corner. The spread matters because a timer that gives no common-path
 credit on a reference pin launches an input on the late arrival of the
-reference and captures an output on its early one.
+reference and captures an output on its early one. The arrivals read in that
+session are those of a session with one corner. On the layout of the
+metal-only fix (metal-B) they agreed within 0.0001 ps at every pin of both
+clock trees, read from the checkpoint or from ``final.v``.
 
 On the final layout built from commit 178c3ea, both modes take these pins:
 
@@ -546,10 +549,26 @@ output no longer depends on the pin. Setup WNS came to 37.59 / 37.48 ps at SS,
 
 Some points stay open:
 
-- The largest offset leaves 0.15 ps of the tolerance. The early and late
-  arrivals at the flow's own pin stray by up to 0.9 ps from their means, and a
-  different register is taken at each corner. On another layout no single pin
-  may stay within 1 ps, and the check will then fail.
+- The largest offset leaves 0.15 ps of the tolerance here and 0.04 ps on the
+  spare base's final layout. On the metal-only fix (metal-B) the check fails,
+  because the best register lies 1.25 ps off. The flow takes its pin by the
+  midpoint of the arrivals alone, so the spread at that pin is left to chance.
+  Among the 3,421 registers within 3 ps of the mean at every corner it has a
+  standard deviation of 1.35 ps at SS and 0.86 ps at FF. On metal-B the flow's
+  pin lies 1.8 ps below the average spread at SS and 1.2 ps above it at FF.
+  The worst path of every class there runs from ``lp2_req_valid`` to
+  ``dc_rx_valid`` and sees the whole spread, so the hand-off file's setup and
+  hold WNS differ by 1.24 ps at SS and 1.25 ps at FF (in shift mode, setup
+  only on the paths to outputs). The fix moved no clock arrival by more than 0.2 ps, yet the flow's
+  pin at FF changed to a register with a 1.4 ps wider spread, and the flow's
+  own setup WNS at FF fell by 1.40 ps on that path, whose delay did not change.
+- No pin of the clock trees comes nearer on metal-B, buffer and clock gate
+  pins included, nor a separate pin for the input and the output budgets.
+  Separate pins for the ``-max`` and ``-min`` budgets would pass in the
+  router's timer (0.23 ps), but OpenSTA keeps only the last reference pin given
+  for a port and times both budgets from it. Such a file would mean different
+  things to different readers, so the files keep one pin a clock and the miss
+  stays open.
 - OpenSTA passes no rising edge through the kit's ICG cells while
   ``scan_en`` holds them open. In shift mode it leaves the registers behind
   every clock gate untimed, 7,415 endpoints with the flow's file at SS. The
