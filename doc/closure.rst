@@ -278,6 +278,38 @@ Every class above holds for the base with these differences:
 - The cells and macros fill 61.8% of the core against the utilization
   check's bound of 62%, and the drop on the worse rail is 2.15% (est.).
 
+Release 1.5: the metal-only fix
+-------------------------------
+
+The fix adds CTRL[2] URGENT_STALL on the base's routed layout with 15 spare
+cells and new wiring on M2 to M5 (run record "The metal-only fix"). Two fix
+runs and one bench run closed it:
+
+- metal-A rewired the spares and routed the changed nets with no router
+  violation and no net rerouted outside the change, and passed equivalence
+  at once. Its frozen comparison failed on M1, where every new or removed V1
+  via lands on a cell pin, so the frozen layers became M6 to M9 and V5 to
+  V8. Its crossing check failed on the held bit, whose spare flop does not
+  carry the held request's register name, so the fix's configuration lists
+  it by the spare's name.
+- The sign-off's design check allows twelve bench runs, so the stall test
+  runs after the urgency test in one run.
+- metal-B rebuilt metal-A's final DEF at eight layout threads and was signed
+  off with ``--record`` on commit 37fe563 and with ``--release`` in a clean
+  run of commit 5694b8b (SIGNOFF PASS, 31 passed, goals 15 of 15, record 34 of 34), after the release run of commit
+  c6246f6 had rebuilt the same final DEF files of all six configurations and
+  passed 1.0 to 1.4.
+
+Every class above holds for the fix as for the base. The worst setup at SS
+(+51.3 ps, the arbiter's input-to-output path) and hold at FF (+10.9 ps)
+are the base's, so the fix used none of the 40 ps and 5 ps that the base
+keeps. Its new paths keep at least +14.3 ps of hold at FF (``ahb_hwdata[2]``
+into its spare flop, through the spare port buffer and two gates) and at
+least +189 ps of setup at SS. No cell was added, removed, resized or moved,
+and 34 nets were routed again, the count planned. The fix's hand-off
+constraints time 1.25 ps from the flow's at SS and FF, beyond the 1 ps of
+their check, which stays pending (integration notes, hand-off constraints).
+
 Release 1.3: the compact derivative
 -----------------------------------
 

@@ -709,3 +709,33 @@ Results
        rebuilt the final DEF files of 1.0, the ECO, the grade and the
        derivative unchanged (sha-256 150d1792, fceeafde, 1e134adb, fdff548c)
        and the base's as spare-C's (665474b5).
+   * - T1
+     - The changed cones take 15 spares of their own masters, with no cell
+       placed: ``cells_added``, ``cells_removed``, ``cells_resized`` and
+       ``cells_moved`` are 0 and ``nets_rerouted`` is 34 against its goal
+       of 34 in metal-B's recording run on commit 37fe563 and in the
+       release run. The spare check with the assignment passed on the
+       fix's final DEF and failed, as it must, on a used flop left on its
+       tie net, an unused gate input on the next group's tie net, the
+       base's own final DEF and a missing assignment.
+   * - T2
+     - In the recording run the sign-off's twelve runs passed on the fix's
+       source, the registers run among them, and ``make metal-bench`` passed
+       all thirteen runs with the model's replays and its self-test, which
+       expects 0x1F5 after a write of 0xFFFF_FFFD.
+   * - T3
+     - The stall test saw stalls end at 16 busy slots (10), at 15 with
+       nothing in flight (16) and at fewer with loads in flight (20). With
+       the bit set the same traffic stalled commit for 499 cycles against
+       8,576 with it clear, and the stall rule sent 284 urgent reads.
+   * - T4
+     - The netlist difference found three new registers and two changed end
+       points and nothing else, and the sign-off proved the final netlist
+       equal to the fix's synthesis (6 of 6 items) and matched it with the
+       RTL, with every register of 1.4 under its own name.
+   * - T5
+     - CI passed with the fix's lock, design and bench in the base's chain
+       and the assignment's check on the base's placed layout, on a clean
+       clone of commit 37fe563 in 1,611 s beside the fix's recording run,
+       above the 20-minute aim, which stays; with 1.4's chains it had taken
+       1,423 s alone (commit e6069a9).

@@ -1,6 +1,112 @@
 Saramacca-LQ release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is the first metal-only fix on the spare base of release 1.4. It
+adds CTRL[2] URGENT_STALL: with the bit set, the head re-execution request
+is also urgent in every cycle that follows one in which ``rob_commit_ready``
+was low, whatever its wait, so software can keep a long URGENT_WAIT for
+ordinary traffic and still drain a crowded queue at once when commit is held
+back. The bit reads and writes, is 0 after a core reset, and CTRL's reset
+value stays 0x0000_0100. With the bit clear the block behaves as 1.1, cycle
+for cycle. The change is made on the base's routed layout with 15 of its
+spare cells and new wiring on M2 to M5: no cell is placed, moved, removed or
+resized, and the outline, pins, LEF footprint, clock tree, power grid and
+M6 to M9 are the base's. The fix has a sign-off configuration of its own,
+which includes 1.1's locked limits and holds its layout to the base's final
+DEF. The release run built all six configurations from a clean clone of
+commit c6246f6 with an empty build folder and eight layout threads (``make
+signoff`` with ``--release`` for the fix, the base, the derivative, the grade
+and the ECO, then ``make views``). The final DEF files of 1.0 to 1.4 came out
+the same files as in their releases and the fix's as metal-B's, and the
+sign-off passed 1.0 to 1.4 (``SIGNOFF PASS saramacca_lq: 30 passed`` with record 26 of 26, and ``31 passed`` with ``--release`` for the ECO, the grade, the derivative and the base, record 26 of 26 each). The fix's own sign-off in that run
+stopped at its first checks, because ``make signoff`` had not built the fix's
+source copy and synthesis, which it reads. With that prerequisite added
+(commit 5694b8b), a clean clone with an empty build folder built the base and
+the fix again (``make metal-views``, the same final DEF files) and signed off
+the fix with ``--release`` (``SIGNOFF PASS saramacca_lq_metal: 31 passed``; lock, rebuilt, frozen 15 of 15, goals 15 of 15 and record 34 of 34). One own check of the fix is pending:
+its hand-off constraints time 1.25 ps from the flow's, beyond the check's
+1 ps (integration notes, hand-off constraints).
+
+Software note
+~~~~~~~~~~~~~
+
+Release 1.1 ignored writes to CTRL[2]. On 1.5 a CTRL write sets
+FILTER_BYPASS, URGENT_STALL and URGENT_WAIT together, so software that
+writes ones to reserved bits of CTRL now sets URGENT_STALL, and a CTRL read
+returns it (0x1F5 after a write of 0xFFFF_FFFD, where 1.1 read 0x1F1). Bit 3
+and bits 31:9 still read 0 and ignore writes.
+
+Delivered
+~~~~~~~~~
+
+- The RTL, model and bench patches of the bit in ``eco/metal/``, applied
+  after the ECO's to a source copy of its own (``build/metal/src``); the
+  stall test, run after the urgency test in the sign-off's twelve runs and
+  alone in ``make metal-bench``; three mutants of the new term, all caught
+  (``make metal-mutants``).
+- The netlist difference against the base, the changed cones mapped onto
+  the spare masters and each cell assigned to a spare (``make metal-map``,
+  committed as ``eco/metal/spares.txt``), with its check against both
+  netlists and a timing estimate before the first fix run
+  (``make metal-estimate``).
+- The fix stage on the base's final database (``flow/metal_fix.tcl``,
+  ``flow/metal_route.tcl``, ``flow/metal_merge.tcl``,
+  ``scripts/prune_def.py``), which rewires the spares, cuts back the nets
+  that lose a pin and routes the nets that gain one with every other net
+  held.
+- The spare check with the assignment (used spares connected as it says,
+  every other spare as the base left it) and its bad inputs, and the
+  assignment's check on the base's placed layout in CI.
+- Its sign-off configuration, make targets (``make metal-*``), hand-off
+  views with the LEF and Liberty models committed in ``views/metal``, the
+  plan in the specification, the review rows T1 to T5 and the run record.
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             1.5, the metal-only fix (est. = rests on the
+                                 macros' typical view)
+===============================  ==============================================
+change                           15 spares in 6 groups (3 ``SDFHx1``, 5
+                                 ``OAI22xp5``, 2 ``BUFx4``, 2 ``NAND2xp5``, 2
+                                 ``NOR2xp33``, 1 ``INVx2``), 30 tie pins cut,
+                                 2 pins moved, 12 new nets
+frozen                           0 cells added, removed, resized or moved; 34
+                                 nets routed again (goal 34); placement, clock
+                                 tree, base layers, M6 to M9 and V5 to V8 as
+                                 the base's
+layers changed                   M2 to M5, V1 to V4, and V1 landings on M1
+                                 pins
+setup WNS, func SS / TT / FF     +51.3 / +78.6 / +93.3 ps, TNS 0 (base's)
+hold WNS, SS / TT / FF           +37.8 / +22.7 / +10.9 ps (base's)
+new paths                        hold at FF at least +14.3 ps
+                                 (``ahb_hwdata[2]``), setup at SS at least
+                                 +189 ps
+spare coverage after the fix     1,440 function cells farther than 20 um from
+                                 an unused complete group, farthest 36.8 um
+static IR drop                   2.15% (est.)
+power, workload at TT            61.4 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+coverage                         98.2% lines, 96.7% branches
+mutants                          28 of 30, 20 of 20; 3 of 3 of the new term
+stall test                       8,576 commit-stall cycles with the bit clear,
+                                 499 set; 284 urgent reads by the stall rule
+===============================  ==============================================
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- CTRL[2] is URGENT_STALL (see the software note), and ``ahb_hwdata[2]`` is
+  read and timed against ``hclk`` in the Liberty models.
+- ``make signoff`` builds and signs off six configurations. CI's fourth
+  chain runs the fix's lock, design and bench checks in place of the
+  base's, and checks the fix's assignment on the base's placed layout.
+- The base's spare groups 19, 22, 26, 32, 41 and 42 are partly used.
+
 Release 1.4
 -----------
 

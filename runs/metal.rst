@@ -121,6 +121,36 @@ at SS, ``lp2_req_valid`` to ``dc_rx_valid`` at FF). The new paths keep
 stage's own report, so the fix used none of the 40 ps and 5 ps that the base
 keeps.
 
+Release run
+-----------
+
+The release run of commit c6246f6 (clean clone, empty build folder, eight
+layout threads, ``make signoff`` with six sign-off runs of three jobs side by
+side, ``--release`` for all but 1.0) rebuilt the final DEF files of all six
+configurations as before (1.0 150d1792, the ECO fceeafde, the grade 1e134adb,
+the derivative fdff548c, the base 665474b5, the fix ffd55be4) and passed 1.0 to 1.4 (``SIGNOFF PASS saramacca_lq: 30 passed``, and ``31 passed`` with ``--release`` for the ECO, the grade, the derivative and the base, record 26 of 26 each).
+The fix's own sign-off in that run failed at once:
+
+::
+
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/metal/synth/saramacca_lq.v
+   FAIL  design       2 of 4 items passed, 0 s
+           fail files: 22 named files do not exist: build/metal/src/rtl/lq_pkg.sv, ...
+
+``make signoff`` builds the layouts, and the fix's layout needs only the
+committed assignment, so nothing had built the fix's source copy and
+synthesis, which its sign-off reads; the development tree still held them
+from the mapping. ``make signoff-metal`` now builds them first (commit
+5694b8b). That run was stopped, and a clean clone of 5694b8b with an empty
+build folder built the base and the fix again (``make metal-views``, the same
+final DEF files) and signed off the fix with ``--release`` at three jobs
+beside the other five runs: ``SIGNOFF PASS saramacca_lq_metal: 31 passed`` (frozen 15 of 15, goals 15 of 15, record 34 of 34). Its LEF and Liberty models equal the committed ones byte for byte.
+
+The six runs side by side took 48 GB of the machine's 47 GB in their first
+checks, each run's own process holding about 4.5 GB, and a 24 GB swap file
+was added during the run (9 GB of it used at most).
+
 Not checked in these runs: a metal-only fix was not simulated at gate level
 with the layout's delays, and the stall term's effect on the workload's
 figures is nil by construction, since the traffic runs keep the bit clear.

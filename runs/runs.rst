@@ -244,6 +244,31 @@ outline.
      - 46,147
      - 7,093
      - :doc:`spare`
+   * - metal-A
+     - c507b53
+     - GDS of the fix, sign-off without the function checks (frozen failed
+       on M1's via landings, then crossings on the held bit)
+     - +51.3
+     - 0
+     - not read
+     - +10.9
+     - none
+     - 0, 0 router markers
+     - 46,147
+     - 7,093
+     - :doc:`metal`
+   * - metal-B
+     - 37fe563
+     - GDS of the fix, whole sign-off with ``--record`` on 37fe563 and with ``--release`` on 5694b8b (SIGNOFF PASS)
+     - +51.3
+     - 0
+     - +756.5
+     - +10.9
+     - none
+     - 0, 0 router markers
+     - 46,147
+     - 7,093
+     - :doc:`metal`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -266,7 +291,10 @@ ports and pin order; compact-A is its one run and release 1.3 (record
 :doc:`compact`). The spare base of release 1.4 is a layout of its own of the
 1.1 RTL at 850 MHz on 1.0's outline and pins with groups of spare cells;
 spare-A to spare-C are its runs, and spare-C is release 1.4 (record
-:doc:`spare`). Its rows give hold at FF.
+:doc:`spare`). Its rows give hold at FF. The metal-only fix of release 1.5
+changes the base's final layout by metal and vias alone; metal-A and metal-B
+are its runs, with no overflow column of their own since only the changed
+nets are routed, and metal-B is release 1.5 (record :doc:`metal`).
 
 Bench and model runs that decided something:
 
