@@ -737,5 +737,6 @@ Results
      - CI passed with the fix's lock, design and bench in the base's chain
        and the assignment's check on the base's placed layout, on a clean
        clone of commit 37fe563 in 1,611 s beside the fix's recording run,
-       above the 20-minute aim, which stays; with 1.4's chains it had taken
-       1,423 s alone (commit e6069a9).
+       above the 20-minute aim, which stays, and on a clean clone of commit
+       ee31bc8 in 1,002 s with only the fix's last own checks beside it,
+       within the aim.

@@ -163,6 +163,10 @@ budgets would pass in the router's timer but read differently in OpenSTA
 
 Open, none of which the sign-off judges as failing:
 
+- release 1.5 was signed off in two clean runs, 1.0 to 1.4 in that of
+  commit c6246f6 and the fix in that of commit 5694b8b, because the first
+  run's `make signoff` had not built the fix's source copy and synthesis;
+  both rebuilt the fix's final DEF as metal-B's;
 - after the fix, 1,440 function cells lie farther than 20 um from an
   unused complete spare group (the farthest 36.8 um, at the west edge),
   because five of the six groups that the fix uses are on the west side and
@@ -211,10 +215,11 @@ Open, none of which the sign-off judges as failing:
   setting the stage keeps the nearest of its candidate tree buffers, and the
   derivative was left so (no class suffers; the hold into those macros is at
   least 42 ps at FF); the base holds its leads within the bound;
-- CI takes 23.7 minutes alone on this machine (commit e6069a9) and took
-  26.9 minutes beside a sign-off run (commit 37fe563), above its 20-minute
-  aim; the four chains' early sign-offs keep the 15 cores busy for its last
-  8 minutes;
+- CI's time depends on what else the machine runs: 16.7 minutes on commit
+  ee31bc8, but 26.9 minutes beside a whole sign-off run (commit 37fe563) and
+  23.7 minutes alone on an earlier machine of this kind (commit e6069a9),
+  above the 20-minute aim; the four chains' early sign-offs keep the 15
+  cores busy for its last minutes;
 - the base's cells and macros fill 61.8% of its core routed, against the
   utilization check's bound of 62%, so a base with about 30 um² more of
   repair cells would fail that check;
@@ -274,11 +279,11 @@ The last three leave coverage and mutants to the first, whose RTL and bench
 are theirs but for the fix's bit. Each chain runs one step at a time, and the ci target gives each
 chain four layout threads and four sign-off jobs (`CI_PNR_THREADS`,
 `CI_SIGNOFF_JOBS`) on its command line alone, so that the four chains fit the
-machine's 15 cores and every default stays as it is. CI passed on a clean clone of commit 37fe563 with an
-empty HOME in 1,611 s (26.9 minutes) beside the fix's recording run, above
-the 20-minute aim; commit e6069a9 had taken 1,423 s (23.7 minutes) with no
-other job on the machine, the four early sign-offs that end the chains taking
-its last 8 minutes side by side. A trial with the first chain's function checks
+machine's 15 cores and every default stays as it is. CI passed on a clean clone of commit ee31bc8 with an
+empty HOME in 1,002 s (16.7 minutes), with only the last of the fix's own
+checks beside it, within the 20-minute aim; commit 37fe563 took 1,611 s
+(26.9 minutes) beside a whole sign-off run, and on an earlier machine of this
+kind commit e6069a9 took 1,423 s alone. A trial with the first chain's function checks
 as a fifth stream beside its flow, three threads and jobs each, took 1,406 s
 (commit b0a3e7f) and was dropped.
 
