@@ -151,7 +151,7 @@ functional ECO of 1.1, the 1.0 GHz grade, the compact derivative, the spare
 base and the metal-only fix with their own settings, stages and sign-off
 configurations, and the hand-off views of all six, each configuration's LEF
 checked against its own integration notes.
-In the release run of commit c6246f6 the sign-off passed 1.0 to 1.4 with the own checks of each: `SIGNOFF PASS saramacca_lq: 30 passed` (record 26 of 26), and `31 passed` for `saramacca_lq_eco`, `saramacca_lq_1ghz`, `saramacca_lq_compact` and `saramacca_lq_spare` with `--release` (lock, rebuilt, frozen, goals and record 26 of 26 each). In the clean run of commit 5694b8b it passed the fix: `SIGNOFF PASS saramacca_lq_metal: 31 passed` with `--release` (lock, rebuilt, frozen 15 of 15, goals 15 of 15 and record 34 of 34). The fix's own checks passed in its recording run on commit 37fe563 (`make signoff-metal`: the spare check with the assignment and its bad inputs, scan shift, X check, the assignment's check and proof, the thirteen bench runs, the mutants of the stall term), but for the hand-off constraints check.
+In the release run of commit c6246f6 the sign-off passed 1.0 to 1.4 with the own checks of each: `SIGNOFF PASS saramacca_lq: 30 passed` (record 26 of 26), and `31 passed` for `saramacca_lq_eco`, `saramacca_lq_1ghz`, `saramacca_lq_compact` and `saramacca_lq_spare` with `--release` (lock, rebuilt, frozen, goals and record 26 of 26 each). In the clean run of commit 5694b8b it passed the fix: `SIGNOFF PASS saramacca_lq_metal: 31 passed` with `--release` (lock, rebuilt, frozen 15 of 15, goals 15 of 15 and record 34 of 34). The fix's own checks passed in its recording run on commit 37fe563 and again in its release run (`make signoff-metal`: the spare check with the assignment and its bad inputs, scan shift, X check, the assignment's check and proof, the thirteen bench runs, the mutants of the stall term), but for the hand-off constraints check.
 
 Pending (`signoff/pending`): the fix's hand-off constraints time 1.25 ps
 from the flow's at SS and FF, beyond the 1 ps of their check. The flow takes
