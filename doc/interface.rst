@@ -317,8 +317,11 @@ its verdict, no request is on the pins and at least two re-execution slots are
 free. It is also high in the cycle after a cycle in which one to three loads
 are requested while every earlier requested load has its verdict, when the
 busy re-execution slots, the loads requested and two more add up to at most
-16. A slot is busy from its held verdict until its cache response has come
-back.
+16. A slot is busy from the cycle of its held verdict through the cycle of its
+cache response (in STATUS[20:16], from the cycle after the verdict through
+the cycle after the response). The slot of a removed load whose request was
+never sent stays busy until the requests of all older loads in the queue have
+been sent, and at most 16 cycles more.
 
 .. list-table:: Verdicts
    :header-rows: 1
@@ -341,7 +344,9 @@ back.
 
 An unflagged load always gets retire. A flagged load whose request is the
 only one taken in its cycle and in the two cycles before, while no verdict,
-re-execution or cache response is outstanding, is always checked. A flagged load gets retire only when
+re-execution or cache response is outstanding, is always checked, except the
+third flagged load of a three-load request whose three SSBF slots share one
+bank, which can be held without a check. A flagged load gets retire only when
 both of its filter stamps are not newer than its own stamp and its check could
 be made; otherwise it is held, or flushed when the re-execution queue is full.
 With ``FILTER_BYPASS`` set, every flagged load is held or flushed.
@@ -392,7 +397,8 @@ An invalidation presents a line whose contents may have been changed by
 another agent from that cycle on. It is taken in every cycle once the clear
 that follows a core reset has ended.
 
-Each event writes the stamp ``ssn_now + 1`` into its filter: store commits into
+Each event writes the stamp ``ssn_now + 1``, with ``ssn_now`` as it stood in
+the cycle before the filter write, into its filter: store commits into
 the store-sequence filter (SSBF) slot of their doubleword, invalidations into
 the invalidation-filter slot of their line. A store's stamp is formed after
 ``ssn_now`` has taken the store's own SSN, so it is always newer than that
@@ -425,15 +431,17 @@ A clear rewrites every word of both filters in a walk from word 0 up: the
 128 words of each SSBF bank and the 64 words of the invalidation filter (both
 copies at once). A clear starts:
 
-- in the first core cycle after a core reset, which ends at the third rising
-  ``clk`` edge after ``rst_n`` rises,
+- in the first core cycle after a core reset (the cycle that ends at the
+  third rising ``clk`` edge after ``rst_n`` rises),
 - in cycle t + 1 when a store commit taken in cycle t moves ``ssn_now``
-  across a multiple of 2\ :sup:`13`, and in cycle t + 2 when an allocation
-  taken in cycle t does,
+  into another block of 2\ :sup:`13` SSNs (bits 15:13 of ``ssn_now``
+  change), and in cycle t + 2 when an allocation taken in cycle t does,
 - in the cycle after the core side takes a CTRL write with CLEAR set (see
   Registers).
 
-A start while a clear runs begins both walks again from word 0.
+A start while a clear runs begins both walks again from word 0. Each walk
+writes its first word in the cycle after its start, except in the clear after
+a core reset, which writes it in its start cycle.
 
 Each SSBF bank writes one word per cycle, either the oldest stamp in its
 write queue or the clear's next word. The clear takes the write when the
@@ -441,7 +449,8 @@ queue is empty, and otherwise only in the eighth cycle after its previous
 word or its start, so store stamps get at least seven cycles in eight. The
 invalidation filter writes an invalidation's stamp in the cycle after the
 invalidation is taken, and the clear gets each of the remaining cycles. The
-clear after a core reset ignores invalidations.
+invalidation-filter walk of the clear after a core reset does not give way to
+invalidations.
 
 STATUS bit 0 (clear busy) is 1 from the cycle after a start up to the cycle
 in which the last of the three walks writes its last word, and 0 from the
@@ -457,11 +466,12 @@ The bounds follow from these rules:
   taken during it. Invalidations in every cycle hold it for as long as they
   last.
 - The clear after a core reset takes exactly 128 cycles, because no store can
-  be queued while the readies are low and invalidations are ignored.
-- A crossing of a multiple of 2\ :sup:`13` during a clear restarts it. A
-  clear whose last start is in cycle s therefore writes its last word no
-  later than cycle s + 1,024, as long as at least 64 of the cycles s to
-  s + 1,023 take no invalidation.
+  be queued while the readies are low and its invalidation-filter walk does not
+  give way to invalidations.
+- A move of ``ssn_now`` into another block of 2\ :sup:`13` SSNs during a
+  clear restarts it. A clear whose last start is in cycle s therefore writes
+  its last word no later than cycle s + 1,024, as long as at least 64 of the
+  cycles s to s + 1,023 take no invalidation.
 
 Checks against concurrent events
 --------------------------------
@@ -494,8 +504,9 @@ Correctness at commit
 Let a flagged load L write back value v with mask m, and let M be the memory
 contents of its bytes once every store with SSN up to L's stamp and every
 invalidation before L's commit request have taken effect. A retire verdict is
-given only when no such store or invalidation hit L's filter slots after L's
-allocation, so with M different from v in a masked byte L is held or flushed.
+given only when no such store in a cycle after L's allocation cycle, and no
+such invalidation from the second cycle after it, hit L's filter slots, so
+with M different from v in a masked byte L is held or flushed.
 A held load retires only when its re-execution matches, and that read is made
 once ``ssn_committed`` is not older than L's stamp. It therefore compares v with
 memory as it is at the read, which may legitimately equal v again (another
@@ -530,8 +541,8 @@ A request that a squash removes at the edge where it would turn urgent does
 not turn urgent, and its count of waited cycles starts again. The queue sees
 that a request has become sendable up to four cycles late after a held
 verdict, a store commit or a squash, because it learns of them through its own
-registers. A squash holds the next request back by one cycle even when it
-removes no queued request.
+registers. A waiting request that a squash does not remove can be sent in the
+cycle after the squash.
 
 A new URGENT_WAIT applies from the cycle after the write takes effect (see
 Registers). A request that is already waiting keeps the count of cycles it
@@ -646,12 +657,13 @@ answer arrives. IDLE and BUSY transfers get a zero-wait OKAY.
      - CNT_CLEAR
      - RW
      - 0
-     - filter clears started, the one after reset included
+     - cycles in which a filter clear starts, the one after reset included
    * - 0x30
      - CNT_WBWAIT
      - RW
      - 0
-     - write-backs that waited in a write buffer
+     - write-backs that entered a write buffer, counted as they enter, also when
+       a squash drops them later
    * - 0x34
      - CNT_URGENT
      - RW
@@ -702,8 +714,8 @@ keeps its value: the data of the last such read, or zero after a fabric reset.
 
 The core side takes each core-register access in one core cycle. That cycle
 begins no earlier than the fourth rising ``clk`` edge after the ``hclk`` edge
-that follows the address phase, and it ends before the ``hclk`` edge that
-lies four edges before the edge that ends the transfer. A read returns the
+that ends the first cycle of the data phase, and it ends before the ``hclk``
+edge that lies four edges before the edge that ends the transfer. A read returns the
 register's value in that cycle. A CTRL write takes effect at its end, so
 CTRL.CLEAR starts a clear in the next cycle (see Filter clear). The bounds
 follow from the crossing: the request toggle passes three ``clk`` flops and
@@ -712,7 +724,9 @@ and the slave's ready register before the transfer ends. A synchronizer that
 resolves late only moves the access later and the end of the transfer later
 still.
 
-A CTRL write sets FILTER_BYPASS, URGENT_STALL and URGENT_WAIT together.
+A CTRL write sets FILTER_BYPASS, URGENT_STALL and URGENT_WAIT together. A
+FILTER_BYPASS write applies to every flagged load requested in the core cycle
+of the access or later, and can apply to one requested in the cycle before.
 URGENT_WAIT takes the written value from 1 to 31 as it is, and a written 0
 loads 16, so that software that writes zeros in bits 8:4 when it sets
 FILTER_BYPASS or CLEAR keeps the wait of 16 cycles. A read returns the value
@@ -749,10 +763,12 @@ A core reset (``rst_n`` low) alone:
   that arrives during it,
 - holds ``alloc_ready``, ``wbN_ready``, ``stc_ready`` and
   ``rob_commit_ready`` low while in reset and after the release until the clear
-  that the reset starts has written zero into every filter word, keeps
-  ``lp2_req_grant`` high and ``dc_rx_valid`` low, and ignores invalidations
-  while in reset and during that clear (no load can be in the queue then, and
-  the clear must not be held off by invalidations in every cycle),
+  that the reset starts has written zero into every filter word, and raises
+  them together in the cycle that begins at the 132nd rising ``clk`` edge
+  after ``rst_n`` rises, keeps ``lp2_req_grant`` high and ``dc_rx_valid``
+  low, and ignores invalidations while in reset and may ignore or stamp them
+  during that clear (no load can be in the queue then, and the clear must not
+  be held off by invalidations in every cycle),
 - ends with ERROR a core-register access that the core has not answered
   before the fabric side sees the reset, or that starts during it; ``ID``
   still answers.

@@ -168,9 +168,9 @@ event instead:
 - A store commit writes ``ssn_now + 1`` into the SSBF slot of its doubleword,
   and an invalidation or eviction writes ``ssn_now + 1`` into the
   invalidation-filter slot of its line.
-- A load allocated before the event has a stamp that is not newer than
-  ``ssn_now``, so the event reads as newer and the load is held if it is
-  flagged. A load allocated after the event executes after it, and at worst is
+- A load allocated at least one cycle before a store commit, or two cycles
+  before an invalidation, has a stamp that is not newer than ``ssn_now``, so
+  the event reads as newer and the load is held if it is flagged. A load allocated after the event executes after it, and at worst is
   re-executed without need. A load that read the cache before an event is never
   missed. Every error of this scheme is toward an extra re-execution.
 - A store older than a load but not yet committed leaves no stamp. A check
@@ -189,7 +189,8 @@ A stale stamp that reads wrongly always reads as newer, so the filters are
 correct without a clear. A background clear keeps such re-executions rare:
 
 - It starts after every core reset, on a write of CTRL.CLEAR, and whenever
-  ``ssn_now`` crosses a multiple of 2^13.
+  ``ssn_now`` moves into another block of 2^13 SSNs (bits 15:13 of
+  ``ssn_now`` change).
 - It rewrites every word of both filters with four copies of the stamp that an
   event in that cycle would write, so it never makes a stamp older.
 - The SSBF clear takes at least one write slot in eight in each bank, so it
@@ -539,7 +540,7 @@ Power grid
 layer       width (um)    pitch (um)  role
 ==========  ============  ==========  ========================================
 M1, M2      0.018         0.54        cell rails
-M5          0.12          5.12        straps; 1.28 um wide over the macros' M4 supply pins
+M5          0.12          5.12        straps; at a 1.28 um pitch over the macros' M4 supply pins
 M8          0.128         5.12        straps
 M9          1.6           10.24       straps, which are the block's supply pins
 ==========  ============  ==========  ========================================
