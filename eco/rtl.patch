@@ -202,7 +202,7 @@ index 99ed9ec..8d88d23 100644
    assign register_value[SSN_INDEX] = {ssn_committed, ssn_now};
    assign register_value[14] = '0;
 diff --git a/rtl/saramacca_lq.sv b/rtl/saramacca_lq.sv
-index 8c9d72f..acb361e 100644
+index 2e71da3..048de52 100644
 --- a/rtl/saramacca_lq.sv
 +++ b/rtl/saramacca_lq.sv
 @@ -132,6 +132,7 @@ module saramacca_lq
@@ -213,7 +213,7 @@ index 8c9d72f..acb361e 100644
  
    // ALLOCATION
    logic [3:0] alloc_write_valid;
-@@ -613,6 +614,7 @@ module saramacca_lq
+@@ -614,6 +615,7 @@ module saramacca_lq
      .request_valid(request_valid_reexec),
      .request_kept(request_kept),
      .lp2_req_valid(lp2_req_valid),
@@ -221,7 +221,7 @@ index 8c9d72f..acb361e 100644
      .lp2_req_grant(lp2_req_grant),
      .dc_rx_valid(dc_rx_valid),
      .request_sent(request_sent),
-@@ -715,6 +717,7 @@ module saramacca_lq
+@@ -716,6 +718,7 @@ module saramacca_lq
      .ssn_now(ssn_now),
      .ssn_committed(ssn_committed),
      .ctrl_filter_bypass(filter_bypass),

@@ -17,8 +17,7 @@ module lq_alloc
 
   // SQUASH
   input  logic squash_pin,
-  input  logic squash_valid,
-  input  index_t squash_index,
+  input  index_t squash_pin_index,
 
   // RELEASE
   input  index_t release_pointer,
@@ -98,14 +97,19 @@ module lq_alloc
   end
 
   // OCCUPANCY
+  // A squash on the pins sets the count and the tail at the end of its own cycle and drops the
+  // group taken with it. The count after it is measured from the release pointer of the next
+  // cycle, so the late index meets one subtraction.
   logic [7:0] count_base;
+  index_t release_next;
   logic [7:0] count_after_squash;
   logic [7:0] count_next;
   logic [4:0] room_for;
   logic ready_next;
 
   assign count_base = count_q - {6'd0, release_count};
-  assign count_after_squash = {1'b0, index_distance(squash_index, release_pointer, LQ_DEPTH)} - {6'd0, release_count};
+  assign release_next = index_add(release_pointer, 3'(release_count), LQ_DEPTH);
+  assign count_after_squash = {1'b0, index_distance(squash_pin_index, release_next, LQ_DEPTH)};
 
   always_comb begin
     for (int step = 0; step < 5; step++) begin
@@ -113,15 +117,8 @@ module lq_alloc
     end
   end
 
-  always_comb begin
-    if (squash_valid) begin
-      count_next = count_after_squash;
-      ready_next = (count_after_squash <= (DEPTH - 8'd4)) & init_done & ~squash_pin;
-    end else begin
-      count_next = count_base + {5'd0, accept_count};
-      ready_next = room_for[accept_count] & init_done & ~squash_pin;
-    end
-  end
+  assign count_next = squash_pin ? count_after_squash : count_base + {5'd0, accept_count};
+  assign ready_next = room_for[accept_count] & init_done & ~squash_pin;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -133,10 +130,10 @@ module lq_alloc
     end else begin
       ready_q <= ready_next;
       count_q <= count_next;
-      a0_valid_q <= accept & {4{~squash_valid}};
+      a0_valid_q <= accept & {4{~squash_pin}};
       a0_start_q <= tail_q;
-      if (squash_valid) begin
-        tail_q <= squash_index;
+      if (squash_pin) begin
+        tail_q <= squash_pin_index;
       end else begin
         tail_q <= tail_step[accept_count];
       end
@@ -158,13 +155,10 @@ module lq_alloc
   end
 
   // NEWEST STAMP
-  logic [3:0] a0_live;
   ssn_t youngest_ssn;
   ssn_t load_ssn;
   ssn_t store_youngest;
   ssn_t ssn_next;
-
-  assign a0_live = a0_valid_q & {4{~squash_valid}};
 
   always_comb begin
     youngest_ssn = a0_ssn_q[15:0];
@@ -175,7 +169,7 @@ module lq_alloc
     end
   end
 
-  assign load_ssn = (a0_live[0] && newer(youngest_ssn, ssn_now_q)) ? youngest_ssn : ssn_now_q;
+  assign load_ssn = (a0_valid_q[0] && newer(youngest_ssn, ssn_now_q)) ? youngest_ssn : ssn_now_q;
 
   // A store moves ssn_now at the edge that ends its transfer cycle. Its SSN comes late from the
   // pins, so it gets one compare against the result of the loads.
@@ -193,12 +187,12 @@ module lq_alloc
   // OUTPUTS
   assign alloc_ready = ready_q;
   assign alloc_index = tail_q;
-  assign write_valid = a0_live;
+  assign write_valid = a0_valid_q;
   assign write_start = a0_start_q;
   assign write_ssn = a0_ssn_q;
   assign allocated_count = count_q;
   assign written_count = count_q - {5'd0, a0_count};
   assign ssn_now = ssn_now_q;
-  assign event_alloc = a0_live[0] ? a0_count : 3'd0;
+  assign event_alloc = a0_valid_q[0] ? a0_count : 3'd0;
 
 endmodule

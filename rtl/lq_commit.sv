@@ -42,8 +42,10 @@ module lq_commit
   logic squash_valid_q;
   index_t squash_index_q;
   index_t check_q;
+  logic check_lap_q;
   logic [LQ_DEPTH-1:0] check_onehot_q;
   index_t release_q;
+  logic release_lap_q;
   logic [LQ_DEPTH-1:0] release_onehot_q;
 
   // SQUASH PORT REGISTER
@@ -76,30 +78,41 @@ module lq_commit
   end
 
   // CHECK POINTER
+  // Each pointer carries a lap bit, so that equal check and release indices tell all loads
+  // requested from none.
   index_t check_step [4];
+  logic [3:0] check_lap_step;
   logic [LQ_DEPTH-1:0] check_rotated [4];
+  logic all_requested;
   logic check_beyond;
+  logic squash_lap;
 
   always_comb begin
     for (int step = 0; step < 4; step++) begin
       check_step[step] = index_add(check_q, 3'(step), LQ_DEPTH);
+      check_lap_step[step] = check_lap_q ^ (check_step[step] < check_q);
       for (int entry = 0; entry < LQ_DEPTH; entry++) begin
         check_rotated[step][entry] = check_onehot_q[(entry - step + LQ_DEPTH) % LQ_DEPTH];
       end
     end
   end
 
-  assign check_beyond = index_distance(check_q, release_q, LQ_DEPTH) > index_distance(squash_index_q, release_q, LQ_DEPTH);
+  assign all_requested = (check_lap_q != release_lap_q) & (check_q == release_q);
+  assign check_beyond = all_requested | (index_distance(check_q, release_q, LQ_DEPTH) > index_distance(squash_index_q, release_q, LQ_DEPTH));
+  assign squash_lap = release_lap_q ^ (squash_index_q < release_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       check_q <= '0;
+      check_lap_q <= 1'b0;
       check_onehot_q <= LQ_DEPTH'(1);
     end else if (squash_valid_q && check_beyond) begin
       check_q <= squash_index_q;
+      check_lap_q <= squash_lap;
       check_onehot_q <= index_decode(squash_index_q)[LQ_DEPTH-1:0];
     end else begin
       check_q <= check_step[accept_count];
+      check_lap_q <= check_lap_step[accept_count];
       check_onehot_q <= check_rotated[accept_count];
     end
   end
@@ -138,9 +151,11 @@ module lq_commit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       release_q <= '0;
+      release_lap_q <= 1'b0;
       release_onehot_q <= LQ_DEPTH'(1);
     end else begin
       release_q <= release_step[release_count];
+      release_lap_q <= release_lap_q ^ (release_step[release_count] < release_q);
       release_onehot_q <= release_rotated[release_count];
     end
   end

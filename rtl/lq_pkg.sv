@@ -73,6 +73,20 @@ package lq_pkg;
     squash_hit = valid & squashed(x, first, base, depth);
   endfunction
 
+  // A squash on the pins removes entry x, with base the oldest live entry. The late index meets
+  // two compares side by side rather than a subtraction.
+  function automatic logic squash_pin_hit(input logic valid, input index_t x, input index_t first, input index_t base);
+    logic from_base;
+    logic up_to_x;
+    from_base = first >= base;
+    up_to_x = first <= x;
+    if (x >= base) begin
+      squash_pin_hit = valid & from_base & up_to_x;
+    end else begin
+      squash_pin_hit = valid & (from_base | up_to_x);
+    end
+  endfunction
+
   // One-hot code of an index
   function automatic logic [127:0] index_decode(input index_t x);
     index_decode = 128'd1 << x;

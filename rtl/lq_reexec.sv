@@ -28,6 +28,8 @@ module lq_reexec
   input  logic [ADDR_WORD_WIDTH-1:0] fill_data,
 
   // SQUASH
+  input  logic squash_pin,
+  input  index_t squash_pin_index,
   input  logic squash_valid,
   input  index_t squash_index,
   input  index_t release_pointer,
@@ -149,6 +151,7 @@ module lq_reexec
 
   // REQUEST REGISTER
   logic request_valid_q;
+  logic request_live_q;                       // request_valid_q less a removal seen on the pins
   logic [SLOT_WIDTH-1:0] request_slot_q;
   logic [39:0] request_paddr_q;
   logic request_dropped_q;
@@ -160,6 +163,7 @@ module lq_reexec
   logic send_purge;
   logic request_removed;
   logic request_dropped;
+  logic request_next;
 
   assign request_removed = squash_hit(squash_valid, index_q[request_slot_q], squash_index, release_pointer, LQ_DEPTH);
   assign request_dropped = request_valid_q & ~request_sent & request_removed;
@@ -191,20 +195,41 @@ module lq_reexec
     send_pop = send_load | send_direct | send_skip;
   end
 
+  assign request_next = send_load | send_direct | (request_valid_q & ~request_sent & ~request_removed);
+
+  // REMOVAL ON THE PINS
+  // The request that the register holds in the next cycle is tested against the squash on the
+  // pins, each candidate beside the others, so that a removed request is never sent or urgent in
+  // the cycle after its squash. The registered squash still drops and releases it as before.
+  logic cut_current;
+  logic cut_head;
+  logic cut_direct;
+  logic request_cut;
+
+  assign cut_current = squash_pin_hit(squash_pin, index_q[request_slot_q], squash_pin_index, release_pointer);
+  assign cut_head = squash_pin_hit(squash_pin, index_q[head_slot], squash_pin_index, release_pointer);
+  assign cut_direct = squash_pin_hit(squash_pin, hold_index[INDEX_WIDTH-1:0], squash_pin_index, release_pointer);
+
+  always_comb begin
+    if (send_direct) begin
+      request_cut = cut_direct;
+    end else if (send_load) begin
+      request_cut = cut_head;
+    end else begin
+      request_cut = cut_current;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid_q <= 1'b0;
+      request_live_q <= 1'b0;
       request_dropped_q <= 1'b0;
       head_q <= '0;
       tail_q <= '0;
     end else begin
-      if (send_load || send_direct) begin
-        request_valid_q <= 1'b1;
-      end else if (request_sent) begin
-        request_valid_q <= 1'b0;
-      end else if (request_removed) begin
-        request_valid_q <= 1'b0;
-      end
+      request_valid_q <= request_next;
+      request_live_q <= request_next & ~request_cut;
       request_dropped_q <= request_dropped;
       if (send_purge) begin
         head_q <= tail_q;
@@ -240,8 +265,8 @@ module lq_reexec
     end
   end
 
-  assign request_valid = request_valid_q;
-  assign request_kept = ~request_removed;
+  assign request_valid = request_live_q;
+  assign request_kept = ~request_cut;
   assign request_paddr = request_paddr_q;
   assign request_tag = request_slot_q;
 

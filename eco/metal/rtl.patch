@@ -156,7 +156,7 @@ diff -ru a/rtl/saramacca_lq.sv b/rtl/saramacca_lq.sv
  
    // ALLOCATION
    logic [3:0] alloc_write_valid;
-@@ -615,6 +616,8 @@
+@@ -616,6 +617,8 @@
      .request_kept(request_kept),
      .lp2_req_valid(lp2_req_valid),
      .urgent_wait(urgent_wait),
@@ -165,7 +165,7 @@ diff -ru a/rtl/saramacca_lq.sv b/rtl/saramacca_lq.sv
      .lp2_req_grant(lp2_req_grant),
      .dc_rx_valid(dc_rx_valid),
      .request_sent(request_sent),
-@@ -718,6 +721,7 @@
+@@ -719,6 +722,7 @@
      .ssn_committed(ssn_committed),
      .ctrl_filter_bypass(filter_bypass),
      .ctrl_urgent_wait(urgent_wait),
