@@ -360,6 +360,83 @@ ends with ``BENCH PASS`` when it found no fault. The core clock runs at
        other flag, address and mask in A's entry, committed with
        ``FILTER_BYPASS`` (held and re-executed against B's value, or retired)
      -
+   * - ``+test=squash_full``
+     - ``FILTER_BYPASS`` set and every cache response 600 cycles after its
+       request. All 128 entries are allocated in groups of four from entry
+       20, written back with entries 20 and 65 flagged, and requested three
+       at a time, so the oldest load waits for its re-execution and no load
+       is released. With every load requested, entry 65 is squashed, and
+       three unflagged loads allocated three cycles later must take entries
+       65 to 67 and get the verdicts of the next request of three, in that
+       order. The same from entry 100 with a squash of entry 32, then a
+       squash at each of the other 127 positions from the oldest (responses
+       120 cycles late, the squashed load flagged at odd positions). Where
+       the squash leaves fewer than four entries free, the three loads wait
+       for the oldest load's release
+     -
+   * - ``+test=squash_port``
+     - ``FILTER_BYPASS`` set, load pipe 2 asking in every cycle. Two flagged
+       loads in entries 12 and 13 are requested together and held, and the
+       waiting head is squashed 2 to 9 cycles after its held verdict, with
+       load pipe 2 idle in the next cycle. Then two in entries 16 and 17: a
+       round without a squash finds the cycle of the head's urgent read, and
+       six rounds squash the head at the edge where it would turn urgent or
+       one or two cycles before it, and allocate a flagged load as soon as
+       the squash is taken. From the cycle after each squash no cache read
+       may be for a removed load, ``lp2_req_grant`` must stay high while no
+       live request is queued, and the next held load must wait its full
+       count before it is sent as urgent
+     -
+   * - ``+test=squash_status``
+     - twelve loads in entries 27 to 38 and no other; in cycle t a group of
+       four on ``alloc_valid`` with ``alloc_ready`` high meets the squash of
+       entry 27. One STATUS read per round, 32 rounds, aimed from the read's
+       own access cycle at cycles t - 9 to t + 6. Each read must give in
+       [15:8] a count that the queue held in a cycle of its access window,
+       so a read in t + 1 must give 0 and never 16
+     -
+
+Squash tests
+------------
+
+The three squash tests drive the cases of the squash rules one at a time.
+The bench's ROB squashes a load only when it can tell that the load is not
+yet retired, so ``+test=squash_full`` lets it also squash a load that has
+its retire verdict while the held oldest load keeps every younger load in
+the queue, as the Squash section allows. The expected verdicts come from the
+scoreboard's own check pointer, which moves back to the squashed entry when
+it lies beyond it or when every load has been requested.
+
+In ``+test=squash_port`` the bench knows the cycle in which the head turns
+urgent only from a round without a squash, so the edge rounds rely on the
+block taking the same number of cycles from a held verdict to an urgent read
+in every round (17 cycles with the wait of 16). The rounds one and two
+cycles earlier cover a shift of that count by up to two cycles.
+
+``+test=squash_status`` places each read by the bench's forecast of the
+core cycle that it reaches, and judges it against the window that the
+Registers section gives (from the fourth ``clk`` edge after the hclk edge
+that ends the first data cycle, to before the fourth ``hclk`` edge before
+the end). The count that the queue holds in a cycle is the scoreboard's
+count once the transfers of the cycle before are taken. Two of the 32 reads
+open their window in t + 1.
+
+The sign-off takes at most twelve runs, so the three tests also run after
+the corners test in ``+test=corners +squash``, each from a core reset, and
+``make bench`` runs each alone as well. Each test failed on the RTL before
+the squash mends, in 1.0, 1.1 and 1.5: ``squash_full`` with verdicts for
+entries 20 to 22 where 65 to 67 were due (under ``make bench`` the macro
+read checker stops it one cycle earlier, on an address read whose data the
+block does not use), ``squash_port`` with a cache read for a load removed
+in the cycle before and, at the urgent edge, ``lp2_req_grant`` low, and
+``squash_status`` with STATUS[15:8] reading 16 in the cycle after a squash
+that left none.
+
+Weaknesses: the edge rounds find the urgent edge from one round without a
+squash; the check that a later request waits its full count passes on the
+old RTL too; ``squash_status`` lands two of its reads exactly in t + 1 and
+has no allocation or release near its reads; on the old RTL ``squash_full``
+stops in its first round, so its other rounds were seen only passing.
 
 Workload figures
 ----------------
@@ -454,6 +531,11 @@ above. The changes are:
   the urgency rule, and its self-test covers both cycle by cycle. It writes
   the 1.1 register map to ``tests/cases/registers_1_1.hex``, in which CTRL
   resets to 0x100, and 1.0's map stays as it was.
+- The squash tests run with the same stimulus. ``+test=squash_port`` writes
+  ``CTRL`` as 0x0000_01F1 (URGENT_WAIT 31) for the idle-cycle rounds and
+  0x0000_0161 (URGENT_WAIT 22) for the edge rounds, where the head's urgent
+  read comes 23 cycles after its held verdict. ``+test=squash_full`` writes
+  FILTER_BYPASS alone, which reads back as 0x0000_0101.
 
 Before the bench changed, the 1.0 bench ran on the 1.1 RTL, and its full
 output (every transaction, every cache read with its grant, every AHB cycle)
@@ -547,10 +629,13 @@ netlists.
 Spare base
 ----------
 
-The spare base of release 1.4 runs the bench, model and inputs of 1.1
-unchanged, which are locked for it, at 1.1's clocks, on its own source copy
-(``build/spare/src``: the ECO's patches, and none of its own). Its function
-is 1.1's. The spares add cells that the RTL does not hold: gates with tied
+The spare base runs the bench, model and inputs of the metal-only fix
+below at 1.1's clocks, on its own source copy (``build/spare/src``: the
+patches of ``eco/`` and ``eco/metal/``, and none of its own). Its function is
+1.1's with CTRL.URGENT_STALL, and its twelve sign-off runs are the fix's,
+with the squash tests after the corners test. ``make spare-bench`` runs all
+sixteen apart with the model's replays, and ``make spare-mutants`` the three
+mutants of the stall term below. The spares add cells that the RTL does not hold: gates with tied
 inputs and open outputs, and scan flops whose D is tied low and whose output
 feeds only the next scan input. With the scan enable held low they drive no
 function, so the equivalence of the placed netlist with the RTL holds with
@@ -603,6 +688,14 @@ selftest gives it a patch that changes only a comment, which the check
 reports as not caught. Further one-off probes on scratch copies (read-back
 of bit 2 missing, write data bit 2 not captured, the bit's core reset lost)
 were caught too; the lost reset only by the stall test's core-reset step.
+
+``+test=squash_port`` adds eight rounds with ``CTRL`` at 0x0000_01F5
+(URGENT_STALL, FILTER_BYPASS, URGENT_WAIT 31), sixteen flagged loads held,
+responses 40 cycles late and load pipe 2 asking in every cycle. In the cycle
+after a read with ``rob_commit_ready`` low, the load that waits at the head
+is squashed. From the next cycle ``lp2_req_grant`` must stay high and no
+read may go out for a removed load, since the squash removes the request at
+the edge where the stall rule would make it urgent.
 
 Weaknesses of the stall test: it classes a stall by the bench's bounds on
 the busy slots, so only 46 of the 129 stalls with the bit set are classed;

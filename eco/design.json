@@ -75,7 +75,7 @@
       "+test=reexec",
       "+test=resets",
       "+test=registers",
-      "+test=corners",
+      "+test=corners +squash",
       "+test=urgency"
     ]
   },

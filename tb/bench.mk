@@ -20,7 +20,8 @@ BENCH_CELLS := -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODEL
 
 # One entry per run; a colon separates plusargs
 BENCH_RUNS := test=workload test=random:seed=1 test=random:seed=2 test=filters test=stamps \
-  test=latency test=full test=reexec test=resets test=registers test=corners
+  test=latency test=full test=reexec test=resets test=registers test=corners \
+  test=squash_full test=squash_port test=squash_status
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vsaramacca_lq_tb
 

@@ -301,6 +301,8 @@ module saramacca_lq_tb;
   bit  alloc_enable = 1'b1;
   int  alloc_lanes_max = 4;
   int  alloc_idle_percent = 0;
+  bit  alloc_whole_groups = 1'b0;  // never cut a group of dispatched loads short
+  int  alloc_only_cycle = -1;      // present allocations in this cycle alone
   int  wb_order = 0;               // 0 near-order, 1 random, 2 in order, 3 even entries first
   int  wb_idle_percent = 0;
   int  wb_delay = 2;
@@ -319,6 +321,7 @@ module saramacca_lq_tb;
   int  inv_modify_percent = 50;
   bit  inv_follow = 1'b0;          // invalidate the line of each written-back flagged load
   int  lp2_percent = 0;
+  int  lp2_quiet_cycle = -1;       // load pipe 2 idle in this cycle
   int  response_min = 2;
   int  response_max = 8;
   int  response_fast_count = 0;    // requests that get response_min regardless
@@ -483,6 +486,7 @@ module saramacca_lq_tb;
   inv_op_t inv_script [$];
   int      squash_script_cycle = -1;
   int      squash_script_entry = 0;
+  bit      squash_script_any = 1'b0;   // also a load that has its verdict but waits behind an older one
 
   // Squash planned from the write-backs seen at the ports
   int      squash_watch_mode = 0;      // 1 taken in a cycle of three to one bank, 2 waiting for ready
@@ -1104,7 +1108,7 @@ module saramacca_lq_tb;
     int uid, removed;
     uid = e_uid[entry];
     trace_line($sformatf("squash %h", entry));
-    if (!e_live[entry] || e_final[entry] == 1)
+    if (!e_live[entry] || (e_final[entry] == 1 && !squash_script_any))
       fail($sformatf("bench squashed entry %0d, which is not live", entry));
     removed = 0;
     for (int position_index = position(entry); position_index < live_count; position_index++) begin
@@ -1601,9 +1605,11 @@ module saramacca_lq_tb;
     // Squash
     squash_entry = -1;
     flushed = oldest_flushed();
-    if (squash_script_cycle == cycle + 1 && e_live[squash_script_entry] && e_final[squash_script_entry] == 0
-        && (not_yet_sent(squash_script_entry) || e_req_cycle[squash_script_entry] < 0
-            || (bypass && e_flagged[squash_script_entry] && awaiting_verdict(squash_script_entry)))
+    if (squash_script_cycle == cycle + 1 && e_live[squash_script_entry]
+        && (squash_script_any
+            || (e_final[squash_script_entry] == 0
+                && (not_yet_sent(squash_script_entry) || e_req_cycle[squash_script_entry] < 0
+                    || (bypass && e_flagged[squash_script_entry] && awaiting_verdict(squash_script_entry)))))
         && (flushed < 0 || e_uid[flushed] > e_uid[squash_script_entry])) begin
       squash_entry = squash_script_entry;
     end else if (flushed >= 0) begin
@@ -1677,10 +1683,10 @@ module saramacca_lq_tb;
     // Allocation lanes
     generate_ops();
     alloc_driven.delete();
-    if (alloc_enable && !rng.percent(alloc_idle_percent)) begin
+    if (alloc_enable && !rng.percent(alloc_idle_percent) && (alloc_only_cycle < 0 || cycle + 1 == alloc_only_cycle)) begin
       int limit;
       limit = alloc_lanes_max;
-      if (limit > 0 && rng.percent(30))
+      if (limit > 0 && rng.percent(30) && !alloc_whole_groups)
         limit = int'(rng.range(1, limit));
       for (int k = 0; k < limit && k < dispatch_queue.size(); k++)
         alloc_driven.push_back(dispatch_queue[k]);
@@ -1728,7 +1734,7 @@ module saramacca_lq_tb;
     drive_invalidation();
 
     // Load pipe 2 and the cache response
-    lp2_req_valid <= rng.percent(lp2_percent);
+    lp2_req_valid <= rng.percent(lp2_percent) && cycle + 1 != lp2_quiet_cycle;
     drive_response();
   endtask
 
@@ -1981,6 +1987,25 @@ module saramacca_lq_tb;
       end
 
       drive_next();
+    end
+  end
+
+  // ALLOCATED ENTRIES BY CYCLE
+
+  // Entries that the queue holds in each cycle, as the model has them once it
+  // has taken the transfers of the cycle before, for STATUS reads around a
+  // squash
+  bit status_watch = 1'b0;
+  int status_count_at [int];
+  int status_squash_cycle = -1;
+  bit status_group_seen = 1'b0;       // four lanes on alloc_valid with alloc_ready high in the squash cycle
+
+  always @(posedge clk) begin
+    #0.005;
+    if (status_watch) begin
+      status_count_at[cycle] = live_count;
+      if (cycle == status_squash_cycle)
+        status_group_seen = alloc_valid == 4'b1111 && alloc_ready && rob_squash_valid;
     end
   end
 
@@ -2323,6 +2348,8 @@ module saramacca_lq_tb;
     alloc_enable = 1'b1;
     alloc_lanes_max = 4;
     alloc_idle_percent = 0;
+    alloc_whole_groups = 1'b0;
+    alloc_only_cycle = -1;
     wb_order = 0;
     wb_idle_percent = 0;
     wb_delay = 2;
@@ -2340,6 +2367,7 @@ module saramacca_lq_tb;
     inv_modify_percent = 50;
     inv_follow = 1'b0;
     lp2_percent = 0;
+    lp2_quiet_cycle = -1;
     response_min = 2;
     response_max = 8;
     response_fast_count = 0;
@@ -2471,6 +2499,36 @@ module saramacca_lq_tb;
       test_known = 1'b1;
       test_banks();
       test_edges();
+      // With +squash the squash tests follow, each from a core reset as in a run of its own
+      if ($test$plusargs("squash"))
+        squash_tests_after_reset();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "squash_full") begin
+      test_known = 1'b1;
+      test_squash_full();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "squash_port") begin
+      test_known = 1'b1;
+      test_squash_port();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "squash_status") begin
+      test_known = 1'b1;
+      test_squash_status();
       test_ended = 1'b1;
     end
   end

@@ -1852,3 +1852,360 @@
     end
     set_bypass(1'b0);
   endtask
+
+  // SQUASHES AND THE CHECK POINTER, THE CACHE PORT AND STATUS
+
+  task automatic squash_tests_after_reset();
+    core_reset(9);
+    wait_core_ready();
+    test_squash_full();
+    core_reset(9);
+    wait_core_ready();
+    test_squash_port();
+    core_reset(9);
+    wait_core_ready();
+    test_squash_status();
+  endtask
+
+  // Unflagged loads pass through the queue until its tail is at the entry
+  task automatic place_tail(input int entry);
+    int pad;
+    drain("before placing the tail");
+    pad = (entry - tail_index + LQ_DEPTH) % LQ_DEPTH;
+    for (int k = 0; k < pad; k++)
+      dispatch_load(rng_test, pool_base + 44'(k * 8), 1'b0, 0, 0, 1'b0);
+    drain("placing the tail");
+  endtask
+
+  // The first two rounds are those of the report, with the squashed entry
+  // above and below the oldest. The sweep then squashes every position but
+  // the oldest, from wherever the tail stands.
+  task automatic test_squash_full();
+    default_knobs();
+    generate_program = 1'b0;
+    set_bypass(1'b1);
+    full_squash_round(20, 45, 1'b1, 600);
+    full_squash_round(100, 60, 1'b1, 600);
+    for (int offset = 1; offset < LQ_DEPTH; offset++)
+      full_squash_round(-1, offset, offset % 2 == 1, 120);
+    set_bypass(1'b0);
+    default_knobs();
+    check_registers("end of squash full test");
+  endtask
+
+  // Every entry is allocated in groups of four and requested three at a time.
+  // The oldest load is flagged and held, and its cache response comes back
+  // late, so no load is released. With every load requested, a squash
+  // removes the load at the offset from the oldest. Three unflagged loads
+  // then take the squashed entry and the two after it, and the request of
+  // all three must name them.
+  task automatic full_squash_round(input int oldest, input int offset, input bit squashed_flagged, input int latency);
+    int uid_from, uid_after, entry, squash_at, requested, guard;
+    if (oldest >= 0)
+      place_tail(oldest);
+    else
+      drain("before a full squash round");
+    oldest = tail_index;
+    entry = (oldest + offset) % LQ_DEPTH;
+    response_min = latency;
+    response_max = latency;
+    commit_enable = 1'b0;
+    alloc_whole_groups = 1'b1;
+    uid_from = uid_next;
+    for (int k = 0; k < LQ_DEPTH; k++)
+      dispatch_load(rng_test, pool_base + 44'(k * 64 + 8 * (offset % 8) + 1048576), k == 0 || (k == offset && squashed_flagged),
+                    0, 0, 1'b0);
+    wait_written_back(uid_from);
+    if (live_count != LQ_DEPTH)
+      fail($sformatf("full squash round at offset %0d: the queue holds %0d loads", offset, live_count));
+
+    // Every load requested and its verdict given
+    commit_enable = 1'b1;
+    requested = 0;
+    for (guard = 0; guard < 200 && requested < LQ_DEPTH; guard++) begin
+      wait_cycles(1);
+      requested = 0;
+      for (int k = 0; k < LQ_DEPTH; k++)
+        requested += e_req_cycle[k] >= 0;
+      if (verdict_queue.size() != 0)
+        requested = 0;
+    end
+    wait_cycles(2);
+    if (requested < LQ_DEPTH || head_index != oldest || live_count != LQ_DEPTH)
+      fail($sformatf("full squash round at offset %0d: %0d loads requested, %0d live, oldest entry %0d, not a full queue",
+                     offset, requested, live_count, head_index));
+
+    squash_script_any = 1'b1;
+    squash_script_entry = entry;
+    squash_script_cycle = cycle + 2;
+    squash_at = squash_script_cycle;
+    while (cycle <= squash_at)
+      wait_cycles(1);
+    squash_script_any = 1'b0;
+    if (squash_taken_cycle != squash_at)
+      fail($sformatf("full squash round at offset %0d: planned squash of entry %0d in cycle %0d was not made",
+                     offset, entry, squash_at));
+
+    // Three loads allocated three cycles after the squash. Where the squash
+    // leaves fewer than four entries free, they wait for the oldest load's
+    // release.
+    alloc_only_cycle = offset + 4 <= LQ_DEPTH ? squash_at + 3 : -1;
+    uid_after = uid_next;
+    for (int k = 0; k < 3; k++)
+      dispatch_load(rng_test, pool_base + 44'(k * 64 + 1114112), 1'b0, 0, 0, 1'b0);
+    for (guard = 0; guard < 40 + latency && !(e_uid[(entry + 2) % LQ_DEPTH] == uid_after + 2
+                                              && e_req_cycle[(entry + 2) % LQ_DEPTH] >= 0 && verdict_queue.size() == 0);
+         guard++)
+      wait_cycles(1);
+    for (int k = 0; k < 3; k++)
+      if (e_uid[(entry + k) % LQ_DEPTH] != uid_after + k
+          || e_req_cycle[(entry + k) % LQ_DEPTH] != e_req_cycle[entry] || e_outcome[(entry + k) % LQ_DEPTH] != RETIRE)
+        fail($sformatf("full squash round at offset %0d: load %0d after the squash is not retired in entry %0d from one request of three",
+                       offset, k, (entry + k) % LQ_DEPTH));
+    alloc_only_cycle = -1;
+    alloc_whole_groups = 1'b0;
+    drain("full squash round");
+    response_min = 2;
+    response_max = 8;
+  endtask
+
+  // A cache read in this cycle must not be for a load that the squash in
+  // cycle squash_at removed. With no live request queued the grant stays high.
+  function automatic void check_removed_reads(int squash_at, int entries [$], logic [39:0] blocks [$], bit grant_high,
+                                              string what);
+    if (cycle <= squash_at)
+      return;
+    foreach (blocks[k])
+      if (dc_rx_valid && dc_rx_paddr == blocks[k])
+        fail($sformatf("%s: cache read of block %h for entry %0d in cycle %0d, removed by the squash in cycle %0d",
+                       what, blocks[k], entries[k], cycle, squash_at));
+    if (grant_high && !lp2_req_grant)
+      fail($sformatf("%s: lp2_req_grant low in cycle %0d with no live request queued, squash in cycle %0d",
+                     what, cycle, squash_at));
+  endfunction
+
+  bit head_read_grant = 1'b1;          // lp2_req_grant in the cycle of the head's read
+
+  // FILTER_BYPASS for the port rounds, with the wait fixed at 16 cycles
+  task automatic port_ctrl(input int wait_field, output int wait_in_use);
+    set_bypass(1'b1);
+    wait_in_use = 16;
+  endtask
+
+  task automatic test_squash_port();
+    int wait_in_use, taken, reads, measured;
+    default_knobs();
+    generate_program = 1'b0;
+    lp2_percent = 100;
+
+    // The waiting head squashed with load pipe 2 idle in the next cycle
+    port_ctrl(31, wait_in_use);
+    taken = 0;
+    for (int delay = 2; delay < 10; delay++) begin
+      int verdict_at, read_at;
+      port_round(12, delay, 1'b1, 1'b0, wait_in_use, verdict_at, read_at);
+      if (read_at < 0 || read_at > verdict_at + delay)
+        taken++;
+    end
+    $display("BENCH waiting head squashed before load pipe 2 goes idle: %0d of 8 rounds with the head still waiting", taken);
+    if (taken < 6)
+      fail("too few squashes of a waiting head before an idle cycle of load pipe 2");
+
+    // The squash at the edge where the head would turn urgent, found from a
+    // round without a squash. A load allocated at once after the squash
+    // must then wait its full count.
+    port_ctrl(22, wait_in_use);
+    begin
+      int verdict_at, read_at, edge_delay;
+      port_round(16, -1, 1'b0, 1'b0, wait_in_use, verdict_at, read_at);
+      edge_delay = read_at - 1 - verdict_at;
+      $display("BENCH waiting head sent as urgent %0d cycles after its held verdict with a wait of %0d", read_at - verdict_at,
+               wait_in_use);
+      if (read_at < 0 || head_read_grant == 1'b1)
+        fail("no urgent read of the waiting head in the round without a squash");
+      for (int round = 0; round < 6; round++)
+        port_round(16, edge_delay - round % 3, 1'b0, 1'b1, wait_in_use, verdict_at, read_at);
+    end
+    set_bypass(1'b0);
+    default_knobs();
+    check_registers("end of squash port test");
+  endtask
+
+  // Two flagged loads at entries first and first + 1 are allocated and
+  // requested together and held, while load pipe 2 asks in every cycle, so
+  // that the head waits. With delay zero or more the head is squashed that
+  // many cycles after its held verdict, and load pipe 2 is idle in the next
+  // cycle if quiet is set; with follow set a flagged load is allocated as
+  // soon as the squash is taken. Without a squash the round finds the cycle
+  // of the head's read.
+  task automatic port_round(input int first, input int delay, input bit quiet, input bit follow, input int wait_in_use,
+                            output int verdict_at, output int read_at);
+    int uid_from, uid_follow, squash_at, follow_verdict, follow_read, guard;
+    int entries [$];
+    logic [39:0] blocks [$];
+    string what;
+    what = $sformatf("squash %0d cycles after the held verdict of entry %0d", delay, first);
+    place_tail(first);
+    commit_enable = 1'b0;
+    alloc_whole_groups = 1'b1;
+    uid_from = uid_next;
+    for (int k = 0; k < 2; k++)
+      dispatch_load(rng_test, pool_base + 44'((first * 2 + k) * 64 + 8 * (delay & 7) + 1179648), 1'b1, 0, 0, 1'b0);
+    wait_written_back(uid_from);
+    for (int k = 0; k < 2; k++) begin
+      entries.push_back((first + k) % LQ_DEPTH);
+      blocks.push_back(e_paddr[(first + k) % LQ_DEPTH][43:4]);
+    end
+    commit_enable = 1'b1;
+
+    verdict_at = -1;
+    for (guard = 0; guard < 40 && verdict_at < 0; guard++) begin
+      foreach (held_queue[i])
+        if (held_queue[i].uid == uid_from)
+          verdict_at = held_queue[i].verdict_cycle;
+      if (verdict_at < 0)
+        wait_cycles(1);
+    end
+    if (verdict_at < 0) begin
+      fail($sformatf("%s: the head was never held", what));
+      drain("port round");
+      return;
+    end
+
+    squash_at = -1;
+    if (delay >= 0) begin
+      squash_at = verdict_at + delay;
+      if (squash_at <= cycle)
+        squash_at = cycle + 1;
+      squash_script_entry = first;
+      squash_script_cycle = squash_at;
+      if (quiet)
+        lp2_quiet_cycle = squash_at + 1;
+    end
+
+    read_at = -1;
+    uid_follow = -1;
+    follow_verdict = -1;
+    follow_read = -1;
+    for (guard = 0; guard < 120; guard++) begin
+      if (dc_rx_valid && dc_rx_paddr == blocks[0] && read_at < 0) begin
+        read_at = cycle;
+        head_read_grant = lp2_req_grant;
+      end
+      if (squash_at >= 0 && cycle == squash_at + 1 && squash_taken_cycle != squash_at)
+        fail($sformatf("%s: planned squash in cycle %0d was not made", what, squash_at));
+      if (squash_at >= 0)
+        check_removed_reads(squash_at, entries, blocks, follow_verdict < 0, what);
+      if (follow && squash_at >= 0 && cycle == squash_at + 1) begin
+        uid_follow = uid_next;
+        dispatch_load(rng_test, pool_base + 44'((first * 2 + 2) * 64 + 1179648), 1'b1, 0, 0, 1'b0);
+      end
+      if (uid_follow >= 0 && follow_verdict < 0)
+        foreach (held_queue[i])
+          if (held_queue[i].uid == uid_follow)
+            follow_verdict = held_queue[i].verdict_cycle;
+      if (follow_verdict >= 0 && follow_read < 0 && dc_rx_valid) begin
+        follow_read = cycle;
+        if (follow_read - follow_verdict < wait_in_use)
+          fail($sformatf("%s: the next held load was sent as urgent %0d cycles after its held verdict, before a wait of %0d",
+                         what, follow_read - follow_verdict, wait_in_use));
+      end
+      if (delay < 0 && read_at >= 0)
+        break;
+      wait_cycles(1);
+    end
+    if (follow && follow_read < 0)
+      fail($sformatf("%s: the next held load was not sent", what));
+    lp2_quiet_cycle = -1;
+    alloc_whole_groups = 1'b0;
+    drain("port round");
+  endtask
+
+  // Twelve loads in entries 27 to 38 and none other. A group of four on
+  // alloc_valid meets the squash of entry 27 with alloc_ready high, so the
+  // group is dropped and the queue is empty from the next cycle. One STATUS
+  // read per round is aimed at a core cycle from ten before to five after
+  // the cycle after the squash, and must read a count that the queue held
+  // within the read's access window.
+  task automatic test_squash_status();
+    int landed = 0;
+    default_knobs();
+    generate_program = 1'b0;
+    for (int round = 0; round < 32; round++)
+      status_squash_round(round % 16 - 10, landed);
+    $display("BENCH STATUS reads around a squash: %0d of 32 with the core-side access in the cycle after the squash", landed);
+    if (landed == 0)
+      fail("no STATUS read had its core-side access in the cycle after the squash");
+    default_knobs();
+    check_registers("end of squash status test");
+  endtask
+
+  task automatic status_squash_round(input int offset, inout int landed);
+    int uid_from, squash_at, first, last;
+    logic [31:0] data;
+    bit error;
+    string held;
+    bit found;
+    place_tail(27);
+    commit_enable = 1'b0;
+    alloc_whole_groups = 1'b1;
+    uid_from = uid_next;
+    for (int k = 0; k < 12; k++)
+      dispatch_load(rng_test, pool_base + 44'(k * 64 + 1245184), 1'b0, 0, 0, 1'b0);
+    wait_written_back(uid_from);
+    if (live_count != 12 || head_index != 27)
+      fail($sformatf("STATUS squash round: %0d loads from entry %0d, not 12 from entry 27", live_count, head_index));
+
+    // The dropped group, the squash and the read, planned from the read's
+    // own access cycle
+    alloc_only_cycle = cycle + 1000;
+    for (int k = 0; k < 4; k++)
+      dispatch_load(rng_test, pool_base + 44'((k + 12) * 64 + 1245184), 1'b0, 0, 0, 1'b0);
+    status_count_at.delete();
+    status_watch = 1'b1;
+    wait_cycles(2);
+    squash_at = read_sample_forecast() - 1 - offset;
+    if (squash_at < cycle + 1)
+      squash_at = cycle + 1;
+    alloc_only_cycle = squash_at;
+    squash_script_entry = 27;
+    squash_script_cycle = squash_at;
+    status_squash_cycle = squash_at;
+    status_group_seen = 1'b0;
+    ahb_read(REG_STATUS, data, error);
+    first = access_first_cycle();
+    last = access_last_cycle();
+    while (cycle <= last || cycle <= squash_at + 1)
+      wait_cycles(1);
+    status_watch = 1'b0;
+    if ($test$plusargs("debug"))
+      $display("BENCH STATUS round at offset %0d: squash planned %0d, taken %0d, group seen %0d, access window %0d to %0d, read %h",
+               offset, squash_at, squash_taken_cycle, status_group_seen, first, last, data);
+
+    if (squash_taken_cycle != squash_at || !status_group_seen)
+      fail($sformatf("STATUS squash round: no squash with a group of four taken on alloc_valid in cycle %0d", squash_at));
+    if (error) begin
+      fail("STATUS read around a squash ended with ERROR");
+    end else begin
+      held = "";
+      found = 1'b0;
+      for (int c = first; c <= last; c++) begin
+        if (!status_count_at.exists(c)) begin
+          fail($sformatf("STATUS squash round: no count recorded for cycle %0d", c));
+          break;
+        end
+        if (status_count_at[c] == int'(data[15:8]))
+          found = 1'b1;
+        held = {held, $sformatf(" %0d", status_count_at[c])};
+      end
+      if (!found)
+        fail($sformatf("STATUS[15:8] reads %0d for a core-side access in cycles %0d to %0d, in which the queue held%s (squash in cycle %0d)",
+                       data[15:8], first, last, held, squash_at));
+    end
+    if (first == squash_at + 1)
+      landed++;
+    alloc_only_cycle = -1;
+    alloc_whole_groups = 1'b0;
+    commit_enable = 1'b1;
+    drain("STATUS squash round");
+  endtask

@@ -5,15 +5,15 @@ diff -ru a/tb/bench.mk b/tb/bench.mk
  
  # One entry per run; a colon separates plusargs
  BENCH_RUNS := test=workload test=random:seed=1 test=random:seed=2 test=filters test=stamps \
--  test=latency test=full test=reexec test=resets test=registers test=corners test=urgency
-+  test=latency test=full test=reexec test=resets test=registers test=corners test=urgency test=stall
+-  test=latency test=full test=reexec test=resets test=registers test=corners test=urgency \
++  test=latency test=full test=reexec test=resets test=registers test=corners test=urgency test=stall \
+   test=squash_full test=squash_port test=squash_status
  
  BENCH_BINARY := $(BENCH_DIR)/obj/Vsaramacca_lq_tb
- 
 diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
 --- a/tb/saramacca_lq_tb.sv
 +++ b/tb/saramacca_lq_tb.sv
-@@ -457,6 +457,8 @@
+@@ -460,6 +460,8 @@
    // that a write cut by a fabric reset may have left until CTRL is read
    int urgent_wait = 16;
    int urgent_wait_other = -1;
@@ -22,7 +22,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
  
    // A CTRL write changes the wait at the end of its access cycle, which the
    // bench knows only within the access window, so every cycle of the cache
-@@ -465,6 +467,7 @@
+@@ -468,6 +470,7 @@
      int first;                         // first cycle that may run with the new value
      int last;                          // last cycle that may run with the old one, -1 while open
      int value;
@@ -30,7 +30,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      bit cut;                           // cut by a fabric reset, carried out or dropped
    } wait_change_t;
  
-@@ -478,6 +481,7 @@
+@@ -481,6 +484,7 @@
      bit lp2;
      bit grant;
      bit sent;
@@ -38,7 +38,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
    } port_cycle_t;
  
    int           port_lag = 4;
-@@ -497,6 +501,15 @@
+@@ -500,6 +504,15 @@
    int           urgent_longest_at [32];
    int           wait_write_first = -1;     // window of the last completed write
    int           wait_write_last = -1;
@@ -54,7 +54,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
  
    // Counter model; CNT_CHECK and CNT_WBWAIT are bounded, not exact
    longint count_alloc, count_retire, count_check_low, count_check_high, count_held;
-@@ -1013,8 +1026,12 @@
+@@ -1017,8 +1030,12 @@
      return data[8:4] == 5'd0 ? 16 : int'(data[8:4]);
    endfunction
  
@@ -68,7 +68,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
    endfunction
  
    function automatic void record_port_cycle();
-@@ -1028,6 +1045,7 @@
+@@ -1032,6 +1049,7 @@
      now.lp2 = lp2_req_valid;
      now.grant = lp2_req_grant;
      now.sent = dc_rx_valid;
@@ -76,7 +76,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      if (held_queue.size() > 0 && held_queue[0].sendable_cycle >= 0) begin
        held_t head;
        int known;
-@@ -1062,8 +1080,9 @@
+@@ -1066,8 +1084,9 @@
    // it could have been sent, as counted in the cycle before the read. The
    // bench counts a waiting cycle where load pipe 2 asks and no read goes out;
    // with load pipe 2 idle and no read the block has no request, so the count
@@ -88,7 +88,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      bit urgent;
      urgent = now.sent && (!now.grant || now.lp2);
      if (now.uid != monitor_uid) begin
-@@ -1071,16 +1090,27 @@
+@@ -1075,16 +1094,27 @@
        waited_most = 0;
        waited_least = 0;
        urgent_due = 1'b0;
@@ -121,7 +121,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
          urgent_reads_at[wait_low]++;
          if (waited_most > urgent_longest_at[wait_low])
            urgent_longest_at[wait_low] = waited_most;
-@@ -1091,6 +1121,9 @@
+@@ -1095,6 +1125,9 @@
      if (urgent_due && !now.sent && !now.removed)
        fail($sformatf("held entry %0d not sent in cycle %0d, after at least %0d waiting cycles with URGENT_WAIT %0d (could be sent from cycle %0d, view lag %0d)",
                       now.entry, now.cycle, waited_least, high, now.ready_since, now.lag));
@@ -131,7 +131,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
  
      if (now.sent || now.uid < 0) begin
        waited_most = 0;
-@@ -1104,6 +1137,10 @@
+@@ -1108,6 +1141,10 @@
        waited_least = 0;
      end
      urgent_due = !now.sent && !now.removed && now.uid >= 0 && waited_least >= high;
@@ -142,7 +142,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      previous_wait_low = low;
    endfunction
  
-@@ -1112,26 +1149,35 @@
+@@ -1116,26 +1153,35 @@
    function automatic void judge_port_cycles(bit flush);
      while (port_cycles.size() > 0) begin
        int at, low, high;
@@ -179,7 +179,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      end
    endfunction
  
-@@ -1150,16 +1196,23 @@
+@@ -1154,16 +1200,23 @@
      urgent_due = 1'b0;
      urgent_wait = 16;
      urgent_wait_other = -1;
@@ -205,7 +205,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      wait_write_open = 1'b1;
      wait_write_void = 1'b0;
    endfunction
-@@ -1177,6 +1230,7 @@
+@@ -1181,6 +1234,7 @@
        wait_write_first = wait_changes[$].first;
        wait_write_last = last;
        urgent_wait = wait_changes[$].value;
@@ -213,7 +213,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
        urgent_wait_other = -1;
      end
    endfunction
-@@ -1188,20 +1242,25 @@
+@@ -1192,20 +1246,25 @@
      if (wait_write_void)
        return;
      wait_changes[$].cut = 1'b1;
@@ -244,7 +244,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      urgent_wait_other = -1;
    endfunction
  
-@@ -1212,6 +1271,70 @@
+@@ -1216,6 +1275,70 @@
                   urgent_reads_at[value], urgent_longest_at[value]);
      if (urgent_reads_open > 0)
        $display("BENCH urgent reads while a CTRL write left URGENT_WAIT open: %0d", urgent_reads_open);
@@ -315,7 +315,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
    endfunction
  
  
-@@ -2208,6 +2331,7 @@
+@@ -2214,6 +2337,7 @@
        check_results();
        check_cache_request();
        check_commit_ready();
@@ -323,7 +323,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
        check_allocation_outputs();
        check_store_ready();
  
-@@ -2339,7 +2463,7 @@
+@@ -2364,7 +2488,7 @@
            ahb_address_edge = ahb_edge;
            if (ahb_command_write && ahb_command_address == REG_CTRL && ahb_command_trans == HTRANS_NONSEQ
                && ahb_command_size == 3'b010)
@@ -332,7 +332,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
            ahb_hsel <= 1'b0;
            ahb_htrans <= HTRANS_IDLE;
            ahb_hwrite <= 1'b0;
-@@ -2539,11 +2663,11 @@
+@@ -2564,11 +2688,11 @@
      if (error) begin
        fail($sformatf("%s: read of CTRL ended with ERROR", what));
      end else if (data == expected_ctrl(urgent_wait)
@@ -347,7 +347,7 @@ diff -ru a/tb/saramacca_lq_tb.sv b/tb/saramacca_lq_tb.sv
      end
    endtask
  
-@@ -2769,6 +2893,21 @@
+@@ -2797,6 +2921,21 @@
      if (test_name == "urgency") begin
        test_known = 1'b1;
        test_urgency();
@@ -551,3 +551,91 @@ diff -ru a/tb/saramacca_lq_tests.svh b/tb/saramacca_lq_tests.svh
    // ADDRESSES IN CHOSEN FILTER SLOTS
  
    int address_salt = 1;
+@@ -2248,6 +2402,7 @@
+       for (int round = 0; round < 6; round++)
+         port_round(16, edge_delay - round % 3, 1'b0, 1'b1, wait_in_use, verdict_at, read_at);
+     end
++    port_stall_rounds(8);
+     set_bypass(1'b0);
+     default_knobs();
+     check_registers("end of squash port test");
+@@ -2431,3 +2586,79 @@
+     commit_enable = 1'b1;
+     drain("STATUS squash round");
+   endtask
++
++  // Sixteen flagged loads are held with URGENT_STALL set, so rob_commit_ready
++  // falls, and load pipe 2 asks in every cycle, so the queue sends a read in
++  // every second cycle. In the cycle after a read, while the next head waits
++  // with rob_commit_ready low, the head is squashed. The stall rule must not
++  // make it urgent at that edge, so the grant stays high and nothing is sent.
++  task automatic port_stall_rounds(input int rounds);
++    int taken = 0;
++    default_knobs();
++    generate_program = 1'b0;
++    bypass = 1'b1;
++    expect_write_ok(REG_CTRL, ctrl_value(31, 1'b1), "CTRL for the stall rounds");
++    expect_ctrl("CTRL with URGENT_STALL for the stall rounds");
++    lp2_percent = 100;
++    response_min = 40;
++    response_max = 40;
++    commit_lanes_max = 2;
++    for (int round = 0; round < rounds; round++) begin
++      int uid_from, squash_at, entry, reads, guard;
++      bit ready_low, head_waited;
++      int entries [$];
++      logic [39:0] blocks [$];
++      string what;
++      drain("before a stall squash round");
++      commit_enable = 1'b0;
++      uid_from = uid_next;
++      for (int k = 0; k < 16; k++)
++        dispatch_load(rng_test, pool_base + 44'((round * 16 + k) * 64 + 1310720), 1'b1, 0, 0, 1'b0);
++      wait_written_back(uid_from);
++      commit_enable = 1'b1;
++
++      // Squash planned in a cycle that sends a read with commit held back
++      squash_at = -1;
++      reads = 0;
++      for (guard = 0; guard < 300 && squash_at < 0; guard++) begin
++        wait_cycles(1);
++        if (dc_rx_valid && !rob_commit_ready && held_queue.size() >= 2 && !is_removed(held_queue[1].uid)
++            && held_queue[1].verdict_cycle <= cycle - 4) begin
++          reads++;
++          if (reads > round % 4) begin
++            entry = held_queue[1].entry;
++            squash_at = cycle + 1;
++            squash_script_entry = entry;
++            squash_script_cycle = squash_at;
++          end
++        end
++      end
++      if (squash_at < 0) begin
++        fail("stall squash round: no read with rob_commit_ready low and a head waiting behind it");
++        continue;
++      end
++      what = $sformatf("squash of the waiting head, entry %0d, with rob_commit_ready low", entry);
++      for (int position_index = position(entry); position_index < live_count; position_index++) begin
++        entries.push_back((head_index + position_index) % LQ_DEPTH);
++        blocks.push_back(e_paddr[(head_index + position_index) % LQ_DEPTH][43:4]);
++      end
++
++      // The squash cycle, then the cycles after it
++      wait_cycles(1);
++      ready_low = !rob_commit_ready;
++      head_waited = !dc_rx_valid && lp2_req_valid;
++      for (guard = 0; guard < 30; guard++) begin
++        wait_cycles(1);
++        if (guard == 0 && squash_taken_cycle != squash_at)
++          fail($sformatf("%s: planned squash in cycle %0d was not made", what, squash_at));
++        check_removed_reads(squash_at, entries, blocks, 1'b1, what);
++      end
++      if (ready_low && head_waited && squash_taken_cycle == squash_at)
++        taken++;
++    end
++    $display("BENCH waiting head squashed with rob_commit_ready low and URGENT_STALL set: %0d of %0d rounds", taken, rounds);
++    if (taken < rounds / 2)
++      fail("too few squashes of a head waiting with rob_commit_ready low");
++    write_ctrl(1'b0, 16, "URGENT_STALL cleared after the stall rounds");
++    default_knobs();
++  endtask
