@@ -756,13 +756,16 @@ compact-%: compact-source
 endif
 
 # SPARE BASE
-# A fourth implementation of the 1.1 RTL at 850 MHz, on 1.0's outline and
-# pins, with groups of spare cells for metal-only fixes. Its source is a copy
-# of its own with the patches of eco/ and then those of spare/, and it has its
-# own settings and build folder, with 1.1's constraints and integration notes.
-# Every layout target runs in a sub-make with SPARE_MAKE_ARGS.
+# The delivered configuration: the RTL of the metal-only fix (1.1 with
+# CTRL.URGENT_STALL) laid out at 850 MHz on 1.0's outline and pins, with groups
+# of spare cells for metal-only fixes. Its source is a copy of its own with
+# the patches of eco/, then those of eco/metal/ and then those of spare/, and
+# it has its own settings and build folder, with 1.1's constraints and
+# integration notes. Every layout target runs in a sub-make with
+# SPARE_MAKE_ARGS.
 SPARE_DIR = build/spare
 SPARE_SOURCE = $(SPARE_DIR)/src
+FIX_PATCHES = $(sort $(wildcard eco/metal/*.patch))
 SPARE_PATCHES = $(sort $(wildcard spare/*.patch))
 SPARE_DESIGN = spare/design.json
 SPARE_SETTINGS = flow/settings_spare
@@ -783,11 +786,11 @@ SPARE_MAKE_ARGS = SETTINGS=$(SPARE_SETTINGS) SYNTH_SETTINGS=$(SPARE_SETTINGS) DE
 ifndef LAYOUT_FIXED
 spare-source: $(SPARE_SOURCE)/patched.stamp
 
-$(SPARE_SOURCE)/patched.stamp: $(ECO_PATCHES) $(SPARE_PATCHES) $(ECO_SOURCES)
+$(SPARE_SOURCE)/patched.stamp: $(ECO_PATCHES) $(FIX_PATCHES) $(SPARE_PATCHES) $(ECO_SOURCES)
 	rm -rf $(SPARE_SOURCE)
 	mkdir -p $(SPARE_SOURCE)
 	cp -r rtl tb model $(SPARE_SOURCE)/
-	for patch in $(ECO_PATCHES) $(SPARE_PATCHES); do patch -s -p1 -d $(SPARE_SOURCE) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(FIX_PATCHES) $(SPARE_PATCHES); do patch -s -p1 -d $(SPARE_SOURCE) < $$patch || exit 1; done
 	touch $@
 
 spare-synth: spare-source
@@ -839,15 +842,51 @@ spare-checks: spare-gds
 spare-ci-flow: spare-source
 	$(MAKE) ci-flow $(SPARE_MAKE_ARGS)
 
+# The bench include names its files from the project's root, so the base's
+# bench, its model replay and the model's self-test run in a tree of their own
+# with the base's source and the test cases. Each mutant of the URGENT_STALL
+# term in tests/cases must make the stall run fail, and the self-test gives
+# the check a patch that changes only a comment, which it must report.
+SPARE_BENCH_DIR = $(SPARE_DIR)/bench
+SPARE_MUTANT_DIR = $(SPARE_DIR)/mutants
+STALL_MUTANTS = $(addprefix tests/cases/,metal_stall_removed.patch metal_stall_inverted.patch metal_stall_unqualified.patch)
+
+.PHONY: spare-bench spare-mutants spare-mutants-selftest
+spare-bench: spare-source
+	rm -rf $(SPARE_BENCH_DIR)/tree
+	mkdir -p $(SPARE_BENCH_DIR)/tree/tests
+	cp -rp $(SPARE_SOURCE)/rtl $(SPARE_SOURCE)/tb $(SPARE_SOURCE)/model $(SPARE_BENCH_DIR)/tree/
+	cp -r tests/cases $(SPARE_BENCH_DIR)/tree/tests/
+	$(MAKE) -C $(SPARE_BENCH_DIR)/tree -f tb/bench.mk bench model-check BENCH_DIR=$(abspath $(SPARE_BENCH_DIR))/obj
+
+spare-mutants: spare-source
+	@for mutant in $(STALL_MUTANTS); do \
+	  bash scripts/metal_mutant.sh $(SPARE_SOURCE) $$mutant $(SPARE_MUTANT_DIR)/$$(basename $$mutant .patch) || exit 1; \
+	done
+
+spare-mutants-selftest: spare-source
+	@mkdir -p $(SPARE_MUTANT_DIR)
+	@if bash scripts/metal_mutant.sh $(SPARE_SOURCE) tests/cases/metal_comment_only.patch $(SPARE_MUTANT_DIR)/comment_only \
+	    > $(SPARE_MUTANT_DIR)/comment_only.log 2>&1; then \
+	  echo "selftest: metal_comment_only.patch passed the mutant check but must fail"; exit 1; \
+	elif grep -q "the mutant is not caught" $(SPARE_MUTANT_DIR)/comment_only.log; then \
+	  echo "selftest: metal_comment_only.patch failed the mutant check as expected"; \
+	else \
+	  cat $(SPARE_MUTANT_DIR)/comment_only.log; \
+	  echo "selftest: metal_comment_only.patch failed the mutant check without 'the mutant is not caught'"; exit 1; \
+	fi
+
 # Any other target for the base, such as make spare-check-spares
 spare-%: spare-source
 	$(MAKE) $* $(SPARE_MAKE_ARGS)
 endif
 
 # METAL-ONLY FIX
-# Release 1.5 is a metal-only fix on the spare base's routed database: the
-# patches of eco/metal/ go onto a copy of the 1.1 source (the patches of
-# eco/), which is synthesized with the base's settings. The changed cones are
+# Release 1.5 was a metal-only fix on the routed database of the spare base of
+# release 1.4, and these targets reproduce it only at commit e174c51: from
+# then on the base's own source holds the fix, so they are outside make signoff
+# and CI. The patches of eco/metal/ go onto a copy of the 1.1 source (the
+# patches of eco/), which is synthesized with the base's settings. The changed cones are
 # mapped onto the spare masters, each mapped cell is assigned to a spare
 # instance, and the fix stage rewires those spares and routes the changed
 # nets on M2 to M5 with every other net held. No cell is placed or moved.
@@ -1047,7 +1086,7 @@ endif
 # the check a patch that changes only a comment, which it must report.
 METAL_BENCH_DIR = $(METAL_DIR)/bench
 METAL_MUTANT_DIR = $(METAL_DIR)/mutants
-METAL_MUTANTS = $(addprefix tests/cases/,metal_stall_removed.patch metal_stall_inverted.patch metal_stall_unqualified.patch)
+METAL_MUTANTS = $(STALL_MUTANTS)
 
 .PHONY: metal-bench metal-mutants metal-mutants-selftest
 ifndef LAYOUT_FIXED
@@ -1077,14 +1116,15 @@ metal-mutants-selftest: metal-source
 endif
 
 # SIGN-OFF
-# A whole sign-off run takes 40 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
+# A whole sign-off run takes 30 to 60 minutes, so each gets SIGNOFF_FULL_JOBS
 # jobs and a folder of its own; the own checks and the class tables of its
-# parasitics follow it. make signoff builds 1.0, the ECO, the 1.0 GHz grade,
-# the compact derivative, the spare base and the metal-only fix and signs off
-# all six, 1.0 with SIGNOFF_FLAGS, the ECO with ECO_SIGNOFF_FLAGS, the grade
-# with GRADE_SIGNOFF_FLAGS, the derivative with COMPACT_SIGNOFF_FLAGS, the
-# base with SPARE_SIGNOFF_FLAGS and the fix with METAL_SIGNOFF_FLAGS, one
-# after the other or side by side with SIGNOFF_LEVEL_JOBS=6.
+# parasitics follow it. make signoff builds the delivered configuration, the
+# spare base with the fix in its RTL, and signs it off with
+# SPARE_SIGNOFF_FLAGS, together with its own bench and stall mutants. It also
+# builds the pin plan of the 1.0 flow, to which the base's ports, pins and
+# outline are held. The other configurations were signed off at their release
+# commits (1.0 to 1.4 at c6246f6, the metal-only fix at 5694b8b) and are not
+# rebuilt here; their targets stay for a run of one's own.
 SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_DIR ?= build/signoff/full
@@ -1096,8 +1136,10 @@ RUN_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact signoff-spare signoff-metal signoff-level
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds views
-	$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) signoff-base signoff-eco signoff-grade signoff-compact signoff-spare signoff-metal
+	$(MAKE) pins
+	$(MAKE) spare-gds
+	$(MAKE) spare-views
+	$(MAKE) signoff-spare
 
 signoff-base:
 	$(MAKE) -k signoff-level eco-diff-selftest
@@ -1114,9 +1156,15 @@ signoff-compact:
 	$(MAKE) signoff-level RUN_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RUN_DIR=$(COMPACT_SIGNOFF_DIR) \
 	  RUN_FLAGS="$(COMPACT_SIGNOFF_FLAGS)" $(COMPACT_MAKE_ARGS)
 
-signoff-spare:
+# The base's own checks beside those of every layout: all bench runs apart
+# with the model's replays, and the mutants of the stall term, each with its
+# selftest.
+signoff-spare: spare-source
+	status=0; \
 	$(MAKE) signoff-level RUN_CONFIG=$(SPARE_SIGNOFF_CONFIG) RUN_DIR=$(SPARE_SIGNOFF_DIR) \
-	  RUN_FLAGS="$(SPARE_SIGNOFF_FLAGS)" $(SPARE_MAKE_ARGS)
+	  RUN_FLAGS="$(SPARE_SIGNOFF_FLAGS)" $(SPARE_MAKE_ARGS) || status=1; \
+	$(MAKE) -k spare-bench spare-mutants spare-mutants-selftest || status=1; \
+	exit $$status
 
 # The fix's source copy and synthesis, which its sign-off reads, and its own
 # checks beside those of every layout: the assignment against both netlists,
@@ -1156,17 +1204,15 @@ ci-flow:
 	  $(if $(SPARE_CELLS),check-spares-placed check-spares-selftest)
 
 # CONTINUOUS INTEGRATION
-# Four chains side by side. The first runs the function checks of the
-# sign-off on the released RTL (the ECO's patched copy), the 1.0 flow through
+# Four chains side by side. The first runs lock, design and bench of the
+# sign-off on the 1.1 RTL (the ECO's patched copy), the 1.0 flow through
 # detailed placement, equivalence of that placed netlist with the 1.0 RTL, and
 # the early sign-off of the placed layout's constraints and taps. The second
-# runs the same for the 1.0 GHz grade, with lock, design and bench at 1.0 ns,
-# the third for the compact derivative, each with lock, design and bench on
-# its own source copy, and the fourth for the spare base, with lock, design
-# and bench of the metal-only fix on the fix's source; the base's placed
-# layout also gets the spare check and the check of the fix's assignment.
-# The last three leave coverage and mutants to the first, whose RTL and bench
-# are the same but for the fix's bit. Each chain runs one step at
+# runs the same for the 1.0 GHz grade at 1.0 ns and the third for the compact
+# derivative, each on its own source copy, and the fourth for the spare base,
+# the delivered configuration, with coverage and mutants beside lock, design
+# and bench on its source; its placed layout also gets the spare check. Each
+# chain runs one step at
 # a time, and the ci command line alone gives every chain a budget of
 # CI_PNR_THREADS layout threads and CI_SIGNOFF_JOBS sign-off jobs, so that
 # four chains fit the machine's 15 cores while the defaults, and with them
@@ -1175,10 +1221,10 @@ SIGNOFF_CONFIG = signoff/saramacca_lq.toml
 SIGNOFF_JOBS ?= 8
 CI_PNR_THREADS ?= 4
 CI_SIGNOFF_JOBS ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
 CI_COMPACT_FUNCTION_CHECKS ?= lock,design,bench
-CI_SPARE_FUNCTION_CHECKS ?= lock,design,bench
+CI_SPARE_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-base ci-grade ci-function ci-equivalence ci-early
 .PHONY: grade-ci-function grade-ci-equivalence grade-ci-early
@@ -1197,7 +1243,7 @@ ci-compact:
 	$(MAKE) -j 1 compact-ci-function compact-ci-flow compact-ci-equivalence compact-ci-early
 
 ci-spare:
-	$(MAKE) -j 1 spare-ci-function spare-ci-flow metal-check-assignment spare-ci-equivalence spare-ci-early
+	$(MAKE) -j 1 spare-ci-function spare-ci-flow spare-ci-equivalence spare-ci-early
 
 ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function
@@ -1228,11 +1274,8 @@ compact-ci-equivalence:
 compact-ci-early:
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS)
 
-# The base holds no patch of its own, so its chain runs the function checks of
-# the metal-only fix on the fix's source in place of the base's, which would
-# repeat the first chain's.
-spare-ci-function: metal-source
-	signoff run $(METAL_SIGNOFF_CONFIG) --only $(CI_SPARE_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/metal_function
+spare-ci-function: spare-source
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only $(CI_SPARE_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/spare_function
 
 spare-ci-equivalence:
 	$(MAKE) equivalence $(SPARE_MAKE_ARGS) EQ_NETLIST=$(SPARE_PNR_DIR)/6_place.v EQ_SCAN=stitched \

@@ -210,16 +210,20 @@ Pipelines
 
 Stage X0 is the cycle in which a transfer is on the pins, and its input
 register is loaded at the end of X0. Stage Xn is n cycles later. Every port is
-registered at the pins except the arbiter path below. A registered ready counts
+registered at the pins except the arbiter path below and the squash port,
+whose valid and index also set the tail, the allocated count and the valid
+bit of the re-execution request register at the end of the squash cycle. A
+registered ready counts
 the transfers already on the pins and in the first stage, so it never admits
 one more than there is room for.
 
 Allocation
 ~~~~~~~~~~
 
-- A0: ``alloc_valid`` and ``alloc_ssn`` are registered.
-- A1: the stamps and states of the new entries are written, the tail moves and
-  ``ssn_now`` takes the group's youngest stamp. A store commit taken in a
+- A0: ``alloc_valid`` and ``alloc_ssn`` are registered, and the tail moves
+  past the group.
+- A1: the stamps and states of the new entries are written, and ``ssn_now``
+  takes the group's youngest stamp. A store commit taken in a
   cycle moves ``ssn_now`` at the end of that cycle, so the stamp of its first
   filter write, two cycles later, already includes its SSN.
 - ``alloc_ready`` and ``alloc_index`` leave registers. ``alloc_ready`` is high
@@ -247,9 +251,15 @@ Pointers and squash
 The tail allocates. The check pointer follows the ROB's commit requests. The
 release pointer frees up to three entries a cycle, in order, once each has its
 final outcome: a retire verdict, or a re-execution with ``rob_reexec_ok``. A
-held entry keeps its value and address until then. A squash moves the tail and,
-if needed, the check pointer back, and drops the queued re-executions of the
-removed loads.
+held entry keeps its value and address until then.
+
+A squash moves the tail and the allocated count back at the end of its own
+cycle and drops the group allocated with it. The check and release pointers
+each carry a lap bit, so that equal indices tell all 128 loads requested from
+none, and in the next cycle the check pointer moves back if it lies beyond the
+squash index. A re-execution request that the squash removes is neither sent
+nor made urgent after the squash cycle, and the queued re-executions of the
+removed loads are dropped.
 
 Commit and check
 ~~~~~~~~~~~~~~~~
@@ -1080,16 +1090,17 @@ those of later runs, stand in the run records and not here.
 Spare base
 ----------
 
-Release 1.4 is a new base of release 1.1 for metal-only fixes. It implements
-the RTL of 1.1 again, without change, at 850 MHz on 1.0's outline, pins,
-macro row and power grid, and spreads groups of spare cells over the rows, so
-that a later logic fix can be made by changing metal and via layers alone.
-Its LEF footprint is 1.1's, and chip integration can swap it in. Function,
-interface, clocks, budgets, rules and constraints are those of 1.1, and the
-limits are 1.1's. The base builds from its own copy of the source
-(``build/spare/src``, the ECO's patches and then those of ``spare/``) with
-its own settings (``flow/settings_spare``) and build folder (``build/spare``),
-so that nothing it adds reaches releases 1.0 to 1.3.
+The spare base is the delivered configuration. It implements the RTL of
+release 1.1 with CTRL.URGENT_STALL at 850 MHz on 1.0's outline, pins, macro
+row and power grid, and spreads groups of spare cells over the rows, so that
+a later logic fix can be made by changing metal and via layers alone. Its LEF
+footprint is 1.1's, and chip integration can swap it in. Interface, clocks,
+budgets, rules and constraints are those of 1.1, and the limits are 1.1's.
+Release 1.4 laid it out with the RTL of 1.1, and release 1.6 is its current
+layout. The base builds from its own copy of the source (``build/spare/src``,
+the patches of ``eco/``, then those of ``eco/metal/`` and ``spare/``) with
+its own settings (``flow/settings_spare``) and build folder
+(``build/spare``).
 
 Outline, pins, macros and power grid are 1.0's. A change to any of them
 needs a reason from a layout run.
@@ -1281,6 +1292,9 @@ flop D of the group, and gate outputs are unconnected.
 - An unused spare keeps its tie. The tie nets are dont_touch in the layout,
   and a fix that empties a tie net of every pin but the tie cell's leaves it
   as it is.
+- A fix's frozen comparison can hold M6 to M9 and V5 to V8 whole, but not M1:
+  every cell pin is on M1, so each V1 via that the fix lands on a pin or
+  removes adds or removes a landing there.
 
 A fix leaves 40 ps of setup at SS and 5 ps of hold at FF for its own detour
 and spare (Margins for metal-only fixes). The groups of the release layout
@@ -1291,230 +1305,11 @@ are listed here with their clocks:
 Fix 1.5: CTRL.URGENT_STALL
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The first fix on the base adds CTRL[2] URGENT_STALL, which makes the head
-re-execution request urgent after every cycle in which ``rob_commit_ready``
-was low. It is planned on the final layout of release 1.4 (final DEF
-sha-256 665474b5...) against the fix's RTL synthesized with the base's
-settings. ``make metal-map`` (``scripts/metal_map.py``) takes the netlist
-difference, maps the changed cones onto the spare masters, assigns each cell
-to a spare and writes the assignment that the fix stage reads
-(``eco/metal/spares.txt``). It runs from the base's final netlist, DEF and
-spare report and the fix's synthesis, and it repeats exactly.
-``make metal-map-check`` holds the committed assignment to both netlists.
-
-Netlist difference
-""""""""""""""""""
-
-The script compares every end point of the two netlists (register D pins,
-clock gate enables, macro inputs and outputs) by random simulation of 4,096
-patterns, as the ECO's difference script does. It finds exactly these five
-and stops on any other:
-
-====================================  ==========================================================
-end point                             change
-====================================  ==========================================================
-``u_regs.u_slave.request_data[7]``    new register on hclk, ``ahb_hwdata[2]`` held at ``issue``
-                                      (the enable of ``u_request_gate``), no reset
-``u_regs.u_core.access_data[7]``      new register on clk, ``request_data[7]`` taken while the
-                                      capture gate's enable is high, 0 in crossing reset
-``u_regs.u_core.ctrl_urgent_stall``   new register on clk, 0 in core reset, loads
-                                      ``access_data[7]`` on a CTRL write
-``u_regs.u_core.answer_data[2]/D``    gains the CTRL read-back of the bit
-``u_arbiter.urgent_q/D``              gains ``urgent_stall & ~rob_commit_ready`` beside the
-                                      wait count's term, inside the same hold condition
-====================================  ==========================================================
-
-The D pins of the 98 spare flops sit on their tie nets and have no
-counterpart, and every other end point keeps its function. In the full
-library the ECO's difference script builds the change from 16 cells (three
-``DFFHQNx1``, an ``HB1xp67`` port buffer, ``AO32x1``, ``OA211x2``,
-``OA222x2``, ``AND4x1``, ``OAI22x1``, ``NOR2x1``, three ``OR2x2`` and three
-``INVx1``), none of them a spare master, so the cones are mapped again.
-
-Mapping onto the spares
-"""""""""""""""""""""""
-
-The inputs of the cones are existing nets of the base, found by name (the
-clock gate enables) or by simulation match (the others). A spare flop has no
-enable and no Q, so each new register is an ungated ``SDFHx1`` on its
-clock's leaf with its next state at D, and the gates read its QN with the
-inversion folded in. Every constant is a low input on the group's tie net,
-so no constant 1 is needed.
-
-- Held copy: D is ``issue ? ahb_hwdata[2] : q``, made as
-  OAI22(``issue``, QN, NAND2(``issue``, data), 0). ``ahb_hwdata[2]`` gets a
-  ``BUFx4`` in group 19, 11 um from its west-edge pin.
-- Captured copy: D is ``enable ? (request bit and not crossing reset) : q``,
-  made as NOR2(crossing reset, request QN), NAND2 with the enable and
-  OAI22(enable, QN, NAND2 output, 0).
-- CTRL bit: one OAI22 on the two write decode nets that the other CTRL bits
-  use (``_20606_``, low on a CTRL write out of core reset, and ``_20607_``,
-  low when neither a write nor a core reset), the captured bit's QN and its
-  own QN.
-- Urgent term: the ``AND3x1`` in front of ``urgent_q`` (``_66204_``, hold
-  condition, wait done and request kept) keeps its other pins, and its pin B
-  moves from wait done (``_13138_``) to OAI22(not wait done, 0, stall QN,
-  ``rob_commit_ready``), which is wait done or stall and not ready. The path
-  from ``lp2_req_valid`` to ``dc_rx_valid`` gains no load.
-- Read-back: D of ``answer_data[2]`` moves from ``_20434_`` to
-  OAI22(``_20433_``, 0, CTRL select low, stall QN), where ``_20433_`` is the
-  inverse of the old D.
-- The stall bit is read in the register block and in the arbiter, about
-  100 um apart, so a ``BUFx4`` beside the flop drives the long branch.
-
-Three findings of this fix concern the mix and the base:
-
-- No net of the base holds the CTRL select (index 1 out of crossing reset),
-  because the read mux folds the index decode and the reset into complex
-  gates. It is the OR of ``_13242_`` and ``_20388_``, and the mix has no OR2,
-  so it costs a ``NOR2xp33`` and an ``INVx2``.
-- The enable ``issue`` (``_14085_``) is driven by an ``INVxp33``. With the
-  held copy's gates in group 19, 19 um away, the estimate gave 398 ps of
-  slew against the 320 ps limit, so the assignment weighs a tap on an
-  existing net double and the gates sit in the AHB-Lite side's group, 3 to
-  5 um from the net.
-- Each group holds one ``OAI22xp5``, and five terms of the fix take that
-  form (the two flop muxes, the CTRL bit, the urgent term and the
-  read-back), so the fix uses six groups, five of them on the west side. The
-  spare check's distance report on the base's final DEF with this mapping
-  finds 1,440 function cells farther than 20 um from an unused complete
-  group, the farthest 36.8 um (at the west edge, y = 62 um). A later fix
-  there takes its cells from the used groups' leftovers or from farther
-  groups.
-
-The cells and their spares:
-
-=====================  ==============================  ==================================================
-spare                  plays                           inputs, output
-=====================  ==============================  ==================================================
-spare.g19.BUFx4_1      port buffer of ahb_hwdata[2]    ahb_hwdata[2], metal_hwdata_2
-spare.g42.NAND2xp5_1   held copy, load term            _14085_ metal_hwdata_2, metal_request_load_n
-spare.g42.OAI22xp5_1   held copy, next state           _14085_ spare.g42.SDFHx1_2_QN
-                                                       metal_request_load_n, metal_request_next
-spare.g42.SDFHx1_2     request_data[7] (hclk)          metal_request_next, QN spare.g42.SDFHx1_2_QN
-spare.g42.NOR2xp33_1   captured copy, cleared value    net1299 spare.g42.SDFHx1_2_QN, metal_capture_value
-spare.g42.NAND2xp5_2   captured copy, load term        _13275_ metal_capture_value, metal_capture_load_n
-spare.g32.OAI22xp5_1   captured copy, next state       _13275_ spare.g32.SDFHx1_2_QN
-                                                       metal_capture_load_n, metal_capture_next
-spare.g32.SDFHx1_2     access_data[7] (clk)            metal_capture_next, QN spare.g32.SDFHx1_2_QN
-spare.g41.OAI22xp5_1   CTRL bit, next state            _20606_ spare.g32.SDFHx1_2_QN _20607_
-                                                       spare.g41.SDFHx1_2_QN, metal_stall_next
-spare.g41.SDFHx1_2     ctrl_urgent_stall (clk)         metal_stall_next, QN spare.g41.SDFHx1_2_QN
-spare.g41.BUFx4_1      stall bit towards the arbiter   spare.g41.SDFHx1_2_QN, metal_stall_far_n
-spare.g22.OAI22xp5_1   urgent term                     net2385 metal_stall_far_n net1635,
-                                                       metal_urgent_term
-spare.g26.NOR2xp33_1   CTRL select                     _13242_ _20388_, metal_control_select
-spare.g26.INVx2_2      CTRL select, low active         metal_control_select, metal_control_select_n
-spare.g26.OAI22xp5_1   read-back of CTRL[2]            _20433_ metal_control_select_n
-                                                       spare.g41.SDFHx1_2_QN, metal_read_back
-=====================  ==============================  ==================================================
-
-``net1299`` is a buffered copy of the asserted crossing reset
-(``_08207_``), ``net2385`` the inverse of wait done, and ``net1635`` is
-``rob_commit_ready`` at the output of the ready register's first inverter
-(``u_commit.ready_q`` drives QN). Two pins move: ``_66204_/B`` to
-``metal_urgent_term`` and ``u_regs.u_core.answer_data[2]/D`` to
-``metal_read_back``. The used flops stay in their scan chains, and their QN
-nets, which are chain links, gain the new loads. For equivalence
-``spare.g42.SDFHx1_2``, ``spare.g32.SDFHx1_2`` and ``spare.g41.SDFHx1_2``
-stand for ``request_data[7]``, ``access_data[7]`` and
-``ctrl_urgent_stall``. The held bit's crossing runs from
-``spare.g42.SDFHx1_2`` to ``spare.g32.SDFHx1_2``, enabled by the capture
-gate's enable as the other held bits are.
-
-The script applies the assignment to the base's netlist and compares every
-end point with the fix's synthesis again, an ungated spare's D against the
-gated register's next state, by the same simulation. It then proves the five
-changed end points equal with a SAT run of Yosys on their cones in both
-netlists (745 gates over 176 start points, the registers paired by name and
-the spares by the assignment). A copy of the assignment with two inputs of
-the read-back gate swapped fails the check, and one with the read-back on
-the captured copy's QN fails the proof.
-
-Counts and goals
-""""""""""""""""
-
-===========================================  =====================================================
-item                                         count
-===========================================  =====================================================
-spare cells used                             15: ``SDFHx1`` 3, ``OAI22xp5`` 5, ``BUFx4`` 2,
-                                             ``NAND2xp5`` 2, ``NOR2xp33`` 2, ``INVx2`` 1
-groups used                                  6 (g19, g22, g26, g32, g41, g42)
-tie pins cut                                 30
-existing nets joined (gaining pins)          14
-new nets (``metal_*``)                       12
-pins moved                                   2
-existing nets losing a pin                   2 (``_13138_``, ``_20434_``)
-tie nets losing pins                         6
-nets to route                                34
-===========================================  =====================================================
-
-The existing nets joined are ``ahb_hwdata[2]``, ``_14085_``, ``_13275_``,
-``net1299``, ``_20606_``, ``_20607_``, ``net2385``, ``net1635``,
-``_20433_``, ``_13242_``, ``_20388_`` and the QN nets of the three used
-flops. The nets to route are these 14, the 12 new nets, the two nets that
-lose a pin and the tie nets of the six groups. These counts are the fix's
-goals: ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` at most 0, and ``nets_rerouted`` at most 34.
-
-Timing estimate
-"""""""""""""""
-
-The estimate (``make metal-estimate``) is OpenSTA on the base's final netlist
-and SPEF with the assignment applied, at SS and FF with the functional
-constraints, beside the same run on the base. Each new pin of an existing
-net hangs on the nearest pin of that net and each new net is a star from its
-driver, at 32.3 ohm and 0.173 fF per um of Manhattan distance between cell
-centres. The longest new wires are the stall bit's
-branch to the arbiter (100 um), the urgent term to ``_66204_`` (35 um) and
-the port buffer's output (19 um).
-
-==============================================  ==========  ==========  ==========  ==========
-path                                            SS setup,   SS setup,   FF hold,    FF hold,
-                                                base (ps)   fix (ps)    base (ps)   fix (ps)
-==============================================  ==========  ==========  ==========  ==========
-``ahb_hwdata[2]`` to the held copy's spare      none        +834.5      none        +17.2
-held copy to captured copy (1,176 ps bound)     none        +992.7      none        +34.2
-CTRL write into the CTRL bit                    none        +370.9      none        +33.0
-``urgent_q``, worst path (request kept)         +172.0      +171.4      +48.1       +48.1
-``urgent_q`` through the wait done branch       +385.7      +357.7      +75.6       +78.6
-wait done into the wait count (``net2385``)     +385.7      +346.3      +130.9      +137.9
-``urgent_q`` from the CTRL bit                  none        +736.3      none        +127.4
-``rob_commit_ready`` output (590 ps budget)     +220.9      +213.1      +131.9      +134.5
-``answer_data[2]``, with the read-back          +508.3      +458.2      +77.2       +45.2
-CTRL write decode (``_20606_``, ``_20607_``)    +398.5      +328.4      +81.3       +86.1
-worst of the block                              +50.3       +50.3       +11.6       +11.6
-==============================================  ==========  ==========  ==========  ==========
-
-The same timer gives the base +50.3 ps of setup at SS and +11.6 ps of hold
-at FF, against the sign-off's +51.3 and +10.9 ps, which come from its own
-extraction. The fix changes neither worst path, and the paths that it adds
-or changes keep at least +213.1 ps of setup at SS (the ``rob_commit_ready``
-output) and +17.2 ps of hold at FF (the held copy), so it uses none of the
-40 ps and 5 ps that the base keeps. The held copy's hold at FF is larger
-than that of 1.1's like path (+1.1 ps), because the port buffer and two
-gates lie on it. The new load on ``net1635`` (one pin at 1.3 um) takes
-7.8 ps of the output's slack. The taps on the write decode and on
-``net2385`` cost 70 and 39 ps at SS, since weak gates (``OR4x1``,
-``NAND2xp5`` and ``INVxp33``) drive those nets, and leave more than 320 ps.
-No pin of the fix exceeds the slew, capacitance or fanout limits in the
-estimate. The sign-off run of the fix replaces these figures.
-
-Routing and frozen layers
-"""""""""""""""""""""""""
-
-The fix stage routes the 26 nets that gain a pin on M2 to M5 with every
-other net held as fixed metal, and cuts the wiring of the 8 nets that only
-lose a pin (the two old sources and the six tie nets) back to the pins that
-they keep, on M2 to M5 alone. The sign-off's frozen comparison holds M6 to
-M9 and the vias V5 to V8 whole. M1 cannot be held: every pin of a cell is on
-M1, so each V1 via that the router lands on a pin, and each that the cut
-removes, adds or removes a via landing there, although no M1 wire changes.
-The first fix run showed this (run record "The metal-only fix"), and the
-comparison was set to the layers above M5.
-
-The old wait-done branch of ``_13138_`` to the moved pin ran on M6 from
-x = 85.6 to 115.7 um. To keep M6 and V5 whole, only its part near the pin is
-cut, and about 30 um of unloaded M4 to M6 wire stays on that net. It loads
-the net's driver with its capacitance and has no other effect (the net's
-paths keep +328 ps of setup and +142 ps of hold).
+Release 1.5 added CTRL[2] URGENT_STALL to the layout of release 1.4 as a
+metal-only fix, with 15 spares in six groups and new wiring on M2 to M5 (run
+record "The metal-only fix"). Its mapping, fix stage and sign-off
+configuration (``make metal-map``, ``make metal-gds``,
+``signoff/saramacca_lq_metal.toml``) reproduce it at commit e174c51. The
+bit is now part of the base's own source, through the patches of
+``eco/metal/``, and the base is laid out with it, so those targets are not
+part of ``make signoff`` or CI.

@@ -61,7 +61,7 @@ removed with a cut branch; no M1 wire changed (a comparison of the two DEF
 files' M1 statements). Every pin of the kit's cells is on M1, so no
 connection to a spare can avoid one. The configuration's frozen layers became
 M6 to M9 and V5 to V8, with that reason, and the specification says so
-("Routing and frozen layers").
+("Metal-only fixes").
 
 A sign-off run of metal-A without the function checks then passed 21
 checks, among them frozen (15 of 15), equivalence, the comparison with the

@@ -17,17 +17,18 @@ sdc = ["constraints/saramacca_lq_shift.sdc"]
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "CTRL holds bits 8:4 and 1:0 and a write to a counter clears it whatever the data, so the other write-data bits carry nothing"
+names = ["ahb_hwdata[3]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CTRL holds bits 8:4 and 2:0 and a write to a counter clears it whatever the data, so the other write-data bits carry nothing"
 
 # DROP-IN FOR 1.1
 # The base is laid out anew on the outline and pins of 1.0, which 1.1 keeps,
 # so that its LEF footprint is 1.1's and chip integration can swap it in. Only
-# ports, pins, their order and the outline are held to 1.0's final DEF.
-# Placement, clock tree, netlist and logic are left out because the base is
-# synthesized and laid out anew, with spare cells among its own.
+# ports, pins, their order and the outline are held, to the pin plan of the
+# 1.0 flow (its pins stage), which later stages leave as it is. Placement,
+# clock tree, netlist and logic are left out because the base is synthesized
+# and laid out anew, with spare cells among its own.
 [frozen]
-start = "build/pnr/final.def"
+start = "build/pnr/3_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # MARGINS FOR METAL-ONLY FIXES

@@ -75,8 +75,8 @@
       "+test=reexec",
       "+test=resets",
       "+test=registers",
-      "+test=corners",
-      "+test=urgency"
+      "+test=corners +squash",
+      "+test=urgency +stall"
     ]
   },
   "spec": "doc/interface.rst",
