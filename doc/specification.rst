@@ -1168,8 +1168,9 @@ box) of a complete group. The points are taken in this order:
 
 A trial insertion on the grade's placement gave 50 groups (650 cells, about
 77 um² of cells), about 0.6% of 1.0's free row area (12,130 um²) and 1.4% of
-the placed cells. The base's layout runs took 49 groups (run record "The
-spare base").
+the placed cells. The layout runs of release 1.4 took 49 groups (run record
+"The spare base"), and that of release 1.6 50 (run record "Squash mends on
+the spare base").
 
 Spare flops take the clock of their area on its root net: a group at the
 unit centre takes the clock of most of the unit's registers, so the AHB-Lite
