@@ -131,23 +131,31 @@ saramacca_lq_spare,bench_check_rate,2.015
 saramacca_lq_spare,bench_check_rate_random,1.357
 saramacca_lq_spare,bench_commit_peak,3
 saramacca_lq_spare,bench_commit_rate,2.721
-saramacca_lq_spare,bench_cycles,16256
+saramacca_lq_spare,bench_cycles,16101
 saramacca_lq_spare,bench_flush_latency,3
 saramacca_lq_spare,bench_reexec_rate,1
+saramacca_lq_spare,bench_stall_commit_stalled_clear,8584
+saramacca_lq_spare,bench_stall_commit_stalled_set,499
+saramacca_lq_spare,bench_stall_program_clear,9333
+saramacca_lq_spare,bench_stall_program_set,1006
+saramacca_lq_spare,bench_stall_stretches_15,16
+saramacca_lq_spare,bench_stall_stretches_16,10
+saramacca_lq_spare,bench_stall_stretches_in_flight,20
+saramacca_lq_spare,bench_stall_urgent_reads,284
 saramacca_lq_spare,bench_verdict_latency,5
 saramacca_lq_spare,bench_writeback_peak,3
 saramacca_lq_spare,bench_writeback_rate,2.004
 saramacca_lq_spare,bench_writeback_rate_random,2.037
-saramacca_lq_spare,cell_area_um2,7092.88
+saramacca_lq_spare,cell_area_um2,7037.12
 saramacca_lq_spare,core_area_um2,14651.2
 saramacca_lq_spare,die_area_um2,14929.9
-saramacca_lq_spare,excepted_endpoints,302
+saramacca_lq_spare,excepted_endpoints,306
 saramacca_lq_spare,exceptions,16
-saramacca_lq_spare,hold_slack_ns,0.010933
+saramacca_lq_spare,hold_slack_ns,0.012308
 saramacca_lq_spare,max_delays_ns,1.176
 saramacca_lq_spare,period_ns,1.176
-saramacca_lq_spare,power_mw,61.3512
-saramacca_lq_spare,setup_slack_ns,0.051323
-saramacca_lq_spare,synth_cells,37255
-saramacca_lq_spare,timed_endpoints,36200
-saramacca_lq_spare,wire_length_um,398056
+saramacca_lq_spare,power_mw,61.2534
+saramacca_lq_spare,setup_slack_ns,0.052556
+saramacca_lq_spare,synth_cells,38453
+saramacca_lq_spare,timed_endpoints,36228
+saramacca_lq_spare,wire_length_um,378171
