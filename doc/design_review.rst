@@ -522,6 +522,69 @@ into its spare flop and the new load on the ``rob_commit_ready`` register's
 net are estimated before the first fix run, and the fix is routed on M2 to
 M5 so that the frozen comparison can hold M6 and M7 whole.
 
+Review of the squash mends
+--------------------------
+
+Three defects of the RTL of release 1.0, in every configuration built from
+it, were shown at the ports against the interface specification (Q1 to Q3).
+Two more cases came up in the plan of their mend and of laying the
+delivered configuration out once with it (Q4 and Q5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - With the oldest load at entry 20, all 128 loads requested and the
+       oldest waiting for its response, a squash of entry 65 leaves the
+       check pointer at the old tail, because equal 7-bit check and release
+       pointers read as no load requested. The next request's verdicts name
+       entries 20 to 22 instead of 65 to 67.
+     - high
+     - A lap bit on the check and release pointers. Equal indices with
+       different laps count as all requested, so the pointer moves back.
+     - ``+test=squash_full`` (in ``+test=corners +squash``)
+   * - Q2
+     - A held request waiting at the head of the re-execution queue is
+       squashed. In the next cycle it is sent while ``lp2_req_valid`` is
+       low, and a squash at the edge where it turns urgent still drops
+       ``lp2_req_grant`` (with URGENT_STALL too), because the queue and the
+       arbiter see the registered squash.
+     - medium
+     - The request that the register holds next is tested against the
+       squash on the pins, and the result is the registered valid that the
+       arbiter sees and its kept term. ``dc_rx_valid`` stays one gate from
+       ``lp2_req_valid``.
+     - ``+test=squash_port``
+   * - Q3
+     - A group of four presented with ``alloc_ready`` high meets a squash
+       of the oldest of 12 live loads. A STATUS read in the next cycle gives
+       16 allocated entries, a count the queue never held.
+     - medium
+     - The allocated count, the tail and the A0 valid bits take the squash
+       on the pins at the end of its cycle.
+     - ``+test=squash_status``
+   * - Q4
+     - The spare base's frozen comparison starts from 1.0's final DEF, which
+       would have to be laid out again from the mended 1.0 RTL only to give
+       the ports, pins and outline.
+     - low
+     - The comparison starts from the pins stage of the 1.0 flow, which
+       holds exactly those and which later stages keep.
+     - the frozen check in the base's sign-off
+   * - Q5
+     - Three new tests would take the sign-off past its twelve bench runs on
+       the delivered configuration.
+     - low
+     - They run after the corners test in ``+test=corners +squash``, each
+       from a core reset, and alone in ``make bench``.
+     - the sign-off's bench check
+
 Results
 -------
 
@@ -740,3 +803,25 @@ Results
        above the 20-minute aim, which stays, and on a clean clone of commit
        ee31bc8 in 1,002 s with only the fix's last own checks beside it,
        within the aim.
+   * - Q1
+     - ``+test=squash_full`` failed on the RTL of 1.0, 1.1 and 1.5 before the
+       mend (verdicts for entries 20 to 22 where 65 to 67 were due) and
+       passes after it, also from entry 100 with a squash of entry 32 and
+       with a squash at every other position, in mend-A's recording run
+       (bench 16 of 16).
+   * - Q2
+     - ``+test=squash_port`` failed before the mend with reads of removed
+       loads in the cycle after their squash and ``lp2_req_grant`` low at the
+       urgent edge, in 1.5 also by the URGENT_STALL rule, and passes after
+       it. The ROB inputs keep +63.1 ps of setup at SS on mend-A, and the
+       path from ``lp2_req_valid`` to ``dc_rx_valid`` +52.6 ps.
+   * - Q3
+     - ``+test=squash_status`` failed before the mend with STATUS[15:8]
+       reading 16 in the cycle after the squash and passes after it.
+   * - Q4
+     - The frozen check passed 4 of 4 items against the 1.0 flow's pin plan
+       in mend-A's recording run.
+   * - Q5
+     - The sign-off's bench check passed 16 of 16 items with twelve runs, the
+       squash tests among them, and ``make spare-bench`` passed all sixteen
+       runs apart.

@@ -388,12 +388,14 @@ netlist, SPEF, scan chains and Liberty models are its own. The compact
 derivative of release 1.3 has another outline and other pin coordinates, so
 its views, pins, tracks and straps are given in integration notes of its
 own (*Saramacca-LQ compact derivative: integration notes*), whose tables are
-checked against its own LEF. The spare base of release 1.4 is a layout of its
+checked against its own LEF. The spare base, the delivered configuration of
+release 1.6 (release 1.4 laid it out with the RTL of 1.1), is a layout of its
 own on 1.0's outline, pins and supply straps, with groups of spare cells for
-metal-only fixes. Its views are collected in ``build/spare/views``, its LEF
-holds the same pins, outline and obstructions as 1.1's and is checked against
-these notes unchanged, and its netlist, SPEF, scan chains (with the spare
-flops) and Liberty models are its own.
+metal-only fixes and the function of release 1.5 in its RTL. Its views are
+collected in ``build/spare/views``, its LEF holds the same pins, outline and
+obstructions as 1.1's and is checked against these notes unchanged, and its
+netlist, SPEF, scan chains (with the spare flops) and Liberty models are its
+own.
 
 ============  ===========================  =================================================
 view          file                         contents
@@ -550,7 +552,9 @@ output no longer depends on the pin. Setup WNS came to 37.59 / 37.48 ps at SS,
 Some points stay open:
 
 - The largest offset leaves 0.15 ps of the tolerance here and 0.04 ps on the
-  spare base's final layout. On the metal-only fix (metal-B) the check fails,
+  final layout of release 1.4. On that of release 1.6 (mend-A) the check
+  passed with WNS differences of at most 0.60 ps. On the metal-only fix
+  (metal-B) the check fails,
   because the best register lies 1.25 ps off. The flow takes its pin by the
   midpoint of the arrivals alone, so the spread at that pin is left to chance.
   Among the 3,421 registers within 3 ps of the mean at every corner it has a

@@ -1,6 +1,93 @@
 Saramacca-LQ release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 mends three defects that every earlier release carries, and
+lays the delivered configuration out again with the mend. The configuration
+is the spare base with the function of release 1.5 (CTRL[2] URGENT_STALL)
+now in its RTL, on 1.0's outline and pins with 1.1's LEF footprint, so that
+chip integration can swap it in for 1.5. The block behaves as 1.5 except in
+the three cases below.
+
+- A squash while the queue is full and all 128 loads have been requested
+  moves the check pointer back to the squash index. Releases 1.0 to 1.5
+  left it at the old tail, so the next request's verdicts named other
+  entries, and the ROB then retired the wrong loads or waited for verdicts
+  that never came. This is the serious one: it hits the normal state of a
+  core stalled behind one slow re-execution.
+- A re-execution request that a squash removes is neither sent nor made
+  urgent in the cycle after the squash. Releases 1.0 to 1.5 could send it
+  (a read thrown away, which cost load pipe 2 the port for a cycle) and drop
+  ``lp2_req_grant`` for it, also by the URGENT_STALL rule of 1.5.
+- STATUS[15:8] never counts an allocation group that a squash drops.
+  Releases 1.0 to 1.5 counted it in the cycle after the squash.
+
+Releases 1.0 (route-R), 1.1 (the ECO), 1.2 (the 1.0 GHz grade), 1.3 (the
+compact derivative), 1.4 (the spare base of 1.1) and 1.5 (the metal-only fix)
+are not rebuilt with the mend and carry all three defects. Their sign-off
+stands at their release commits (1.0 to 1.4 at c6246f6, 1.5 at 5694b8b), and
+the ECO's and the metal-only fix's scripts reproduce them at commit e174c51.
+From this release on, ``make signoff`` builds and signs off the spare base
+alone, and the RTL of every configuration that the project builds carries
+the mend.
+
+Delivered
+~~~~~~~~~
+
+- The mend in the RTL of 1.0 and in the patches of ``eco/`` and
+  ``eco/metal/``: lap bits on the check and release pointers, the squash on
+  the pins tested against the re-execution request register and taken by
+  the allocated count, the tail and the A0 valid bits in its own cycle.
+- Three bench tests (``+test=squash_full``, ``+test=squash_port``,
+  ``+test=squash_status``), each failing on the RTL before the mend, run
+  alone by ``make bench`` and after the corners test in the sign-off
+  (``+test=corners +squash``).
+- The spare base laid out from that source (mend-A), with its views in
+  ``views/spare``, the spare group table, the review rows Q1 to Q5 and the
+  run record "Squash mends on the spare base".
+
+Figures
+~~~~~~~
+
+===============================  ==============================================
+item                             1.6, the spare base with the mend (est. =
+                                 rests on the macros' typical view)
+===============================  ==============================================
+outline, pins                    172.8 x 86.4 um, 1.0's ports, pins and order;
+                                 LEF equal to 1.1's
+setup WNS, func SS / TT / FF     +52.6 / +79.4 / +93.8 ps, TNS 0
+hold WNS, SS / TT / FF           +34.7 / +22.5 / +12.3 ps
+fix margins                      setup at SS at least 40 ps, hold at FF at
+                                 least 5 ps: met
+ROB inputs                       +63.1 ps (``rob_squash_valid`` into the
+                                 allocated count)
+setup WNS, shift SS              +813.0 ps
+clock skew, insertion at SS      26.2 ps, 234.2 ps
+cells                            38,453 synthesized, 46,084 placed logic
+spare cells                      50 groups, 650 cells, farthest function cell
+                                 17.5 um from a group
+SLVT share                       4.91%
+static IR drop                   2.15% (est.)
+power, workload at TT            61.25 mW (est.)
+DRC, routing, LVS                0 markers, 0 shorts, 0 opens
+coverage                         98.2% lines, 96.7% branches
+mutants                          28 of 30, 20 of 20; 3 of 3 of the stall term
+===============================  ==============================================
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+- The layout is new: every cell, net and spare group of the base has moved.
+  Its spare groups are those of the specification's table (50 groups), and a
+  fix on this release is planned on its own final layout.
+- ``ahb_hwdata[2]`` is read by an ordinary register of the fabric side in
+  place of a spare flop.
+- The Liberty models are new, and the LEF is 1.1's as in 1.4 and 1.5.
+- CI's fourth chain runs coverage and mutants on the base's source, and no
+  longer checks the fix's assignment.
+
 Release 1.5
 -----------
 

@@ -269,6 +269,33 @@ outline.
      - 46,147
      - 7,093
      - :doc:`metal`
+   * - mend-trial
+     - 11f746e with the flow of 8cbf560, not committed
+     - GDS of the base with the fix's RTL before the squash mends, at four
+       layout threads; slack, frozen, crossing, structure and equivalence
+       checks of the sign-off alone
+     - +54.0
+     - 0
+     - not read
+     - +8.4
+     - none
+     - 0 router markers
+     - not read
+     - not read
+     - :doc:`squash_mends`
+   * - mend-A
+     - 8cbf560
+     - GDS of the spare base with the fix's RTL and the squash mends, whole
+       sign-off with ``--record`` on 9546fc5 (SIGNOFF PASS)
+     - +52.6
+     - 0
+     - +813.0
+     - +12.3
+     - none
+     - 0, 0 router markers
+     - 46,084
+     - 7,037
+     - :doc:`squash_mends`
 
 Route-N rebuilt the route stage on with V4 blocked over the SSBF macro pins,
 and only the routing and LVS checks of the sign-off ran on it (record
@@ -294,7 +321,10 @@ spare-A to spare-C are its runs, and spare-C is release 1.4 (record
 :doc:`spare`). Its rows give hold at FF. The metal-only fix of release 1.5
 changes the base's final layout by metal and vias alone; metal-A and metal-B
 are its runs, with no overflow column of their own since only the changed
-nets are routed, and metal-B is release 1.5 (record :doc:`metal`).
+nets are routed, and metal-B is release 1.5 (record :doc:`metal`). Release 1.6
+lays the spare base out again from the fix's RTL with the squash mends;
+mend-trial is a layout of the fix's RTL before the mends, and mend-A is
+release 1.6 (record :doc:`squash_mends`).
 
 Bench and model runs that decided something:
 
