@@ -310,6 +310,31 @@ and 34 nets were routed again, the count planned. The fix's hand-off
 constraints time 1.25 ps from the flow's at SS and FF, beyond the 1 ps of
 their check, which stays pending (integration notes, hand-off constraints).
 
+Release 1.6: the spare base with the squash mends
+-------------------------------------------------
+
+Release 1.6 lays the spare base out again from the fix's RTL with the mends
+of three squash defects (run record "Squash mends on the spare base"). A
+trial layout of the fix's RTL before the mends closed with +54.0 ps of setup
+at SS and +8.4 ps of hold at FF, and mend-A, with the mends, met every target
+in one run and was signed off with ``--record`` on commit 9546fc5 (SIGNOFF
+PASS, 30 passed, goals 12 of 12).
+
+Every class above holds for the base with these differences:
+
+- Setup at SS is +52.6 ps, on the arbiter's input-to-output path, with +77.4
+  ps for the core registers and +63.1 ps for the ROB inputs, whose worst
+  path now runs from ``rob_squash_valid`` into the allocated count.
+- Hold is +34.7 / +22.5 / +12.3 ps at SS / TT / FF, the worst at FF on a
+  scan link inside the re-execution slots, so both fix margins hold.
+- Skew is 26.2 ps and insertion 234.2 ps at SS in the own check, and the
+  macros' clock pins lead the mean register arrival by 11.5 to 72.5 ps at
+  SS.
+- The cells and macros fill 61.5% of the core, SLVT is 4.91% of 46,084 logic
+  cells, the drop on the worse rail is 2.15% (est.), and the hand-off
+  constraints agree with the flow's within 0.60 ps at SS, TT and FF
+  (the check allows 1 ps).
+
 Release 1.3: the compact derivative
 -----------------------------------
 
