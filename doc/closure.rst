@@ -318,7 +318,10 @@ of three squash defects (run record "Squash mends on the spare base"). A
 trial layout of the fix's RTL before the mends closed with +54.0 ps of setup
 at SS and +8.4 ps of hold at FF, and mend-A, with the mends, met every target
 in one run and was signed off with ``--record`` on commit 9546fc5 (SIGNOFF
-PASS, 30 passed, goals 12 of 12).
+PASS, 30 passed, goals 12 of 12). The release run of commit 649fabd, from a clean
+clone with an empty build folder and eight layout threads, rebuilt mend-A's
+final DEF (sha-256 3ce763ab) and signed it off with ``--release`` (SIGNOFF
+PASS, 31 passed, goals 12 of 12, record 34 of 34).
 
 Every class above holds for the base with these differences:
 

@@ -286,7 +286,8 @@ outline.
    * - mend-A
      - 8cbf560
      - GDS of the spare base with the fix's RTL and the squash mends, whole
-       sign-off with ``--record`` on 9546fc5 (SIGNOFF PASS)
+       sign-off with ``--record`` on 9546fc5 and with ``--release`` on
+       649fabd (SIGNOFF PASS)
      - +52.6
      - 0
      - +813.0

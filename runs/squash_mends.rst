@@ -137,6 +137,24 @@ within 1.0 ps), the scan shift through all 16 chains, the X check, the class
 tables, ``make spare-bench`` (sixteen runs with the model's replays and its
 self-test) and the three mutants of the stall term.
 
+Release run
+-----------
+
+The release run cloned commit 649fabd into a clean folder with an empty
+build folder and ran ``make signoff SPARE_SIGNOFF_FLAGS=--release`` at eight
+layout threads and eight sign-off jobs. It rebuilt the pin plan and mend-A's
+layout to the same final DEF (sha-256 3ce763ab), and the sign-off passed:
+
+::
+
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS saramacca_lq_spare: 31 passed; not applicable: antenna, levels, faults
+
+Every own check, ``make spare-bench`` and the three stall mutants passed
+after it, and the make call ended with status 0 after 76 minutes (the
+sign-off 39), with at most 18.1 GB of memory in use on the machine.
+
 Not run: a gate-level simulation with the layout's delays, and the
 configurations other than the spare base, which are not rebuilt with the
 mend (release notes).

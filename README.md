@@ -28,7 +28,7 @@ compact derivative are in
 [doc/images/routed_1ghz.png](doc/images/routed_1ghz.png) and
 [doc/images/routed_compact.png](doc/images/routed_compact.png).
 
-**Release 1.6. Signed off: SIGNOFF PASS for the spare base, the delivered configuration, in mend-A's recording run on commit 9546fc5 (`signoff run --record`, 30 passed, goals 12 of 12); nothing is pending.**
+**Release 1.6. Signed off: SIGNOFF PASS with `--release` for the spare base, the delivered configuration, in a clean run of commit 649fabd (31 passed, goals 12 of 12, record 34 of 34); nothing is pending.**
 
 Release 1.6 mends three defects of the RTL that every earlier release
 carries: a squash while the queue is full and all 128 loads have been
@@ -51,7 +51,8 @@ note](doc/closure.rst) gives every class with its target and run.
 
 The figures are those of mend-A's recording run on commit 9546fc5, the
 layout built from commit 8cbf560 at eight threads (final DEF sha-256
-3ce763ab). The 1.4 column is
+3ce763ab); the release run of commit 649fabd rebuilt the same final DEF and
+its sign-off compared all 34 recorded figures equal. The 1.4 column is
 the base as laid out with the RTL of 1.1, from its own release run. The
 limits are 1.1's. `runs/signoff.csv` holds the figures that the sign-off
 recorded (written by `signoff run --record`), one set for each configuration.
@@ -109,8 +110,10 @@ modes of 850 MHz and of 1.0 GHz and their stand-alone hand-off copies, the
 flow from synthesis to GDS with scan, spare insertion, clock tree, routing,
 ECO rounds and the own checks, and the spare base as the delivered
 configuration with its settings, sign-off configuration and hand-off views,
-its LEF checked against the integration notes. The own checks, the sixteen bench runs and the stall mutants of
-`make signoff` passed on that layout at commit 9546fc5.
+its LEF checked against the integration notes. The release run, `make signoff SPARE_SIGNOFF_FLAGS=--release` in a clean
+clone of commit 649fabd with an empty build folder, rebuilt that final DEF,
+signed it off (SIGNOFF PASS, 31 passed) and passed every own check, the
+sixteen bench runs and the three stall mutants.
 
 Pending (`signoff/pending`): nothing.
 
@@ -232,8 +235,9 @@ their release runs. A release run is `make
 signoff SPARE_SIGNOFF_FLAGS=--release` in a clean clone with an empty build
 folder.
 
-Mend-A's layout took about 8 minutes at eight threads, and a whole sign-off
-of the base about 35 minutes at eight jobs.
+In the release run of commit 649fabd, `make signoff` took 76 minutes at
+eight layout threads and eight sign-off jobs (the layout about 8, the
+sign-off 39), and the memory in use on the machine peaked at 18.1 GB.
 
 Other targets: `make bench`, `make model` (the protocol models, outside CI),
 `make synth`, `make place`, `make gds`, `make spare-place`, `make
