@@ -180,8 +180,9 @@ Open, none of which the sign-off judges as failing:
   reference register apart on input-to-output paths, so it reads the
   arbiter path about 36 ps worse than the sign-off (+16.7 against +52.6 ps
   on mend-A); the flow was left so;
-- CI's time depends on what else the machine runs: it passed on commit 5da88d4 in 1,168 s, and in 1,315 s
-  beside a whole sign-off at nice 10;
+- CI's time depends on what else the machine runs: it passed on commit 653fe62 in 1,250 s alone on the
+  machine (20.8 minutes, just over the 20-minute aim), on 5da88d4 in 1,168 s,
+  and in 1,315 s beside a whole sign-off at nice 10;
 - the hand-off shift constraints cannot be timed in OpenSTA, which passes no
   edge through the kit's clock gates while `scan_en` holds them open.
 
@@ -212,7 +213,7 @@ included, equal to the RTL. Each chain runs one step at a time, and the ci
 target gives each chain four layout threads and four sign-off jobs
 (`CI_PNR_THREADS`, `CI_SIGNOFF_JOBS`) on its command line alone, so that the
 four chains fit the machine's 15 cores and every default stays as it is.
-On commit 5da88d4 CI passed in 1,168 s.
+On commit 653fe62 CI passed in 1,250 s, alone on the machine.
 
 `make signoff` builds the pin plan of the 1.0 flow (synthesis of the 1.0
 RTL through the pins stage), to which the base's ports, pins and outline are
